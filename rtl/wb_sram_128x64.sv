@@ -6,9 +6,9 @@ module wb_sram_128x64 (
   input  logic           clk,
   input  logic           ce,
   input  logic           we,
-  input  logic [6:0]     addr,
-  input  logic [63:0]   wdata,
-  output logic [63:0]   rdata
+  input  logic  [6:0]    addr,
+  input  logic  [63:0]   wdata,
+  output logic  [63:0]   rdata
 );
 
   fakeram7_128x64 u_macro (

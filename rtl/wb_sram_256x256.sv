@@ -6,9 +6,9 @@ module wb_sram_256x256 (
   input  logic           clk,
   input  logic           ce,
   input  logic           we,
-  input  logic [7:0]     addr,
-  input  logic [255:0]   wdata,
-  output logic [255:0]   rdata
+  input  logic  [7:0]    addr,
+  input  logic  [255:0]  wdata,
+  output logic  [255:0]  rdata
 );
 
   fakeram7_256x256 u_macro (

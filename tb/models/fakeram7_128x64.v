@@ -5,12 +5,12 @@
 // A write replaces the row and the read port returns the row as it was before
 // the edge. Read data is unknown after a cycle without chip enable.
 module fakeram7_128x64 (
-  input  wire             clk,
-  input  wire             ce_in,
-  input  wire             we_in,
-  input  wire [6:0]       addr_in,
-  input  wire [63:0]     wd_in,
-  output reg  [63:0]     rd_out
+  input  wire            clk,
+  input  wire            ce_in,
+  input  wire            we_in,
+  input  wire   [6:0]    addr_in,
+  input  wire   [63:0]   wd_in,
+  output reg    [63:0]   rd_out
 );
 
   reg [63:0] mem [0:127];
