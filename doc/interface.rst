@@ -314,12 +314,18 @@ retire, index H                  If a retirement runs: BUSY. If H is not ``VALID
 read field 2, index 0            Retirement status: bit 31 running, bits 9:0 handle
 read field 2, index 1 to 4       Counters: corrected entries, uncorrectable entries, AXI
                                  error responses, error fills sent
-write field 2                    DENIED
+read field 2, index 5            Check-bit inversion mask, bits 6:0
+write field 2, index 5           Sets the check-bit inversion mask (OK). The next entry
+                                 write inverts these check bits and clears the mask.
+write field 2, other index       DENIED
 ===============================  ===========================================================
 
 A single-bit error in an entry read for a miss or over the ring is corrected
 and written back, and counted. A double-bit error is counted and the fetch gets
-an error fill. Counters are 32 bits, wrap, and clear on a core reset.
+an error fill. Counters are 32 bits, wrap, and clear on a core reset. The
+check-bit inversion mask lets software plant a single error (one mask bit) or
+a double error (two mask bits) in an entry to test this path. The staged low
+word and the mask clear on a core reset.
 
 7.4 L1.5 and slice registers (nodes 1 to 5)
 -------------------------------------------

@@ -43,6 +43,7 @@ package wb_pkg;
   localparam logic [3:0] STATUS_IN_RESET = 4'd2;
   localparam logic [3:0] STATUS_DENIED   = 4'd3;
   localparam logic [3:0] STATUS_BAD_ADDR = 4'd4;
+  localparam logic [3:0] STATUS_ECC      = 4'd5;
 
   // ---------------------------------------------------------------------------
   // Ring frame header (word 0 of a two-word frame)
