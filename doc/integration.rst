@@ -1,0 +1,242 @@
+===============================
+Whaleback-L1I integration notes
+===============================
+
+1. Design
+=========
+
+Whaleback-L1I is delivered as one hard block, ``whaleback_l1i``, the
+instruction cache of one four-core shader cluster. A chip carries one block
+for each cluster. The block is about 600 x 300 um in ASAP7 (estimate), routes
+its signals on M1 to M7 and is fed on M9 from the bumps above it. Everything
+seen at its ports and registers is specified in the interface specification,
+and the floorplan and clocking are given in the plan. These notes collect what
+the chip and its software must provide around the block.
+
+The pins lie on the edges below, so that each core's ports face the slice that
+serves it.
+
+=====  ==============================================================================
+Edge   Ports
+=====  ==============================================================================
+North  Fetch and drain ports of cores 0 and 1, each over its slice.
+South  Fetch and drain ports of cores 2 and 3, each over its slice.
+West   AXI4 ports in the middle of the edge. Clocks, resets, ring and scan
+       ports just above and below them.
+East   None.
+=====  ==============================================================================
+
+2. Clocks and resets
+====================
+
+The clocks and resets must meet the requirements below.
+
+==============  ================================================================================
+Signal          Requirement
+==============  ================================================================================
+``clk``         1.125 GHz. The fetch, drain and AXI budgets are measured from the edge at this
+                pin, so the chip must clock the cores and the fabric port in phase with it.
+                The block's insertion delay is given in its Liberty views.
+``ring_clk``    200 MHz, asynchronous to ``clk``.
+``rst_n``       May be asserted asynchronously at any time and is released through a
+                synchronizer inside the block. ``clk`` must run while it is low, for at least
+                as many cycles as the block's reset tree is deep (not yet fixed).
+``ring_rst_n``  The same in the ring domain, with ``ring_clk`` running.
+``scan_en``     Held low in functional operation.
+==============  ================================================================================
+
+Each reset may be used alone, and the outcome of each is given in the interface
+specification, section 9. After ``rst_n`` is released, the block clears its
+tags and sets every program table entry to ``FREE``. Until this ends,
+``fetch_req_ready`` stays low and the ring answers IN_RESET. The time it takes
+is not yet measured. Because all entries are ``FREE`` afterwards, software must
+load its programs again after each core reset before the cores fetch.
+
+3. AXI4 read master
+===================
+
+The block reads lines from the L2 fabric over one AXI4 read master on ``clk``.
+It issues only reads of two 32-byte beats at 64-byte aligned addresses, with
+up to 16 outstanding under IDs 0 to 15. It accepts read data of different IDs
+interleaved and in any order, and it may hold ``axi_rready`` low. An error
+response on either beat turns the line into an error fill. The signals are
+specified in the interface specification, section 6.
+
+The fabric's side of this port must be reset with ``rst_n``, as AXI4 requires
+for both sides of an interface. When ``rst_n`` is asserted, the block forgets
+the reads in flight and reuses their IDs after the reset. A fabric that kept
+such a read would return its data under an ID that now names a new read, and
+the block would install it as another program's line. While ``rst_n`` is low,
+``axi_arvalid`` and ``axi_rready`` are low.
+
+The block never writes memory. The rules that software must keep for the
+memory behind a handle are given in the interface specification, section 3.
+
+4. Fetch and drain ports
+========================
+
+Core c owns fetch ports 4c to 4c+3 and drain port c. The ports are specified in
+the interface specification, sections 4 and 5. A core must meet the following
+rules.
+
+* It holds the handle, offset and warp tag stable while ``fetch_req_valid`` is
+  high and ``fetch_req_ready`` is low.
+* It does not present a warp tag that is still outstanding on the same port.
+* It accepts a response on each of its ports in each cycle, because responses
+  have no back-pressure.
+* It raises ``drain_ack`` once it runs no warp of the handle on
+  ``drain_req_handle``. A one-cycle pulse and a held level both serve.
+
+5. Register ring
+================
+
+The ring connects the host to six nodes in a daisy chain: the program table
+(node 0), the L1.5 (node 1) and slices 0 to 3 (nodes 2 to 5). The host drives
+``ring_in`` and receives ``ring_out`` on ``ring_clk``. A frame is a header word
+followed by a data word in the next ring cycle, and frames may follow each
+other with no gap. The header, the operations and the statuses are specified in
+the interface specification, section 7.
+
+The host must keep the following rules.
+
+1. It sends the two words of a frame in consecutive ring cycles.
+2. It takes a word from ``ring_out`` in each ring cycle in which
+   ``ring_out_valid`` is high, because the ring has no back-pressure.
+3. It gives each command a tag and matches the response by that tag. Each
+   command receives one response, and responses from different nodes can
+   return in any order.
+4. It keeps at most one command outstanding at each node. A command that
+   reaches a busy node is answered BUSY and is not executed, and must be sent
+   again.
+5. It sends a command again while it is answered IN_RESET. This status lasts
+   until the unit's core domain has left reset and finished initializing.
+6. It writes a program table entry as field 0 and then field 1 of the same
+   handle, with no other field 0 write to node 0 between them, because node 0
+   stages one low word for the next field 1 write.
+7. After ``ring_rst_n`` is released, it starts sending at the time given in
+   the interface specification, section 9. A command cut off by the ring reset
+   can leave its node answering BUSY for a short time.
+
+A command to node 6 or 7 comes back unchanged, which lets the host test the
+ring path.
+
+6. Programs and handle retirement
+=================================
+
+6.1 Loading a program
+---------------------
+
+A program is made fetchable by writing its entry while the handle is ``FREE``.
+Field 0 carries the low 32 bits of the physical line base. Field 1 carries the
+upper base bits, the length in lines and the state ``VALID``. The cores may
+fetch with the handle once the field 1 write has been answered OK.
+
+6.2 Retiring a handle
+---------------------
+
+A handle is reused for another program only through a retirement, which the
+software runs as follows.
+
+1. Stop launching warps that use handle H.
+2. Send a retire command for H to node 0. OK means that the retirement has
+   started. BUSY means that another retirement runs, and the command must be
+   sent again later. DENIED means that H is not ``VALID``.
+3. The block asks each core to drain H through its drain port, and each core
+   acknowledges once it runs no warp of H. The block then drops the lines of H
+   from the slices and the L1.5.
+4. Read the retirement status of node 0 (field 2, index 0) until bit 31 is
+   clear, or read the entry of H until its state is ``FREE``.
+5. The program's memory may then be reused, and H may be loaded with a new
+   program.
+
+Fetches of H that are still in flight after a core's acknowledge are answered
+normally or with an error fill. A core reset ends any retirement, since all
+entries are ``FREE`` after it.
+
+6.3 Erratum and workaround
+--------------------------
+
+The frozen design has one known erratum (the interface specification, section
+8.1). A fetch of H that still waits in a slice after its core has acknowledged
+the drain, such as a fetch of a stopped warp, can have its line installed after
+the slice's walk. Once H holds another program, a fetch can hit that stale
+line and return the old program's instructions. The fix is a change to the
+fetch slice, delivered as an ECO.
+
+Until the ECO is in place, either of the following avoids the erratum.
+
+* Reuse a handle only for the same program image, so that a stale line still
+  holds the right instructions.
+* Let each core acknowledge a drain only after all fetches that it issued with
+  the handle have been answered. No fill of the handle then waits in a slice
+  after the acknowledge. This workaround is derived from the erratum's
+  condition and is not yet covered by a test.
+
+7. Scan
+=======
+
+The block has 14 scan chains on ``scan_in`` and ``scan_out`` with ``scan_en``
+as the shift enable. Their assignment to levels and clock domains is given in
+the interface specification, section 11. Shift runs with ``scan_en`` high and
+both clocks at 100 MHz, because chain 13 is clocked by ``ring_clk``. The clock
+gates pass the clock while ``scan_en`` is high. Only the shift and functional
+modes are timed, so capture runs in the functional mode with ``scan_en`` low.
+
+Each chain inverts the data at each stage, because the kit's scan flip-flop
+has only an inverted output. The chain lengths and flip-flop order come from
+stitching and are delivered with the netlist. The chains are not yet stitched,
+and until they are, ``scan_out`` is driven low.
+
+8. Timing and electrical
+========================
+
+The budgets at the block's pins are listed in the plan, section 9, and the
+constraints carry them (``constraints/whaleback_l1i_func.sdc`` and
+``constraints/whaleback_l1i_shift.sdc``). An input budget is the time after the
+``clk`` edge at the block's pin at which the chip delivers the signal, and an
+output budget is the time that the chip needs after that edge. The budgets
+hold at SS (0.63 V, 100 C) with OCV, and hold is also met at FF (0.77 V, 0 C).
+
+Inputs are assumed to be driven by ``BUFx2_ASAP7_75t_R`` and outputs to drive
+4 fF. A chip that drives an input more weakly or loads an output more
+heavily must add a buffer at the pin. Each port of the block passes a
+buffer placed in a 5 um strip along the block's edge.
+
+9. Power
+========
+
+The block has one supply (``VDD``) and one ground (``VSS``). It is fed on M9
+from a bump grid of 50 um pitch for each rail, and each bump is modelled as the
+strap points under a 16 um pad. The static IR drop from the bumps to any cell
+stays within 3% of each rail (the plan, section 10). The drop of the chip's
+supply network up to the bumps is not part of this figure. The macros draw
+206 mW (estimate), and the logic power is not yet measured.
+
+10. Hand-off views
+==================
+
+Each level (``whaleback_l1i``, ``fetch_slice`` and ``program_table``) is
+delivered as the views below, for the frozen design and again for the ECO
+design. The ECO keeps the outline and the pins, so its LEF is the frozen one.
+The partition budgets stand in the partitions' constraints and the pin orders
+in their floorplan scripts. The Makefile builds only working views so far,
+and no hand-off view has been built.
+
+=====================  ===============================  =============================  =====================================
+View                   Corners or modes                 Make target                    State
+=====================  ===============================  =============================  =====================================
+LEF abstract                                            ``abstract-fetch_slice``,      partitions only, from the placed
+                                                        ``abstract-program_table``     database for the top floorplan. No
+                                                                                       target for the top or the routed
+                                                                                       database yet.
+Liberty timing view    SS 0.63 V 100 C, TT 0.70 V       the same targets               SS and FF of the partitions only,
+                       25 C, FF 0.77 V 0 C                                             from the placed database. No TT view
+                                                                                       and no target for the top yet.
+Gate-level netlist                                      ``place-LEVEL``                placed netlist only. No target for
+                                                                                       the routed netlist yet.
+SPEF                   SS, TT, FF                       none yet                       not built
+SDC                    ``func``, ``shift``              none needed                    ``constraints/LEVEL_func.sdc`` and
+                                                                                       ``constraints/LEVEL_shift.sdc``,
+                                                                                       still being written
+GDS                                                     none yet                       not built
+=====================  ===============================  =============================  =====================================
