@@ -107,7 +107,11 @@ back-pressure on responses. A core must not present a warp tag that is still
 outstanding on the same port.
 
 A request transferred in cycle ``t`` that hits without contention gives its
-response in cycle ``t + 5``, the bound set by the architecture. Each port's
+response in cycle ``t + 5``, the bound set by the architecture. Contention is
+another port's fetch to the same bank, a fill install or walk step on the bank,
+a replay of the same port, or a miss queue too full to take the fetch if it
+missed: while fewer than two miss-queue entries are free, new fetches wait in
+their port's request register, hits included. Each port's
 request register has two entries, so a port can transfer a request in every
 cycle while its fetches flow. Response order is free between ports and between
 the warps of one port.
@@ -330,15 +334,17 @@ word and the mask clear on a core reset.
 7.4 L1.5 and slice registers (nodes 1 to 5)
 -------------------------------------------
 
-These nodes have only status registers (field 2), which read as follows. Every
-write is DENIED, and other fields and operations are BAD_ADDRESS, as is an
-index above 4.
+These nodes have only status registers (field 2), which read as follows. A
+write to any field or index is DENIED. A read of another field, of an index
+above 4, or a retire command is BAD_ADDRESS. Each fetch is counted once, by
+its first lookup, so hits and misses add up to the fetches served; replays are
+not counted. Counters may lag their events by a few cycles.
 
 =====  ==============================  =======================================
 Index  L1.5 (node 1)                   Slice (nodes 2 to 5)
 =====  ==============================  =======================================
-0      bit 0: initialized              bit 0 initialized, bit 1 retirement
-                                       seen, bit 2 drained, bit 3 walk done
+0      bit 0: initialized              bit 0 initialized, bit 1 a retirement
+                                       runs, bit 2 drained, bit 3 walk done
 1      lookups                         fetches that hit
 2      hits                            fetches that missed
 3      misses                          fill-buffer lines allocated
@@ -439,14 +445,16 @@ Signal                 Dir    Width  Description
 ``retire_valid``       in     1      A retirement of ``retire_handle`` runs
 ``retire_handle``      in     10
 ``retire_free``        in     1      One-cycle pulse at the end of the retirement
-``retire_drained``     out    1      The core has acknowledged (held until retire_valid
-                                     falls)
-``retire_done``        out    1      The walk has ended (held until retire_valid falls)
+``retire_drained``     out    1      The core has acknowledged (held until the cycle
+                                     after retire_valid falls)
+``retire_done``        out    1      The walk has ended (held until the cycle after
+                                     retire_valid falls)
 ``reg_*``, init_done   \-     \-     Register interface, section 10.3
 =====================  =====  =====  =======================================================
 
 A slice takes a beat whose handle and line match a fill-buffer line that
-waits for them, and ignores all others. Beats arrive at most one a cycle with
+waits for them, and ignores all others. Every fill, an error fill too, sends
+both beats, because a fill-buffer line completes only when it has both. Beats arrive at most one a cycle with
 no back-pressure. From ``miss_valid`` and ``miss_ready`` both high to the first
 beat of an L1.5 hit at the slice's fill port, at most 8 cycles pass without
 contention. ``retire_valid`` falls in the cycle after the ``retire_free``
