@@ -252,7 +252,7 @@ Bits      Field   Meaning
 
 A command's data word holds the write data (0 for other operations). A
 response echoes node, op, field, index and tag, and its data word holds the
-read data (0 for other operations and for any status but OK).
+read data (0 for other operations and for any status but OK and ECC_ERROR).
 
 ======  =============  ====================================================
 Code    Status         Meaning
@@ -315,18 +315,25 @@ write field 1, index H           If H is ``FREE`` (or uncorrectable) and the wri
 retire, index H                  If a retirement runs: BUSY. If H is not ``VALID``: DENIED.
                                  Otherwise H becomes ``RETIRING`` and its retirement
                                  starts (OK at the start, not at the end).
-read field 2, index 0            Retirement status: bit 31 running, bits 9:0 handle
+read field 2, index 0            Retirement status: bit 31 running, bits 9:0 the running
+                                 or last retired handle
 read field 2, index 1 to 4       Counters: corrected entries, uncorrectable entries, AXI
                                  error responses, error fills sent
 read field 2, index 5            Check-bit inversion mask, bits 6:0
 write field 2, index 5           Sets the check-bit inversion mask (OK). The next entry
                                  write inverts these check bits and clears the mask.
-write field 2, other index       DENIED
+write field 2, index 0 to 4      DENIED
+other fields, indexes, ops       BAD_ADDRESS
 ===============================  ===========================================================
 
+The end of a retirement writes the entry ``FREE`` and keeps its base and
+length. A written length above 4096 is stored as written and acts as 4096.
 A single-bit error in an entry read for a miss or over the ring is corrected
 and written back, and counted. A double-bit error is counted and the fetch gets
-an error fill. Counters are 32 bits, wrap, and clear on a core reset. The
+an error fill. Counters are 32 bits, wrap, and clear on a core reset. The uncorrectable
+counter counts every read that finds such an error, the AXI error counter every
+beat with an error response, and the error-fill counter every line sent as an
+error fill. The
 check-bit inversion mask lets software plant a single error (one mask bit) or
 a double error (two mask bits) in an entry to test this path. The staged low
 word and the mask clear on a core reset.
@@ -365,9 +372,10 @@ the slices and the L1.5 have walked their tags and dropped its lines.
    back with the handle's ways cleared) and reports done.
 3. Misses of the handle are served normally until all four slices have
    reported drained, and answered with error fills from then on. Once all four
-   have reported drained and no AXI read of the handle is outstanding, the L1.5
-   walks its 256 sets. Program table fills of a ``RETIRING`` handle are not
-   installed in the L1.5.
+   have reported drained and no merge-table entry or table lookup of the handle
+   remains, the L1.5 walks its 256 sets. Program table fills of the handle are
+   not installed in the L1.5 from two cycles after the retire command reaches
+   the table, reads started before it included.
 4. When the L1.5 and all slices report done, no request of the handle remains
    in the merge table or on the path from the slices to the program table, no
    L1.5 read or fill beat of the handle is in flight, and the slices have had
@@ -486,8 +494,8 @@ Signal                  Dir    Width  Description
 ``retire_free``         out    1
 ``retire_drained``      in     4      One bit a slice
 ``retire_done``         in     4
-``l15_walk_valid``      out    1      The L1.5 walks ``retire_handle`` (held until done
-                                      is seen)
+``l15_walk_valid``      out    1      The L1.5 walks ``retire_handle`` (held until the
+                                      cycle after ``retire_free``)
 ``l15_walk_done``       in     1      Held until ``l15_walk_valid`` falls
 ``retire_path_quiet``   in     1      No miss, L1.5 lookup, program table request, L1.5
                                       read or fill beat of ``retire_handle`` is in flight
@@ -496,7 +504,10 @@ Signal                  Dir    Width  Description
 
 The program table merges a miss into a merge-table entry of the same handle
 and line only until that entry's first beat has been sent toward the
-broadcast. A later miss of that line gets an entry and an AXI read of its own,
+broadcast (a miss that reaches the table in the cycle the first beat is sent
+still merges, since its slice allocated its line earlier). Error fills merge
+only with error fills. A later miss of that line gets an entry and an AXI read
+of its own,
 so a slice that allocated its line after beat 0 passed still receives both
 beats. Program table fills of an error fill have ``pt_fill_install`` low, as
 do fills of a ``RETIRING`` handle. The end of a retirement waits until
@@ -524,7 +535,9 @@ reads the two beat macros of the hit way in consecutive cycles. A miss goes to
 the program table. A lookup that misses is compared with program table
 installs in flight, and a match waits and looks up again. A program table fill
 with ``pt_fill_install`` high writes the victim way's tag invalid with its first
-beat and the new tag after its second. The victim way is reserved from the
+beat and the new tag after its second, only if both beats have
+``pt_fill_install`` high and ``pt_fill_error`` low (an error response can come
+on the second beat alone). The victim way is reserved from the
 first beat to the second and is not chosen by another fill meanwhile. When
 every way of the set is reserved, the fill is broadcast without being
 installed. L1.5 read data and program table fills share the broadcast, one

@@ -79,6 +79,7 @@ module program_table
   logic [HANDLE_W-1:0]  command_handle;
   logic                 command_high;
   logic [ENTRY_W-1:0]   command_entry;
+  logic [CHECK_W-1:0]   command_inject;
   logic                 command_grant;
   logic                 command_done;
   logic [3:0]           command_status;
@@ -169,6 +170,7 @@ module program_table
     .command_handle        (command_handle),
     .command_high          (command_high),
     .command_entry         (command_entry),
+    .command_inject        (command_inject),
     .command_grant         (command_grant),
     .command_done          (command_done),
     .command_status        (command_status),
@@ -330,6 +332,7 @@ module program_table
     .command_handle    (command_handle),
     .command_high      (command_high),
     .command_entry     (command_entry),
+    .command_inject    (command_inject),
     .command_grant     (command_grant),
     .command_done      (command_done),
     .command_status    (command_status),

@@ -26,6 +26,7 @@ module pt_registers
   output logic [HANDLE_W-1:0]  command_handle,
   output logic                 command_high,
   output logic [ENTRY_W-1:0]   command_entry,
+  output logic [CHECK_W-1:0]   command_inject,
   input  logic                 command_grant,
   input  logic                 command_done,
   input  logic [3:0]           command_status,
@@ -52,6 +53,8 @@ module pt_registers
   logic [9:0]           index;
   logic [31:0]          wdata;
   logic [31:0]          staged_low;
+  logic [CHECK_W-1:0]   inject_mask;
+  logic                 set_inject;
 
   logic [31:0]          corrected_count;
   logic [31:0]          uncorrectable_count;
@@ -102,6 +105,7 @@ module pt_registers
   always_comb begin
     table_command = 1'b0;
     stage_low     = 1'b0;
+    set_inject    = 1'b0;
     table_op      = TABLE_READ;
     local_status  = STATUS_BAD_ADDR;
     local_rdata   = '0;
@@ -110,14 +114,15 @@ module pt_registers
         if (field == FIELD_ENTRY_LO || field == FIELD_ENTRY_HI) begin
           table_command = 1'b1;
           table_op      = TABLE_READ;
-        end else if (field == FIELD_STATUS && index <= 10'd4) begin
+        end else if (field == FIELD_STATUS && index <= 10'd5) begin
           local_status = STATUS_OK;
           case (index[2:0])
             3'd0:    local_rdata = {retire_running, 21'd0, retire_handle};
             3'd1:    local_rdata = corrected_count;
             3'd2:    local_rdata = uncorrectable_count;
             3'd3:    local_rdata = axi_error_count;
-            default: local_rdata = error_fill_count;
+            3'd4:    local_rdata = error_fill_count;
+            default: local_rdata = {25'd0, inject_mask};
           endcase
         end
       end
@@ -128,6 +133,9 @@ module pt_registers
         end else if (field == FIELD_ENTRY_HI) begin
           table_command = 1'b1;
           table_op      = TABLE_WRITE;
+        end else if (field == FIELD_STATUS && index == 10'd5) begin
+          set_inject   = 1'b1;
+          local_status = STATUS_OK;
         end else if (field == FIELD_STATUS && index <= 10'd4) begin
           local_status = STATUS_DENIED;
         end
@@ -147,6 +155,7 @@ module pt_registers
   assign command_handle = index;
   assign command_high   = (field == FIELD_ENTRY_HI);
   assign command_entry  = {wdata[21:20], wdata[18:6], wdata[5:0], staged_low};
+  assign command_inject = inject_mask;
 
   // ---------------------------------------------------------------------------
   // Staged low word
@@ -156,6 +165,21 @@ module pt_registers
       staged_low <= '0;
     end else if (local_answer && stage_low) begin
       staged_low <= wdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Check-bit inversion mask
+  // ---------------------------------------------------------------------------
+  // Software plants an ECC error with it. The entry write that uses the mask
+  // clears it, so each planted error needs its own write of the mask.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_mask <= '0;
+    end else if (local_answer && set_inject) begin
+      inject_mask <= wdata[CHECK_W-1:0];
+    end else if (command_done && op == OP_WRITE && command_status == STATUS_OK) begin
+      inject_mask <= '0;
     end
   end
 

@@ -22,6 +22,7 @@ module pt_table
   input  logic [HANDLE_W-1:0]  command_handle,
   input  logic                 command_high,
   input  logic [ENTRY_W-1:0]   command_entry,
+  input  logic [CHECK_W-1:0]   command_inject,
   output logic                 command_grant,
   output logic                 command_done,
   output logic [3:0]           command_status,
@@ -62,6 +63,7 @@ module pt_table
   logic                 write_valid;
   logic [HANDLE_W-1:0]  write_handle;   // handle of the operation that left stage D
   logic [ENTRY_W-1:0]   write_entry;
+  logic [CHECK_W-1:0]   write_inject;
   logic                 recent_valid;
   logic [HANDLE_W-1:0]  recent_handle;
   logic [ENTRY_W-1:0]   recent_entry;
@@ -191,7 +193,7 @@ module pt_table
 
   // write_entry resets to zero, which is the FREE row that initialization
   // writes into all four macros at once.
-  assign macro_wdata = {{(ROW_W - CODE_W){1'b0}}, ecc_check(write_entry), write_entry};
+  assign macro_wdata = {{(ROW_W - CODE_W){1'b0}}, ecc_check(write_entry) ^ write_inject, write_entry};
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     assign macro_ce[m] = init_active || (access_valid && access_macro == 2'(m));
@@ -384,12 +386,14 @@ module pt_table
     if (!rst_n) begin
       write_valid  <= 1'b0;
       write_entry  <= '0;
+      write_inject <= '0;
       recent_valid <= 1'b0;
     end else begin
       write_valid  <= d_valid && write_next;
       recent_valid <= write_valid;
       if (d_valid && write_next) begin
-        write_entry <= write_next_entry;
+        write_entry  <= write_next_entry;
+        write_inject <= (d_op == TABLE_WRITE) ? command_inject : '0;
       end
     end
   end
