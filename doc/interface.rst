@@ -499,7 +499,8 @@ Signal                  Dir    Width  Description
 ``l15_walk_done``       in     1      Held until ``l15_walk_valid`` falls
 ``retire_path_quiet``   in     1      No miss, L1.5 lookup, program table request, L1.5
                                       read or fill beat of ``retire_handle`` is in flight
-                                      in the top or at a slice's miss port
+                                      in the top or at a slice's miss port, as it was two
+                                      cycles earlier
 ======================  =====  =====  ======================================================
 
 The program table merges a miss into a merge-table entry of the same handle
@@ -510,7 +511,8 @@ only with error fills. A later miss of that line gets an entry and an AXI read
 of its own,
 so a slice that allocated its line after beat 0 passed still receives both
 beats. Program table fills of an error fill have ``pt_fill_install`` low, as
-do fills of a ``RETIRING`` handle. The end of a retirement waits until
+do fills of a ``RETIRING`` handle. The program table sends beat 0 of a line
+before its beat 1, as the fabric delivers them. The end of a retirement waits until
 ``retire_path_quiet`` has been high for 4 consecutive cycles, which covers the
 slices' handling of beats already delivered.
 
@@ -540,8 +542,14 @@ beat and the new tag after its second, only if both beats have
 on the second beat alone). The victim way is reserved from the
 first beat to the second and is not chosen by another fill meanwhile. When
 every way of the set is reserved, the fill is broadcast without being
-installed. L1.5 read data and program table fills share the broadcast, one
-beat a cycle, and neither can wait forever.
+installed. Fills of the handle being walked are not installed either. L1.5
+read data and program table fills share the broadcast, one beat a cycle, and
+neither can wait forever. Each lookup, fill beat and walk step holds the L1.5
+for two cycles, so a walk takes at least 512 cycles.
+
+The L1.5 counters count every tag lookup, repeats after a wait included
+(lookups), the lookups that hit (hits), the requests sent to the program table
+(misses) and the installs completed (lines installed).
 
 11. Test
 ========
