@@ -1,0 +1,6 @@
+#!/bin/sh
+# ============================================================================
+# stage_summary.sh : closing lines of one layout stage
+# ============================================================================
+
+grep -h -E '^(outline|scan|stage|timing|area|utilization|FLOW)' "$1" || true
