@@ -1,0 +1,178 @@
+# ============================================================================
+# Makefile : Whaleback-L1I build, flow and checks
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+BUILD       := build
+THREADS     ?= 6
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
+
+LEVELS     := fetch_slice program_table whaleback_l1i
+PARTITIONS := fetch_slice program_table
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+# File lists come from the design descriptions that sign-off reads too.
+json_files  = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+fetch_slice_FILES    ?= $(call json_files,designs/fetch_slice.json)
+fetch_slice_MACROS   := fakeram_256x128 fakeram7_128x64
+fetch_slice_BLOCKS   :=
+fetch_slice_CLOCKS   := clk
+fetch_slice_RESETS   := rst_n
+
+program_table_FILES  ?= $(call json_files,designs/program_table.json)
+program_table_MACROS := fakeram_256x64
+program_table_BLOCKS :=
+program_table_CLOCKS := clk
+program_table_RESETS := rst_n
+
+whaleback_l1i_FILES  ?= $(call json_files,design.json)
+whaleback_l1i_MACROS := fakeram7_256x256 fakeram_256x64
+whaleback_l1i_BLOCKS := fetch_slice program_table
+whaleback_l1i_CLOCKS := clk ring_clk
+whaleback_l1i_RESETS := rst_n ring_rst_n
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Model and testbench fragments
+# ----------------------------------------------------------------------------
+# Each folder's own make fragment is included here, one line a folder.
+-include model/model.mk
+
+ifeq ($(wildcard model/model.mk),)
+.PHONY: model
+model:
+	@echo "model/model.mk is missing, so there is no model to check"; exit 1
+endif
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+.SECONDEXPANSION:
+
+$(BUILD)/%/synth.v: $$($$*_FILES) constraints/%.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,$*,constraints/$*.sdc)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage starts from the database of the one before. The top floorplan
+# reads the partitions' abstracts, written from their placed databases.
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/%/floorplan.tcl flow/%/setup.tcl $(FLOW_LIB) \
+                          $$(foreach b,$$($$*_BLOCKS),$(BUILD)/$$(b)/$$(b).lef)
+	$(call layout,$*,flow/$*/floorplan.tcl,floorplan)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb flow/place.tcl $(FLOW_LIB)
+	$(call layout,$*,flow/place.tcl,place)
+
+$(BUILD)/%/clock.odb: $(BUILD)/%/place.odb flow/%/clock.tcl $(FLOW_LIB)
+	$(call layout,$*,flow/$*/clock.tcl,clock)
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/clock.odb flow/%/eco.tcl $(FLOW_LIB)
+	$(call layout,$*,flow/$*/eco.tcl,eco)
+
+$(BUILD)/fetch_slice/fetch_slice.lef: $(BUILD)/fetch_slice/place.odb flow/abstract.tcl
+	$(call layout,fetch_slice,flow/abstract.tcl,abstract_fast,CORNER=fast)
+	$(call layout,fetch_slice,flow/abstract.tcl,abstract_typical,CORNER=typical)
+	$(call layout,fetch_slice,flow/abstract.tcl,abstract_slow,CORNER=slow)
+
+$(BUILD)/program_table/program_table.lef: $(BUILD)/program_table/place.odb flow/abstract.tcl
+	$(call layout,program_table,flow/abstract.tcl,abstract_fast,CORNER=fast)
+	$(call layout,program_table,flow/abstract.tcl,abstract_typical,CORNER=typical)
+	$(call layout,program_table,flow/abstract.tcl,abstract_slow,CORNER=slow)
+
+.PHONY: $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) clock-$(l) eco-$(l))
+$(foreach l,$(LEVELS),$(eval synth-$(l): $(BUILD)/$(l)/synth.v))
+$(foreach l,$(LEVELS),$(eval floorplan-$(l): $(BUILD)/$(l)/floorplan.odb))
+$(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/place.odb))
+$(foreach l,$(LEVELS),$(eval clock-$(l): $(BUILD)/$(l)/clock.odb))
+$(foreach l,$(LEVELS),$(eval eco-$(l): $(BUILD)/$(l)/eco.odb))
+
+.PHONY: abstract-fetch_slice abstract-program_table
+abstract-fetch_slice:   $(BUILD)/fetch_slice/fetch_slice.lef
+abstract-program_table: $(BUILD)/program_table/program_table.lef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+.PHONY: equiv-fetch_slice
+equiv-fetch_slice: $(BUILD)/fetch_slice/place.odb
+	$(call equivalence,fetch_slice,$(BUILD)/fetch_slice/place.v)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The top's early run reads its synthesized netlist, with the partitions'
+# views of their placed databases.
+early_input = $(if $(filter whaleback_l1i,$(1)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/place.def)
+
+.PHONY: bench $(foreach l,$(LEVELS),bench-$(l) early-$(l))
+bench: $(foreach l,$(LEVELS),bench-$(l))
+
+$(foreach l,$(LEVELS),bench-$(l)):
+	signoff run signoff/$(@:bench-%=%).toml -j $(THREADS) --only lock,design,bench \
+	  --out $(BUILD)/signoff/$(@:bench-%=%).bench
+
+early-fetch_slice:   $(BUILD)/fetch_slice/place.odb
+early-program_table: $(BUILD)/program_table/place.odb
+early-whaleback_l1i: $(BUILD)/whaleback_l1i/synth.v $(BUILD)/fetch_slice/fetch_slice.lef \
+                     $(BUILD)/program_table/program_table.lef
+
+$(foreach l,$(LEVELS),early-$(l)):
+	signoff run signoff/$(@:early-%=%).toml -j $(THREADS) --early $(call early_input,$(@:early-%=%)) \
+	  --out $(BUILD)/signoff/$(@:early-%=%).early
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+.PHONY: check-floorplan check-floorplan-fault $(foreach p,$(PARTITIONS),check-floorplan-$(p))
+check-floorplan: check-floorplan-fetch_slice
+
+$(foreach p,$(PARTITIONS),check-floorplan-$(p)): check-floorplan-%: $(BUILD)/%/place.def
+	python3 flow/check_floorplan.py $* $(BUILD)/$*/place.def
+
+# The case is a cut-down placed slice with four planted faults. The check must
+# fail on it and name each of them.
+check-floorplan-fault:
+	@mkdir -p $(BUILD)
+	@python3 flow/check_floorplan.py fetch_slice tests/cases/floorplan_bad.def > $(BUILD)/check_floorplan_fault.log; \
+	  status=$$?; cat $(BUILD)/check_floorplan_fault.log; \
+	  test $$status -eq 1 && \
+	  grep -q 'stands in E' $(BUILD)/check_floorplan_fault.log && \
+	  grep -q 'cells lie in the 10.00 um channel' $(BUILD)/check_floorplan_fault.log && \
+	  grep -q 'fetch_req_valid\[1\] lies on the south edge' $(BUILD)/check_floorplan_fault.log && \
+	  grep -q 'not swapped for scan flops' $(BUILD)/check_floorplan_fault.log && \
+	  echo "check-floorplan-fault: the check refused the case as it should"
+
+$(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	.ci/run
+
+# ----------------------------------------------------------------------------
+# Help and cleaning
+# ----------------------------------------------------------------------------
+.PHONY: help clean
+help:
+	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | clock-LEVEL   (LEVEL: $(LEVELS))"
+	@echo "make bench | early-LEVEL | equiv-fetch_slice | check-floorplan | ci | model"
+
+clean:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)/*)

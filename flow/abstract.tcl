@@ -1,0 +1,27 @@
+# ============================================================================
+# abstract.tcl : LEF and Liberty views of a placed partition
+# ============================================================================
+
+source flow/$::env(LEVEL)/setup.tcl
+
+# One corner a session: with both loaded, the fast view would carry the slow
+# clock-to-output and hide hold misses at the top.
+set corner $::env(CORNER)
+read_kit_libs $::macros $::blocks $corner
+load_stage place
+
+# The views are written without the port drivers, which would otherwise be
+# counted into every arc.
+set sdc_mode abstract
+read_constraints constraints/$::level.sdc
+set_kit_parasitics
+estimate_parasitics -placement
+
+write_timing_model -corner $corner -library_name ${::level}_$corner build/$::level/${::level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers build/$::level/$::level.lef
+}
+
+if {[llength $::stage_faults]} {
+  exit 1
+}

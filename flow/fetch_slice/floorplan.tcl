@@ -1,0 +1,105 @@
+# ============================================================================
+# floorplan.tcl : fetch slice outline, macros, pins, taps, grid and scan
+# ============================================================================
+
+source flow/fetch_slice/setup.tcl
+
+read_kit_lefs $::macros $::blocks
+read_kit_libs $::macros $::blocks slow
+read_verilog build/fetch_slice/synth.v
+link_design fetch_slice
+read_constraints constraints/fetch_slice.sdc
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Each bank is a row of two mirrored data pairs and its tag copy, bank 0 on
+# the west and bank 1 on the east, with the logic between them. The logic is
+# as wide as 54% utilization of the final database asks, and at least as wide
+# as the fetch pins need.
+set data [macros_of fakeram_256x128]
+set tags [macros_of fakeram7_128x64]
+lassign [master_size fakeram_256x128] data_width data_height
+lassign [master_size fakeram7_128x64] tag_width tag_height
+
+set pair_width [expr {2 * $data_width + $pin_channel}]
+set bank_width [expr {2 * $pair_width + 4 * $keep_out + $tag_width + $keep_out}]
+set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+
+set cell_area   [expr {([standard_cell_area] + [scan_growth]) * $final_growth}]
+set blocked     [expr {8 * ($data_width + 2 * $keep_out) * ($data_height + 2 * $keep_out) \
+                     + 2 * ($tag_width + 2 * $keep_out) * ($tag_height + 2 * $keep_out) \
+                     + 4 * $pin_channel * $data_height + 4 * 2 * $keep_out * $data_height}]
+set core_width  [expr {($cell_area / $utilization + $blocked) / $core_height}]
+set core_width  [expr {max($core_width, 2 * $bank_width + $logic_least)}]
+set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+
+set x0 $core_margin
+set y0 $core_margin
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+                     -die_area  [list 0 0 [expr {$x1 + $core_margin}] $die_height] \
+                     -core_area [list $x0 $y0 $x1 $y1]
+source $::platform/openRoad/make_tracks.tcl
+
+puts [format "outline: core %.2f x %.2f um, cell area %.0f um2" $core_width $core_height $cell_area]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set data_y [expr {$y0 + [snap [expr {($core_height - $data_height) / 2}] $row_height]}]
+set tag_y  [expr {$y0 + [snap [expr {($core_height - $tag_height) / 2}] $row_height]}]
+
+# Bank 0 from the west edge: pairs, then the tag copy mirrored to face the logic.
+set x $x0
+foreach {west east} [lrange $data 0 3] {
+  set x [expr {[place_pair $west $east $x $data_y $pin_channel] + 2 * $keep_out}]
+}
+place_fixed [lindex $tags 0] $x $tag_y MY
+set logic_x0 [expr {$x + $tag_width + $keep_out}]
+
+# Bank 1 from the east edge, the mirror image of bank 0.
+set x $x1
+foreach {west east} [lrange $data 4 7] {
+  set x [expr {$x - $pair_width}]
+  place_pair $west $east $x $data_y $pin_channel
+  set x [expr {$x - 2 * $keep_out}]
+}
+set x [expr {$x - $tag_width}]
+place_fixed [lindex $tags 1] $x $tag_y R0
+set logic_x1 [expr {$x - $keep_out}]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# The core's fetch ports run along the north edge over the logic, port 0 to 3
+# from west to east with the drain ports in the middle. Everything toward the
+# top's centre (miss, fill, retirement, registers, clock, reset, scan) runs
+# along the south edge over the logic.
+set stretch [expr {($logic_x1 - $logic_x0) / 9.0}]
+foreach port {0 1 2 3} from {0 2 5 7} to {2 4 7 9} {
+  set_io_pin_constraint -pin_names [fetch_port_names $port] \
+    -region [edge_region top [expr {$logic_x0 + $from * $stretch}] [expr {$logic_x0 + $to * $stretch}]]
+}
+set_io_pin_constraint -pin_names [get_ports {drain_req_valid drain_req_handle* drain_ack}] \
+  -region [edge_region top [expr {$logic_x0 + 4 * $stretch}] [expr {$logic_x0 + 5 * $stretch}]]
+
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_* miss_* fill_* retire_* reg_* init_done}] \
+  -region [edge_region bottom $logic_x0 $logic_x1]
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
+
+# ----------------------------------------------------------------------------
+# Taps, grid and scan
+# ----------------------------------------------------------------------------
+# The strips above and below the data macros are thinner than the strap pitch
+# can reach, so their rows are cut with the keep-out.
+set strip [expr {max($data_y - $y0, $y1 - $data_y - $data_height)}]
+insert_taps $keep_out [expr {$strip + 0.01}] $empty_channel
+build_partition_grid $::macros
+
+puts "scan: [swap_scan_flops scan_en] flops swapped"
+connect_supplies
+
+save_stage floorplan

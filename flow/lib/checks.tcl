@@ -1,0 +1,114 @@
+# ============================================================================
+# checks.tcl : stage gates on constraints, macros and supplies
+# ============================================================================
+
+set ::stage_faults {}
+
+proc fault {text} {
+  puts "FLOW FAULT: $text"
+  lappend ::stage_faults $text
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Reading is captured so that a name or an exception that matches nothing
+# stops the stage instead of passing as a warning.
+proc read_constraints {file} {
+  sta::redirect_string_begin
+  read_sdc $file
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  foreach line [split $log "\n"] {
+    if {[regexp {not found|does nothing|matches nothing} $line]} {
+      fault "constraint: $line"
+    }
+  }
+}
+
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {[regexp {There (is|are) (\d+) unconstrained endpoint} $log -> verb count]} {
+    fault "$count unconstrained endpoints"
+  }
+  if {[regexp {There (is|are) (\d+) unclocked} $log -> verb count]} {
+    fault "$count unclocked register pins"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# A macro must lie inside the core, on the manufacturing grid, fixed, in one of
+# the orientations that keep its M4 pins horizontal, and apart from every other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid  [expr {int([[ord::get_db_tech] getManufacturingGrid])}]
+  set core  [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fault "macro $name is not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+      fault "macro $name stands in [$inst getOrient]"
+    }
+    if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+      fault "macro $name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fault "macro $name leaves the core"
+    }
+    foreach {other x0 y0 x1 y1} $boxes {
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        fault "macro $name overlaps $other"
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          fault "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+      }
+    }
+  }
+  if {$open > 10} {
+    fault "$open supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      fault "supply net $net: $message"
+    }
+  }
+}
+
+# A stage with faults is kept as STAGE_rejected for diagnosis, and the make
+# target fails.
+proc close_stage {stage} {
+  if {[llength $::stage_faults]} {
+    puts "FLOW FAULTS: [llength $::stage_faults]"
+    save_stage ${stage}_rejected
+    exit 1
+  }
+  save_stage $stage
+}

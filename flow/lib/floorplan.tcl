@@ -1,0 +1,174 @@
+# ============================================================================
+# floorplan.tcl : macro, keep-out, tap and grid procedures
+# ============================================================================
+
+set ::row_height  0.270
+set ::site_width  0.054
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command compare_inst_names $found]
+}
+
+proc compare_inst_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+proc master_size {master} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cell [[ord::get_db] findMaster $master]
+  return [list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]]
+}
+
+proc standard_cell_area {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  return $area
+}
+
+# Area that the swap of every DFFHQNx1 for an SDFHx1 will add.
+proc scan_growth {} {
+  set extra [expr {[lindex [master_size SDFHx1_ASAP7_75t_R] 0] - [lindex [master_size DFFHQNx1_ASAP7_75t_R] 0]}]
+  return [expr {[count_masters DFFHQNx1*] * $extra * $::row_height}]
+}
+
+proc count_masters {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# ----------------------------------------------------------------------------
+# Macros and keep-outs
+# ----------------------------------------------------------------------------
+proc place_fixed {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Two macros face each other across one pin channel: the west one is mirrored
+# (MY) so that its pins, drawn on the west edge, face east. Returns the x of
+# the pair's east edge.
+proc place_pair {west east x y channel {flip 0}} {
+  set width  [lindex [master_size [[$west getMaster] getName]] 0]
+  set height [lindex [master_size [[$west getMaster] getName]] 1]
+  set orientations [expr {$flip ? {R180 MX} : {MY R0}}]
+  place_fixed $west $x $y [lindex $orientations 0]
+  place_fixed $east [expr {$x + $width + $channel}] $y [lindex $orientations 1]
+  return [expr {$x + 2 * $width + $channel}]
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# Rows are cut a keep-out around every macro, and row pieces narrower than
+# the widest allowed empty channel are dropped: pin channels and the gaps
+# between macros then hold no cells. Taps stand 25 um apart, inside the kit's
+# 30 um reach even at the end of a short row.
+proc insert_taps {keep_out_x keep_out_y channel} {
+  tapcell -distance 25 \
+          -tapcell_master TAPCELL_ASAP7_75t_R \
+          -endcap_master  TAPCELL_ASAP7_75t_R \
+          -halo_width_x $keep_out_x -halo_width_y $keep_out_y \
+          -row_min_width $channel
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# M1 rails, M5 and M6 straps, and M5 over every macro onto its M4 supply
+# pins. The M6 straps are the partition's supply pins.
+proc build_partition_grid {macro_masters} {
+  connect_supplies
+  set_voltage_domain -name CORE -power VDD -ground VSS
+
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.500
+  add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+  add_pdn_connect -grid core -layers {M1 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+                  -halo {1 1 1 1} -grid_over_boundary
+  add_pdn_stripe  -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.500
+  add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
+
+  pdngen
+}
+
+# Standard-cell area (taps and ties included) over the rows that are left
+# once macros, their keep-outs and blocked channels are taken out.
+proc utilization {} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set rows  0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set area [expr {double([$box dx]) * [$box dy]}]
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} {
+        continue
+      }
+      set other [$blockage getBBox]
+      set dx [expr {min([$box xMax], [$other xMax]) - max([$box xMin], [$other xMin])}]
+      set dy [expr {min([$box yMax], [$other yMax]) - max([$box yMin], [$other yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set area [expr {$area - double($dx) * $dy}]
+      }
+    }
+    set rows [expr {$rows + $area}]
+  }
+  return [expr {[standard_cell_area] / ($rows / $dbu / $dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Pin names of one sub-core fetch port p, in request then response order.
+proc fetch_port_names {port} {
+  set names {}
+  foreach bus {fetch_req_valid fetch_req_ready fetch_rsp_valid fetch_rsp_error} {
+    lappend names "$bus\[$port\]"
+  }
+  foreach {bus width} {fetch_req_handle 10 fetch_req_offset 14 fetch_req_warp 6 fetch_rsp_warp 6 fetch_rsp_data 128} {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend names "$bus\[[expr {$port * $width + $bit}]\]"
+    }
+  }
+  return $names
+}
+
+proc edge_region {edge low high} {
+  return [format "%s:%.2f-%.2f" $edge $low $high]
+}

@@ -1,0 +1,55 @@
+# ============================================================================
+# place.tcl : placement, scan stitching and repair of one level
+# ============================================================================
+
+source flow/$::env(LEVEL)/setup.tcl
+
+read_kit_libs $::macros $::blocks slow
+load_stage floorplan
+read_constraints constraints/$::level.sdc
+set_kit_parasitics
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $::place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set domains {}
+foreach {clock inputs outputs} $::scan_chains {
+  lappend domains [scan_flops_of $clock] $inputs $outputs
+}
+stitch_chains $domains
+puts "scan: [llength [scan_flops]] flops in [expr {[llength $::scan_chains] / 3}] domains stitched"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Every port gets its own buffer, as sign-off asks of every level.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement
+
+# ----------------------------------------------------------------------------
+# Gates and reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+check_constraints
+check_macros
+check_supplies
+
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 \
+  > build/$::level/place_paths.rpt
+report_checks -path_delay max -through [all_inputs]  -group_path_count 5 -digits 1 >> build/$::level/place_paths.rpt
+report_checks -path_delay max -to [all_outputs]      -group_path_count 5 -digits 1 >> build/$::level/place_paths.rpt
+puts [format "timing: worst setup slack %.1f ps, tns %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts [format "area: %.0f um2 of standard cells, utilization %.1f%%" [standard_cell_area] [expr {100 * [utilization]}]]
+
+close_stage place

@@ -1,0 +1,38 @@
+# ============================================================================
+# setup.tcl : program table settings for every stage
+# ============================================================================
+
+set ::level  program_table
+set ::top    program_table
+set ::macros {fakeram_256x64}
+set ::blocks {}
+
+set_thread_count $::env(THREADS)
+
+source flow/lib/kit.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/lib/checks.tcl
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set ::signal_layers M2-M6
+set ::clock_layers  M4-M6
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set ::utilization   0.54
+set ::final_growth  1.20
+set ::core_margin   1.08
+set ::keep_out      1.0
+set ::pin_channel   10.0
+set ::empty_channel 12.0
+set ::logic_least   20.0
+set ::place_density 0.65
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set ::scan_chains {clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}}
