@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fetch_slice #(
-  parameter int FILL_LINES = 2
+  parameter int FILL_LINES = 3
 ) (
   input  logic           clk,
   input  logic           rst_n,
