@@ -124,7 +124,7 @@ the same cycle, so a slice returns up to 32 bytes a cycle (36 GB/s at
 1.125 GHz).
 
 A fetch that misses allocates one of the slice's ``FILL_LINES`` fill-buffer
-lines (2 in this design) or joins the line that already waits for the same
+lines (3 in this design) or joins the line that already waits for the same
 handle and line, and waits in the slice's miss queue (8 fetches). When the
 fill completes, the line is installed in both tag copies and the data macros,
 and the waiting fetches replay and hit. After an error fill, nothing is
@@ -472,7 +472,10 @@ pulse.
 -----------------------------
 
 The program table has the AXI4 ports of section 6 and the signals below, all
-on ``clk``.
+on ``clk``. Its ``axi_araddr`` carries only the line address (bits 43:6), and
+the top drives the six low address bits as zero and ``axi_arlen``,
+``axi_arsize`` and ``axi_arburst`` as the constants of section 6 at its own
+ports.
 
 ======================  =====  =====  ======================================================
 Signal                  Dir    Width  Description

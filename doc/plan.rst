@@ -28,7 +28,8 @@ Total                                      112,000          53
 
 ``FILL_LINES`` is the number of fill-buffer lines in a slice. Each line holds
 one outstanding fill, so the parameter sets how many fills a slice has in
-flight. It is 2 in this design and may be set from 1 to 3. It is set by the
+flight. It may be set from 1 to 3 and is 3 in this design, the value that
+comes nearest the planned cell count (section 12). It is set by the
 module's default value, because the top instantiates the partitions without
 parameter overrides.
 
@@ -173,10 +174,11 @@ A lookup that misses is compared with program table installs in flight, as in
 the slice.
 
 The L1.5 hit takes at most 8 cycles without contention, from the transfer at a
-slice's miss port to the first beat at that slice's fill port. The plan's
-pipeline needs about six of them (estimate). The two spare cycles can hold
-registers on the long wires between the middle band and the slices, such as
-the miss path from slices 1 and 3 (section 9).
+slice's miss port to the first beat at that slice's fill port. The pipeline
+takes 7 of them: the read data of each macro pair is registered beside the
+pair before it crosses to the broadcast register at the center. The spare
+cycle can hold a register on a long wire between the middle band and the
+slices.
 
 The fill broadcast sends one 256-bit beat a cycle to all four slices. Each
 beat is selected between L1.5 read data and program table fills, neither of
@@ -592,7 +594,7 @@ Target                                 Limit                Plan estimate       
 =====================================  ===================  ==============================  ==================
 Core clock at SS with OCV              0.888 ns             F2 at about 730 ps              not yet measured
 L1 hit, request pin to response pin    5 cycles             5 cycles                        not yet measured
-L1.5 hit, miss port to first beat      8 cycles at most     about 6 cycles                  not yet measured
+L1.5 hit, miss port to first beat      8 cycles at most     7 cycles                        not yet measured
 Fetch rate per slice                   36 GB/s              36 GB/s                         not yet measured
 Cells, slice                           20,000 (estimate)                                    not yet measured
 Cells, program table                   18,000 (estimate)                                    not yet measured

@@ -32,10 +32,7 @@ module program_table
   output logic           axi_arvalid,
   input  logic           axi_arready,
   output logic [3:0]     axi_arid,
-  output logic [43:0]    axi_araddr,
-  output logic [7:0]     axi_arlen,
-  output logic [2:0]     axi_arsize,
-  output logic [1:0]     axi_arburst,
+  output logic [43:6]    axi_araddr,
   input  logic           axi_rvalid,
   output logic           axi_rready,
   input  logic [3:0]     axi_rid,
@@ -96,7 +93,6 @@ module program_table
   logic                 credit_merged;
   logic                 credit_freed;
 
-  logic [BASE_W-1:0]    axi_arline;
   logic [AXI_ID_W-1:0]  beat_id;
   logic [HANDLE_W-1:0]  beat_handle;
   logic [LINE_W-1:0]    beat_line;
@@ -216,7 +212,7 @@ module program_table
     .axi_arvalid          (axi_arvalid),
     .axi_arready          (axi_arready),
     .axi_arid             (axi_arid),
-    .axi_arline           (axi_arline),
+    .axi_araddr           (axi_araddr),
     .beat_id              (beat_id),
     .beat_handle          (beat_handle),
     .beat_line            (beat_line),
@@ -238,11 +234,6 @@ module program_table
     .retire_handle        (retire_handle),
     .retire_entry_pending (retire_entry_pending)
   );
-
-  assign axi_araddr  = {axi_arline, 6'd0};
-  assign axi_arlen   = 8'd1;
-  assign axi_arsize  = 3'd5;
-  assign axi_arburst = 2'b01;
 
   // ---------------------------------------------------------------------------
   // Read data and fill beats

@@ -26,7 +26,7 @@ module pt_merge_table
   output logic                 axi_arvalid,
   input  logic                 axi_arready,
   output logic [AXI_ID_W-1:0]  axi_arid,
-  output logic [BASE_W-1:0]    axi_arline,
+  output logic [ADDR_W-1:6]    axi_araddr,
 
   // Read data beat being placed in the fill buffer
   input  logic [AXI_ID_W-1:0]  beat_id,
@@ -251,7 +251,7 @@ module pt_merge_table
   always_ff @(posedge clk) begin
     if (ar_load) begin
       axi_arid   <= ar_head_id;
-      axi_arline <= entry_address[ar_head_id];
+      axi_araddr <= entry_address[ar_head_id];
     end
   end
 

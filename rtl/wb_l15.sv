@@ -91,7 +91,8 @@ module wb_l15
   logic [1:0]            queue_install;
   logic                  queue_release;
   logic                  queue_release_index;
-  logic                  queue_read_index;
+  logic                  queue_macro_index;
+  logic [BEAT_W-1:0]     macro_data;
   logic                  queue_holds_retire;
 
   wb_l15_fill_queue u_fill_queue (
@@ -121,8 +122,9 @@ module wb_l15
     .entry_install       (queue_install),
     .release_valid       (queue_release),
     .release_index       (queue_release_index),
-    .read_index          (queue_read_index),
-    .read_data           (queue_data),
+    .macro_index         (queue_macro_index),
+    .macro_data          (macro_data),
+    .broadcast_data      (queue_data),
     .retire_handle       (retire_handle),
     .holds_retire_handle (queue_holds_retire)
   );
@@ -138,11 +140,7 @@ module wb_l15
   logic [7:0]  data_ce;
   logic [7:0]  data_we;
   logic [7:0]  data_addr;
-  logic        select_beat0;
-  logic        select_beat1;
-  logic        group_beat0;
-  logic        group_beat1;
-  logic        beat_second_read;
+  logic [3:0]  read_select;
   logic        pipeline_holds_retire;
   logic        count_lookup;
   logic        count_hit;
@@ -152,69 +150,65 @@ module wb_l15
   wb_l15_pipeline #(
     .INSTALLS (INSTALLS)
   ) u_pipeline (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .init_done           (init_done),
-    .lookup_valid        (lookup_valid),
-    .lookup_issue        (lookup_issue),
-    .lookup_slice        (lookup_slice),
-    .lookup_handle       (lookup_handle),
-    .lookup_line         (lookup_line),
-    .lookup_set          (lookup_set),
-    .outcome_valid       (outcome_valid),
-    .outcome_slice       (outcome_slice),
-    .outcome_done        (outcome_done),
-    .outcome_park        (outcome_park),
-    .outcome_retry       (outcome_retry),
-    .outcome_wait        (outcome_wait),
-    .wait_pending        (wait_pending),
-    .request_free        (request_free),
-    .pt_req_valid        (pt_req_valid),
-    .pt_req_ready        (pt_req_ready),
-    .pt_req_handle       (pt_req_handle),
-    .pt_req_line         (pt_req_line),
-    .queue_head_valid    (queue_head_valid),
-    .queue_head_index    (queue_head_index),
-    .queue_head_handle   (queue_head_handle),
-    .queue_head_line     (queue_head_line),
-    .queue_head_beat     (queue_head_beat),
-    .queue_head_error    (queue_head_error),
-    .queue_head_install  (queue_head_install),
-    .queue_issue         (queue_issue),
-    .queue_pending       (queue_pending),
-    .queue_handle        (queue_handle),
-    .queue_line          (queue_line),
-    .queue_install       (queue_install),
-    .queue_release       (queue_release),
-    .queue_release_index (queue_release_index),
-    .queue_read_index    (queue_read_index),
-    .tag_ce              (tag_ce),
-    .tag_we              (tag_we),
-    .tag_addr            (tag_addr),
-    .tag_wdata           (tag_wdata),
-    .tag_rdata           (tag_rdata),
-    .data_ce             (data_ce),
-    .data_we             (data_we),
-    .data_addr           (data_addr),
-    .select_beat0        (select_beat0),
-    .select_beat1        (select_beat1),
-    .group_beat0         (group_beat0),
-    .group_beat1         (group_beat1),
-    .beat_valid          (beat_valid),
-    .beat_from_queue     (beat_from_queue),
-    .beat_second_read    (beat_second_read),
-    .beat_handle         (beat_handle),
-    .beat_line           (beat_line),
-    .beat_index          (beat_index),
-    .beat_error          (beat_error),
-    .retire_handle       (retire_handle),
-    .l15_walk_valid      (l15_walk_valid),
-    .l15_walk_done       (l15_walk_done),
-    .holds_retire_handle (pipeline_holds_retire),
-    .count_lookup        (count_lookup),
-    .count_hit           (count_hit),
-    .count_miss          (count_miss),
-    .count_install       (count_install)
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .init_done             (init_done),
+    .lookup_valid          (lookup_valid),
+    .lookup_issue          (lookup_issue),
+    .lookup_slice          (lookup_slice),
+    .lookup_handle         (lookup_handle),
+    .lookup_line           (lookup_line),
+    .lookup_set            (lookup_set),
+    .outcome_valid         (outcome_valid),
+    .outcome_slice         (outcome_slice),
+    .outcome_done          (outcome_done),
+    .outcome_park          (outcome_park),
+    .outcome_retry         (outcome_retry),
+    .outcome_wait          (outcome_wait),
+    .wait_pending          (wait_pending),
+    .request_free          (request_free),
+    .pt_req_valid          (pt_req_valid),
+    .pt_req_ready          (pt_req_ready),
+    .pt_req_handle         (pt_req_handle),
+    .pt_req_line           (pt_req_line),
+    .queue_head_valid      (queue_head_valid),
+    .queue_head_index      (queue_head_index),
+    .queue_head_handle     (queue_head_handle),
+    .queue_head_line       (queue_head_line),
+    .queue_head_beat       (queue_head_beat),
+    .queue_head_error      (queue_head_error),
+    .queue_head_install    (queue_head_install),
+    .queue_issue           (queue_issue),
+    .queue_pending         (queue_pending),
+    .queue_handle          (queue_handle),
+    .queue_line            (queue_line),
+    .queue_install         (queue_install),
+    .queue_release         (queue_release),
+    .queue_release_index   (queue_release_index),
+    .queue_macro_index     (queue_macro_index),
+    .tag_ce                (tag_ce),
+    .tag_we                (tag_we),
+    .tag_addr              (tag_addr),
+    .tag_wdata             (tag_wdata),
+    .tag_rdata             (tag_rdata),
+    .data_ce               (data_ce),
+    .data_we               (data_we),
+    .data_addr             (data_addr),
+    .beat_valid            (beat_valid),
+    .beat_from_queue       (beat_from_queue),
+    .read_select           (read_select),
+    .beat_handle           (beat_handle),
+    .beat_line             (beat_line),
+    .beat_index            (beat_index),
+    .beat_error            (beat_error),
+    .retire_handle         (retire_handle),
+    .l15_walk_valid        (l15_walk_valid),
+    .l15_walk_done         (l15_walk_done),
+    .holds_retire_handle   (pipeline_holds_retire),
+    .count_lookup          (count_lookup),
+    .count_hit             (count_hit),
+    .count_miss            (count_miss),
+    .count_install         (count_install)
   );
 
   // ---------------------------------------------------------------------------
@@ -233,57 +227,60 @@ module wb_l15
   // Data macros
   // ---------------------------------------------------------------------------
   // Ways 0 and 1 form the west group and ways 2 and 3 the east group. Each
-  // pair holds one beat of two ways.
+  // pair holds one beat of two ways and registers its read beside itself.
   logic [BEAT_W-1:0] west_beat0;
   logic [BEAT_W-1:0] west_beat1;
   logic [BEAT_W-1:0] east_beat0;
   logic [BEAT_W-1:0] east_beat1;
-  logic [BEAT_W-1:0] first_beat;
-  logic [BEAT_W-1:0] second_beat;
 
   wb_l15_data_pair u_pair_west_beat0 (
-    .clk    (clk),
-    .ce     ({data_ce[2], data_ce[0]}),
-    .we     ({data_we[2], data_we[0]}),
-    .addr   (data_addr),
-    .wdata  (queue_data),
-    .select (select_beat0),
-    .rdata  (west_beat0)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .ce      ({data_ce[2], data_ce[0]}),
+    .we      ({data_we[2], data_we[0]}),
+    .addr    (data_addr),
+    .wdata   (macro_data),
+    .rdata   (west_beat0)
   );
 
   wb_l15_data_pair u_pair_west_beat1 (
-    .clk    (clk),
-    .ce     ({data_ce[3], data_ce[1]}),
-    .we     ({data_we[3], data_we[1]}),
-    .addr   (data_addr),
-    .wdata  (queue_data),
-    .select (select_beat1),
-    .rdata  (west_beat1)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .ce      ({data_ce[3], data_ce[1]}),
+    .we      ({data_we[3], data_we[1]}),
+    .addr    (data_addr),
+    .wdata   (macro_data),
+    .rdata   (west_beat1)
   );
 
   wb_l15_data_pair u_pair_east_beat0 (
-    .clk    (clk),
-    .ce     ({data_ce[6], data_ce[4]}),
-    .we     ({data_we[6], data_we[4]}),
-    .addr   (data_addr),
-    .wdata  (queue_data),
-    .select (select_beat0),
-    .rdata  (east_beat0)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .ce      ({data_ce[6], data_ce[4]}),
+    .we      ({data_we[6], data_we[4]}),
+    .addr    (data_addr),
+    .wdata   (macro_data),
+    .rdata   (east_beat0)
   );
 
   wb_l15_data_pair u_pair_east_beat1 (
-    .clk    (clk),
-    .ce     ({data_ce[7], data_ce[5]}),
-    .we     ({data_we[7], data_we[5]}),
-    .addr   (data_addr),
-    .wdata  (queue_data),
-    .select (select_beat1),
-    .rdata  (east_beat1)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .ce      ({data_ce[7], data_ce[5]}),
+    .we      ({data_we[7], data_we[5]}),
+    .addr    (data_addr),
+    .wdata   (macro_data),
+    .rdata   (east_beat1)
   );
 
-  assign first_beat  = group_beat0 ? east_beat0 : west_beat0;
-  assign second_beat = group_beat1 ? east_beat1 : west_beat1;
-  assign read_data   = beat_second_read ? second_beat : first_beat;
+  assign read_data = ({BEAT_W{read_select[0]}} & west_beat0)
+                   | ({BEAT_W{read_select[1]}} & east_beat0)
+                   | ({BEAT_W{read_select[2]}} & west_beat1)
+                   | ({BEAT_W{read_select[3]}} & east_beat1);
 
   // ---------------------------------------------------------------------------
   // Status registers

@@ -1,21 +1,25 @@
 // ============================================================================
-// wb_l15_data_pair.sv : two L1.5 data macros and their read select
+// wb_l15_data_pair.sv : two L1.5 data macros and their read register
 // ============================================================================
 
 module wb_l15_data_pair
   import wb_pkg::*;
 (
   input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
   input  logic [1:0]         ce,
   input  logic [1:0]         we,
   input  logic [7:0]         addr,
   input  logic [BEAT_W-1:0]  wdata,
-  input  logic               select,
   output logic [BEAT_W-1:0]  rdata
 );
 
   logic [BEAT_W-1:0] lower_rdata;
   logic [BEAT_W-1:0] upper_rdata;
+  logic              read_valid;
+  logic              read_upper;
+  logic              read_clk;
 
   wb_sram_256x256 u_sram_lower (
     .clk   (clk),
@@ -35,7 +39,32 @@ module wb_l15_data_pair
     .rdata (upper_rdata)
   );
 
-  // The select sits beside the pair's pin channel, so only one bus leaves it.
-  assign rdata = select ? upper_rdata : lower_rdata;
+  // ---------------------------------------------------------------------------
+  // Read register
+  // ---------------------------------------------------------------------------
+  // Only the hit way is read, so at most one macro of the pair reads in a
+  // cycle and the select follows from its enable. The register sits beside
+  // the pin channel, and only its 256 bits travel toward the die center.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_upper <= 1'b0;
+    end else begin
+      read_valid <= |(ce & ~we);
+      read_upper <= ce[1] & ~we[1];
+    end
+  end
+
+  wb_clock_gate u_read_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (read_valid),
+    .scan_en   (scan_en),
+    .clk_gated (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= read_upper ? upper_rdata : lower_rdata;
+  end
 
 endmodule

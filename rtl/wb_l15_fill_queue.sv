@@ -36,13 +36,14 @@ module wb_l15_fill_queue
   output logic [2*LINE_W-1:0]    entry_line,
   output logic [1:0]             entry_install,
 
-  // Release after the broadcast
+  // Release as the beat moves toward the broadcast
   input  logic                   release_valid,
   input  logic                   release_index,
 
   // Data toward the macros and the broadcast
-  input  logic                   read_index,
-  output logic [BEAT_W-1:0]      read_data,
+  input  logic                   macro_index,
+  output logic [BEAT_W-1:0]      macro_data,
+  output logic [BEAT_W-1:0]      broadcast_data,
 
   // Retirement
   input  logic [HANDLE_W-1:0]    retire_handle,
@@ -63,6 +64,7 @@ module wb_l15_fill_queue
   logic [1:0]          load_entry;
   logic                write_entry_free;
   logic                accepting;
+  logic                broadcast_clk;
 
   // ---------------------------------------------------------------------------
   // Acceptance
@@ -140,7 +142,21 @@ module wb_l15_fill_queue
     assign data[e] = entry_data;
   end
 
-  assign read_data = data[read_index];
+  assign macro_data = data[macro_index];
+
+  // The beat waits a cycle here as its entry is released, in step with the
+  // L1.5 read data that waits in the pairs' read registers.
+  wb_clock_gate u_broadcast_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (release_valid),
+    .scan_en   (scan_en),
+    .clk_gated (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    broadcast_data <= data[release_index];
+  end
 
   // ---------------------------------------------------------------------------
   // Head and pending entries

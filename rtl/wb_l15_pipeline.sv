@@ -52,7 +52,7 @@ module wb_l15_pipeline
   input  logic [1:0]             queue_install,
   output logic                   queue_release,
   output logic                   queue_release_index,
-  output logic                   queue_read_index,
+  output logic                   queue_macro_index,
 
   // Tag macro
   output logic                   tag_ce,
@@ -65,15 +65,11 @@ module wb_l15_pipeline
   output logic [7:0]             data_ce,
   output logic [7:0]             data_we,
   output logic [7:0]             data_addr,
-  output logic                   select_beat0,
-  output logic                   select_beat1,
-  output logic                   group_beat0,
-  output logic                   group_beat1,
 
-  // Beat toward the broadcast
+  // Beat toward the broadcast, read_select index = 2 x beat + group
   output logic                   beat_valid,
   output logic                   beat_from_queue,
-  output logic                   beat_second_read,
+  output logic [3:0]             read_select,
   output logic [HANDLE_W-1:0]    beat_handle,
   output logic [LINE_W-1:0]      beat_line,
   output logic                   beat_index,
@@ -127,8 +123,10 @@ module wb_l15_pipeline
   // ---------------------------------------------------------------------------
   // Stage registers
   // ---------------------------------------------------------------------------
-  // P0 reads the tag row, P1 compares it and writes it back, P2 and P3 use
-  // the data macros and P3 and P4 feed the broadcast.
+  // P0 reads the tag row, P1 compares it and writes it back, and P2 and P3
+  // use the data macros. Read data waits a cycle in the pairs' read
+  // registers and fill data in the fill queue's broadcast register, so P4
+  // and P5 feed the broadcast.
   logic                  p1_valid;
   logic [1:0]            p1_kind;
   logic [1:0]            p1_slice;
@@ -175,7 +173,12 @@ module wb_l15_pipeline
   logic                  p4_valid;
   logic [HANDLE_W-1:0]   p4_handle;
   logic [LINE_W-1:0]     p4_line;
-  logic [1:0]            p4_way;
+  logic                  p4_beat;
+  logic                  p4_error;
+
+  logic                  p5_valid;
+  logic [HANDLE_W-1:0]   p5_handle;
+  logic [LINE_W-1:0]     p5_line;
 
   // ---------------------------------------------------------------------------
   // Walk sequencer
@@ -568,21 +571,30 @@ module wb_l15_pipeline
 
   assign data_we = fill_write;
 
-  assign data_addr        = p2_valid ? p2_set : p3_set;
-  assign queue_read_index = p2_valid ? p2_queue_index : p3_queue_index;
+  assign data_addr         = p2_valid ? p2_set : p3_set;
+  assign queue_macro_index = p2_queue_index;
 
   // ---------------------------------------------------------------------------
-  // P3 and P4: broadcast
+  // P3 to P5: broadcast
   // ---------------------------------------------------------------------------
+  // The data selects are registered one-hot, so that the 256-bit select in
+  // front of the broadcast register starts from flip-flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p3_valid <= 1'b0;
-      p4_valid <= 1'b0;
+      p3_valid        <= 1'b0;
+      beat_from_queue <= 1'b0;
+      read_select     <= 4'b0000;
     end else begin
-      p3_valid <= p2_valid & ((p2_kind == KIND_FILL) | p2_hit);
-      p4_valid <= p3_valid & ~p3_fill;
+      p3_valid         <= p2_valid & ((p2_kind == KIND_FILL) | p2_hit);
+      beat_from_queue  <= p3_valid & p3_fill;
+      read_select[0]   <= p3_valid & ~p3_fill & ~p3_way[1];
+      read_select[1]   <= p3_valid & ~p3_fill & p3_way[1];
+      read_select[3:2] <= read_select[1:0];
     end
   end
+
+  assign p4_valid = beat_from_queue | read_select[0] | read_select[1];
+  assign p5_valid = read_select[2] | read_select[3];
 
   always_ff @(posedge clk) begin
     if (p2_valid) begin
@@ -598,22 +610,22 @@ module wb_l15_pipeline
     if (p3_valid) begin
       p4_handle <= p3_handle;
       p4_line   <= p3_line;
-      p4_way    <= p3_way;
+      p4_beat   <= p3_fill & p3_beat;
+      p4_error  <= p3_fill & p3_error;
+    end
+    if (p4_valid) begin
+      p5_handle <= p4_handle;
+      p5_line   <= p4_line;
     end
   end
 
-  assign select_beat0 = p3_way[0];
-  assign group_beat0  = p3_way[1];
-  assign select_beat1 = p4_way[0];
-  assign group_beat1  = p4_way[1];
-
-  assign beat_valid       = p3_valid | p4_valid;
-  assign beat_from_queue  = p3_valid & p3_fill;
-  assign beat_second_read = ~p3_valid;
-  assign beat_handle      = p3_valid ? p3_handle : p4_handle;
-  assign beat_line        = p3_valid ? p3_line : p4_line;
-  assign beat_index       = p3_valid ? (p3_fill & p3_beat) : 1'b1;
-  assign beat_error       = p3_valid & p3_fill & p3_error;
+  // Operations issue at least two cycles apart, so P4 and P5 never hold a
+  // beat at the same time.
+  assign beat_valid  = p4_valid | p5_valid;
+  assign beat_handle = p4_valid ? p4_handle : p5_handle;
+  assign beat_line   = p4_valid ? p4_line : p5_line;
+  assign beat_index  = p4_valid ? p4_beat : 1'b1;
+  assign beat_error  = p4_valid & p4_error;
 
   assign queue_release       = p3_valid & p3_fill;
   assign queue_release_index = p3_queue_index;
@@ -629,6 +641,7 @@ module wb_l15_pipeline
                            | (p2_valid & (p2_handle == retire_handle))
                            | (p3_valid & (p3_handle == retire_handle))
                            | (p4_valid & (p4_handle == retire_handle))
+                           | (p5_valid & (p5_handle == retire_handle))
                            | (pt_req_valid & (pt_req_handle == retire_handle));
     end
   end

@@ -108,6 +108,19 @@ module whaleback_l1i (
   );
 
   // ---------------------------------------------------------------------------
+  // Read address constants
+  // ---------------------------------------------------------------------------
+  // Every read is one line in two 32-byte INCR beats. The constants are tied
+  // here rather than in the program table, whose timing view has no arc to
+  // a constant output.
+  logic [ADDR_W-1:6] pt_axi_araddr;
+
+  assign axi_araddr  = {pt_axi_araddr, 6'd0};
+  assign axi_arlen   = 8'd1;
+  assign axi_arsize  = 3'd5;
+  assign axi_arburst = 2'b01;
+
+  // ---------------------------------------------------------------------------
   // Scan
   // ---------------------------------------------------------------------------
   // Chains 10 to 13 belong to the top and are tied off until stitching.
@@ -139,6 +152,7 @@ module whaleback_l1i (
   logic                        l15_walk_valid;
   logic                        l15_walk_done;
   logic                        retire_path_quiet;
+  logic [HANDLE_W-1:0]         retire_handle_copy;
 
   logic                        pt_req_valid;
   logic                        pt_req_ready;
@@ -395,10 +409,7 @@ module whaleback_l1i (
     .axi_arvalid       (pt_axi_arvalid),
     .axi_arready       (axi_arready),
     .axi_arid          (axi_arid),
-    .axi_araddr        (axi_araddr),
-    .axi_arlen         (axi_arlen),
-    .axi_arsize        (axi_arsize),
-    .axi_arburst       (axi_arburst),
+    .axi_araddr        (pt_axi_araddr),
     .axi_rvalid        (axi_rvalid),
     .axi_rready        (pt_axi_rready),
     .axi_rid           (axi_rid),
@@ -423,6 +434,21 @@ module whaleback_l1i (
     .reg_rsp_rdata     (reg_rsp_rdata[0]),
     .init_done         (init_done[0])
   );
+
+  // ---------------------------------------------------------------------------
+  // Retiring handle copy
+  // ---------------------------------------------------------------------------
+  // The arbiter, the L1.5 and the broadcast compare against this copy, because
+  // the program table's register is too far away to reach the compares within
+  // the cycle. The handle holds still through a retirement, so the copy only
+  // differs in its first cycle, long before the quiet window is counted.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n[RESET_ARBITER]) begin
+      retire_handle_copy <= '0;
+    end else begin
+      retire_handle_copy <= retire_handle;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Miss arbiter
@@ -451,7 +477,7 @@ module whaleback_l1i (
     .outcome_wait        (outcome_wait),
     .wait_pending        (wait_pending),
     .request_free        (request_free),
-    .retire_handle       (retire_handle),
+    .retire_handle       (retire_handle_copy),
     .holds_retire_handle (arbiter_holds_retire)
   );
 
@@ -500,7 +526,7 @@ module whaleback_l1i (
     .read_data              (read_data),
     .queue_data             (queue_data),
     .retire_valid           (retire_valid),
-    .retire_handle          (retire_handle),
+    .retire_handle          (retire_handle_copy),
     .l15_walk_valid         (l15_walk_valid),
     .l15_walk_done          (l15_walk_done),
     .arbiter_holds_retire   (arbiter_holds_retire),
@@ -535,7 +561,7 @@ module whaleback_l1i (
     .fill_beat           (fill_beat),
     .fill_error          (fill_error),
     .fill_data           (fill_data),
-    .retire_handle       (retire_handle),
+    .retire_handle       (retire_handle_copy),
     .holds_retire_handle (broadcast_holds_retire)
   );
 
