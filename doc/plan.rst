@@ -29,7 +29,7 @@ Total                                      112,000          53
 ``FILL_LINES`` is the number of fill-buffer lines in a slice. Each line holds
 one outstanding fill, so the parameter sets how many fills a slice has in
 flight. It may be set from 1 to 3 and is 3 in this design, the value that
-comes nearest the planned cell count (section 12). It is set by the
+comes nearest the planned cell count (section 14). It is set by the
 module's default value, because the top instantiates the partitions without
 parameter overrides.
 
