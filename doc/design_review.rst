@@ -60,13 +60,13 @@ DR-5   Serious   The plan gave an error fill to any handle that  Misses of a ``R
                  between the retire command and its core's       The entry becomes ``FREE`` only when no         warps still run and miss beyond the L1.5
                  acknowledge receives ``fetch_rsp_error`` in     request of the handle remains in the merge      during the retirement.
                  the middle of a normal drain.                   table or on the path from the slices.
-DR-6   Serious   Gate simulation starts from all-ones memories,  After each core reset the slices clear both     ``test=reset_core`` (planned) on the
+DR-6   Serious   Gate simulation starts from all-ones memories,  After each core reset the slices clear both     ``test=core_reset`` (planned) on the
                  so all slice ways read valid with handle 1023,  tag copies, the L1.5 clears its tags and the    netlist from all-ones memories, with a
                  and a first fetch of handle 1023 at offset      program table writes all entries ``FREE``.      first fetch of handle 1023 at 0x3E00,
                  0x3E00 hits in four ways. A core reset during   Fetch ports stay not ready and ring accesses    and a core reset during a walk followed
                  a walk leaves the entry ``RETIRING`` and        return IN_RESET until this ends.                by reuse of the handle.
                  unwalked sets holding the handle.
-DR-7   Serious   All 16 AXI IDs are outstanding when ``rst_n``   The core reset is the reset of the AXI          ``test=reset_core`` (planned) with all
+DR-7   Serious   All 16 AXI IDs are outstanding when ``rst_n``   The core reset is the reset of the AXI          ``test=core_reset`` (planned) with all
                  falls. After the reset the first miss reuses    interface. The integration notes require the    IDs outstanding and the fabric model
                  ID 0, the old ID 0 burst arrives first, and it  fabric's side to be reset with ``rst_n``, as    reset with ``rst_n``, checking the first
                  is installed as another program's line.         AXI4 requires, and the asynchronous reset       fills after the reset.
@@ -107,7 +107,7 @@ DR-15  Minor     ``axi_arvalid`` could stay high for the cycles  The asynchronou
                  in which the pipelined synchronous reset        ``axi_arvalid`` low at the pin.                 ``axi_arvalid`` is low while ``rst_n``
                  travels to the AXI registers.                                                                   is low (planned).
 DR-16  Minor     A synchronous reset did not reach the           A clock gate's enable is forced on while its    The four-state reset simulation
-                 registers behind closed clock gates.            domain is in reset.                             (planned). ``test=reset_core`` (planned)
+                 registers behind closed clock gates.            domain is in reset.                             (planned). ``test=core_reset`` (planned)
                                                                                                                  checks that no response appears without
                                                                                                                  a request after the reset.
 DR-17  Minor     With ``scan_en`` held at 1 in the flow, the     The flow's constraints leave ``scan_en`` free,  The early sign-off run, and hold at the

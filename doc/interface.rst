@@ -127,13 +127,15 @@ A fetch that misses allocates one of the slice's ``FILL_LINES`` fill-buffer
 lines (3 in this design) or joins the line that already waits for the same
 handle and line, and waits in the slice's miss queue (8 fetches). When the
 fill completes, the line is installed in both tag copies and the data macros,
-and the waiting fetches replay and hit. After an error fill, nothing is
+in the way that tree pseudo-LRU chooses (the way used last in a set is never
+the victim), and the waiting fetches replay and hit. After an error fill, nothing is
 installed and every fetch waiting on that line responds with
 ``fetch_rsp_error`` high. While the fill buffer or the miss queue is full, a
 missing fetch waits in the slice and is retried; it is never dropped.
 
 A fetch responds with ``fetch_rsp_error`` when its handle is ``FREE``, when
-its handle is ``RETIRING`` and all four slices have reported drained, when its
+it misses while its handle is ``RETIRING`` and all four slices have reported
+drained (a hit on a line not yet walked returns data), when its
 line is not below the entry's length, when the entry has an uncorrectable
 error, or when the fabric answers its line's read with an error response.
 
@@ -270,7 +272,8 @@ Code    Status         Meaning
 -------------
 
 Each node passes on frames that are not command frames addressed to it, in
-order, with at least one ring cycle of delay. A command addressed to a node is
+order, with at least one ring cycle of delay. Frames of kind ``00`` or ``11``
+pass every node unchanged. A command addressed to a node is
 taken off the ring, and exactly one response frame with the same tag is sent
 on from that node later. A command to node 6 or 7 comes out of ``ring_out``
 unchanged. A node runs one command at a time: a command that reaches a node
@@ -282,7 +285,10 @@ returns to its normal delay at the next gap, so no word is lost at full rate.
 
 A node hands its command to the core domain over a four-phase
 request/acknowledge handshake through two-stage synchronizers. A read, write
-or retire command completes within about 8 ring cycles at the node.
+or retire command typically completes about 8 ring cycles after it reaches the
+node. A command handed to the core domain just before ``rst_n`` falls is
+answered IN_RESET after ``rst_n`` is released, so its answer waits for the end
+of the core reset.
 
 7.3 Program table registers (node 0)
 ------------------------------------
@@ -335,8 +341,10 @@ counter counts every read that finds such an error, the AXI error counter every
 beat with an error response, and the error-fill counter every line sent as an
 error fill. The
 check-bit inversion mask lets software plant a single error (one mask bit) or
-a double error (two mask bits) in an entry to test this path. The staged low
-word and the mask clear on a core reset.
+a double error (two mask bits) in an entry to test this path. Only a ring
+write of field 1 that is executed (OK) uses the mask and clears it. The
+retirement's own writes and correction write-backs never use it. The staged
+low word and the mask clear on a core reset.
 
 7.4 L1.5 and slice registers (nodes 1 to 5)
 -------------------------------------------
@@ -413,7 +421,8 @@ Event                   Outcome
                         while ``rst_n`` is low. The macros keep their contents.
 ``rst_n`` released      Slices clear both tag copies (128 rows), the L1.5 its 256 tag
                         rows, and the program table writes all 1,024 entries ``FREE``
-                        with their check bits. Until a unit has finished, its fetch
+                        with base 0, length 0 and their check bits. The retirement
+                        status reads 0. Until a unit has finished, its fetch
                         ports stay not ready and its ring node answers IN_RESET.
                         Counters read 0.
 ``ring_rst_n`` low      Frames on the ring are lost. A command already handed to the core
