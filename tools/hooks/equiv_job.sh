@@ -28,7 +28,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: $(quote_list "$libs")
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: $(quote_list "$clocks")
 constants: {scan_en: 0}

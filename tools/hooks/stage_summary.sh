@@ -3,4 +3,4 @@
 # stage_summary.sh : closing lines of one layout stage
 # ============================================================================
 
-grep -h -E '^(outline|scan|stage|timing|area|utilization|FLOW)' "$1" || true
+grep -h -E '^(outline|logic|middle|scan|stage|timing|area|utilization|FLOW)' "$1" || true
