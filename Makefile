@@ -70,7 +70,7 @@ $(BUILD)/%/synth.v: $$($$*_FILES) constraints/%.sdc tools/synth.tcl tools/tools.
 # Layout stages
 # ----------------------------------------------------------------------------
 # Each stage starts from the database of the one before. The top floorplan
-# reads the partitions' abstracts, written from their placed databases.
+# reads the partitions' abstracts, written after their clock trees.
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/%/floorplan.tcl flow/%/setup.tcl $(FLOW_LIB) \
                           $$(foreach b,$$($$*_BLOCKS),$(BUILD)/$$(b)/$$(b).lef)
 	$(call layout,$*,flow/$*/floorplan.tcl,floorplan)
@@ -84,12 +84,12 @@ $(BUILD)/%/clock.odb: $(BUILD)/%/place.odb flow/%/clock.tcl $(FLOW_LIB)
 $(BUILD)/%/eco.odb: $(BUILD)/%/clock.odb flow/%/eco.tcl $(FLOW_LIB)
 	$(call layout,$*,flow/$*/eco.tcl,eco)
 
-$(BUILD)/fetch_slice/fetch_slice.lef: $(BUILD)/fetch_slice/place.odb flow/abstract.tcl
+$(BUILD)/fetch_slice/fetch_slice.lef: $(BUILD)/fetch_slice/clock.odb flow/abstract.tcl
 	$(call layout,fetch_slice,flow/abstract.tcl,abstract_fast,CORNER=fast)
 	$(call layout,fetch_slice,flow/abstract.tcl,abstract_typical,CORNER=typical)
 	$(call layout,fetch_slice,flow/abstract.tcl,abstract_slow,CORNER=slow)
 
-$(BUILD)/program_table/program_table.lef: $(BUILD)/program_table/place.odb flow/abstract.tcl
+$(BUILD)/program_table/program_table.lef: $(BUILD)/program_table/clock.odb flow/abstract.tcl
 	$(call layout,program_table,flow/abstract.tcl,abstract_fast,CORNER=fast)
 	$(call layout,program_table,flow/abstract.tcl,abstract_typical,CORNER=typical)
 	$(call layout,program_table,flow/abstract.tcl,abstract_slow,CORNER=slow)
@@ -109,15 +109,15 @@ abstract-program_table: $(BUILD)/program_table/program_table.lef
 # Equivalence
 # ----------------------------------------------------------------------------
 .PHONY: equiv-fetch_slice
-equiv-fetch_slice: $(BUILD)/fetch_slice/place.odb
-	$(call equivalence,fetch_slice,$(BUILD)/fetch_slice/place.v)
+equiv-fetch_slice: $(BUILD)/fetch_slice/clock.odb
+	$(call equivalence,fetch_slice,$(BUILD)/fetch_slice/clock.v)
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # The top's early run reads its synthesized netlist, with the partitions'
-# views of their placed databases.
-early_input = $(if $(filter whaleback_l1i,$(1)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/place.def)
+# views written after their clock trees.
+early_input = $(if $(filter whaleback_l1i,$(1)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/clock.def)
 
 .PHONY: bench $(foreach l,$(LEVELS),bench-$(l) early-$(l))
 bench: $(foreach l,$(LEVELS),bench-$(l))
@@ -126,8 +126,8 @@ $(foreach l,$(LEVELS),bench-$(l)):
 	signoff run signoff/$(@:bench-%=%).toml -j $(THREADS) --only lock,design,bench \
 	  --out $(BUILD)/signoff/$(@:bench-%=%).bench
 
-early-fetch_slice:   $(BUILD)/fetch_slice/place.odb
-early-program_table: $(BUILD)/program_table/place.odb
+early-fetch_slice:   $(BUILD)/fetch_slice/clock.odb
+early-program_table: $(BUILD)/program_table/clock.odb
 early-whaleback_l1i: $(BUILD)/whaleback_l1i/synth.v $(BUILD)/fetch_slice/fetch_slice.lef \
                      $(BUILD)/program_table/program_table.lef
 
@@ -139,12 +139,14 @@ $(foreach l,$(LEVELS),early-$(l)):
 # Floorplan check
 # ----------------------------------------------------------------------------
 .PHONY: check-floorplan check-floorplan-fault $(foreach p,$(PARTITIONS),check-floorplan-$(p))
-check-floorplan: check-floorplan-fetch_slice
+check-floorplan: $(foreach p,$(PARTITIONS),check-floorplan-$(p))
 
-$(foreach p,$(PARTITIONS),check-floorplan-$(p)): check-floorplan-%: $(BUILD)/%/place.def
-	python3 flow/check_floorplan.py $* $(BUILD)/$*/place.def
+# Utilization is judged after the clock tree and its repair, which add about
+# three points to a placed partition.
+$(foreach p,$(PARTITIONS),check-floorplan-$(p)): check-floorplan-%: $(BUILD)/%/clock.def
+	python3 flow/check_floorplan.py $* $(BUILD)/$*/clock.def
 
-# The case is a cut-down placed slice with four planted faults. The check must
+# The case is a cut-down placed slice with five planted faults. The check must
 # fail on it and name each of them.
 check-floorplan-fault:
 	@mkdir -p $(BUILD)
@@ -155,9 +157,11 @@ check-floorplan-fault:
 	  grep -q 'cells lie in the 10.00 um channel' $(BUILD)/check_floorplan_fault.log && \
 	  grep -q 'fetch_req_valid\[1\] lies on the south edge' $(BUILD)/check_floorplan_fault.log && \
 	  grep -q 'not swapped for scan flops' $(BUILD)/check_floorplan_fault.log && \
+	  grep -q 'of the cells are SLVT' $(BUILD)/check_floorplan_fault.log && \
 	  echo "check-floorplan-fault: the check refused the case as it should"
 
 $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
+$(BUILD)/%/clock.def: $(BUILD)/%/clock.odb ;
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -56,10 +56,12 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # AXI4 read master, beside the die's west edge
-set_input_delay  {*}$core -max 450 [get_ports {axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast}]
+# The inputs also carry the time by which the top clocks the table's
+# registers ahead of its own.
+set_input_delay  {*}$core -max 510 [get_ports {axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast}]
 set_input_delay  {*}$core -min 0   [get_ports {axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast}]
-set_output_delay {*}$core -max 450 [get_ports {axi_arvalid axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_rready}]
-set_output_delay {*}$core -min 0   [get_ports {axi_arvalid axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_rready}]
+set_output_delay {*}$core -max 450 [get_ports {axi_arvalid axi_arid* axi_araddr* axi_rready}]
+set_output_delay {*}$core -min 0   [get_ports {axi_arvalid axi_arid* axi_araddr* axi_rready}]
 
 # Requests from the L1.5
 set_input_delay  {*}$core -max 400 [get_ports {pt_req_valid pt_req_handle* pt_req_line*}]

@@ -57,24 +57,26 @@ set ring [at_mean_arrival ring_clk]
 # Fetch request and response
 set fetch_in  [get_ports {fetch_req_valid* fetch_req_handle* fetch_req_offset* fetch_req_warp*}]
 set fetch_out [get_ports {fetch_req_ready* fetch_rsp_*}]
-set_input_delay  {*}$core -max 578 $fetch_in
-set_input_delay  {*}$core -min 0   $fetch_in
-set_output_delay {*}$core -max 578 $fetch_out
-set_output_delay {*}$core -min 0   $fetch_out
+set fetch_budget 578
+set_input_delay  {*}$core -max $fetch_budget $fetch_in
+set_input_delay  {*}$core -min 0             $fetch_in
+set_output_delay {*}$core -max $fetch_budget $fetch_out
+set_output_delay {*}$core -min 0             $fetch_out
 
 # Drain
 set_input_delay  {*}$core -max 445 [get_ports drain_ack*]
 set_input_delay  {*}$core -min 0   [get_ports drain_ack*]
-set_output_delay {*}$core -max 578 [get_ports drain_req_*]
-set_output_delay {*}$core -min 0   [get_ports drain_req_*]
+set_output_delay {*}$core -max $fetch_budget [get_ports drain_req_*]
+set_output_delay {*}$core -min 0             [get_ports drain_req_*]
 
 # AXI4 read master
 set axi_in  [get_ports {axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast}]
 set axi_out [get_ports {axi_arvalid axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_rready}]
-set_input_delay  {*}$core -max 400 $axi_in
-set_input_delay  {*}$core -min 0   $axi_in
-set_output_delay {*}$core -max 400 $axi_out
-set_output_delay {*}$core -min 0   $axi_out
+set axi_budget 400
+set_input_delay  {*}$core -max $axi_budget $axi_in
+set_input_delay  {*}$core -min 0           $axi_in
+set_output_delay {*}$core -max $axi_budget $axi_out
+set_output_delay {*}$core -min 0           $axi_out
 
 # Scan, chains 0 to 12 in the core domain
 # Outside shift the scan ports carry nothing, so their budget there only has
@@ -121,13 +123,24 @@ if {$sdc_mode eq "flow"} {
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# rst_n and ring_rst_n are asserted asynchronously and reach only the reset
-# synchronizers and the AXI4 valid gate. Each is bounded to its own domain's
-# period, and has no hold requirement because the synchronizer releases it.
+# rst_n and ring_rst_n are asserted asynchronously. rst_n reaches the core
+# reset synchronizer and the six ring nodes' request synchronizers, and
+# ring_rst_n the ring reset synchronizer and the nodes' 18 ring-side
+# synchronizers. Each is bounded to its own domain's period there, and has no
+# hold requirement because a synchronizer releases it.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# rst_n also forces fetch_req_ready, axi_arvalid and axi_rready low through
+# an AND gate at the pins, so that these outputs fall within one core period
+# of rst_n at its pin. The timer takes an output's external delay off a
+# bound that ends there, so each bound adds that budget back.
+set_max_delay -ignore_clock_latency [expr {$core_period + $fetch_budget}] -from [get_ports rst_n] \
+  -to [get_ports fetch_req_ready*]
+set_max_delay -ignore_clock_latency [expr {$core_period + $axi_budget}] -from [get_ports rst_n] \
+  -to [get_ports {axi_arvalid axi_rready}]
 
 # ----------------------------------------------------------------------------
 # Ring-node handshakes

@@ -8,12 +8,15 @@ source flow/$::env(LEVEL)/setup.tcl
 # clock-to-output and hide hold misses at the top.
 set corner $::env(CORNER)
 read_kit_libs $::macros $::blocks $corner
-load_stage place
+load_stage clock
 
 # The views are written without the port drivers, which would otherwise be
-# counted into every arc.
+# counted into every arc. They carry the partition's own clock tree, so the
+# top sees its real insertion delay.
 set sdc_mode abstract
+set ::clock_tree_built 1
 read_constraints constraints/$::level.sdc
+set_propagated_clock [all_clocks]
 set_kit_parasitics
 estimate_parasitics -placement
 

@@ -18,9 +18,10 @@ KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "
 # Targets
 # ----------------------------------------------------------------------------
 UTILIZATION = 0.54
-# Taps are in place, but the clock tree and hold repair still add 7 to 10
-# points after placement, so a placed partition may stand that far below.
-GROWTH_AFTER_PLACEMENT = 0.12
+# Judged on the database after the clock tree and its repair. Routing adds
+# few cells, so the figure may stand this far on either side of the target.
+UTILIZATION_TOLERANCE = 0.02
+SLVT_SHARE = 0.25
 EMPTY_CHANNEL_UM = 12.0
 KEEP_OUT_UM = 1.0
 ORIENTATIONS = {"N", "FN", "FS", "S"}
@@ -179,9 +180,18 @@ def check(level, path):
         cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in cell_boxes)
         utilization = cell_area / row_area if row_area else 0.0
         figures["utilization_pct"] = round(100 * utilization, 1)
-        if not UTILIZATION - GROWTH_AFTER_PLACEMENT <= utilization <= UTILIZATION:
-            faults.append("utilization is %.1f%%, outside %.0f%% to %.0f%% before the clock tree"
-                          % (100 * utilization, 100 * (UTILIZATION - GROWTH_AFTER_PLACEMENT), 100 * UTILIZATION))
+        if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE + 1e-9:
+            faults.append("utilization is %.1f%%, outside %.0f%% to %.0f%% at the clock stage"
+                          % (100 * utilization, 100 * (UTILIZATION - UTILIZATION_TOLERANCE),
+                             100 * (UTILIZATION + UTILIZATION_TOLERANCE)))
+
+    # Threshold voltage mix
+    logic = [c for c in cells if not c[1].startswith("TAPCELL")]
+    slvt = sum(1 for c in logic if c[1].endswith("_SL"))
+    share = slvt / len(logic) if logic else 0.0
+    figures["slvt_pct"] = round(100 * share, 1)
+    if share > SLVT_SHARE:
+        faults.append("%.1f%% of the cells are SLVT, over %.0f%%" % (100 * share, 100 * SLVT_SHARE))
 
     # Pin sides and layers
     x0, y0, x1, y1 = design["die"]

@@ -50,6 +50,7 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -di
 report_checks -path_delay max -through [all_inputs]  -group_path_count 5 -digits 1 >> build/$::level/place_paths.rpt
 report_checks -path_delay max -to [all_outputs]      -group_path_count 5 -digits 1 >> build/$::level/place_paths.rpt
 puts [format "timing: worst setup slack %.1f ps, tns %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-puts [format "area: %.0f um2 of standard cells, utilization %.1f%%" [standard_cell_area] [expr {100 * [utilization]}]]
+puts [format "area: %.0f um2 of standard cells, utilization %.1f%%, %.1f%% of cells SLVT" \
+       [standard_cell_area] [expr {100 * [utilization]}] [expr {100 * [slvt_share]}]]
 
 close_stage place

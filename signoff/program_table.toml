@@ -26,7 +26,7 @@ sdc  = ["constraints/program_table_shift.sdc"]
 # ----------------------------------------------------------------------------
 [[timing.port]]
 name      = ["axi_*"]
-input_ns  = [0.0, 0.450]
+input_ns  = [0.0, 0.510]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
@@ -80,15 +80,6 @@ model = ["tb/models/fakeram7_128x64.v"]
 [[macro]]
 name  = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]",
-          "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]"]
-reason = "every read is a line of two 32-byte INCR beats from a line-aligned address"
 
 # ----------------------------------------------------------------------------
 # Scan

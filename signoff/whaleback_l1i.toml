@@ -105,17 +105,23 @@ lib  = { slow = "build/program_table/program_table_slow.lib", typical = "build/p
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
-reason = "each reset is asserted asynchronously and released through its own domain's synchronizer"
+reason = "rst_n is asserted asynchronously into the core reset synchronizer and the six request synchronizers; ring_rst_n into the ring reset synchronizer and the 18 ring-side synchronizers; each is released through its own domain's synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node*.request", "u_ring_node*.acknowledge", "u_ring_node*.core_busy", "u_ring_node*.init_done"]
-reason = "ring-node request and acknowledge toggles, and the core side's busy and ready levels"
+from   = ["u_ring_node*.u_ring_side.request", "u_ring_node*.u_core_side.acknowledge", "u_ring_node*.u_core_side.busy",
+          "u_slice*.init_done", "u_program_table.init_done", "u_l15.u_pipeline.init_busy"]
+reason = "ring-node request and acknowledge toggles, the core side's busy level and each unit's initialization level"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node*.command_*", "u_ring_node*.response_*"]
 reason = "command and response words are held from before their toggle until it is acknowledged"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.reg_rsp_status[3]"]
+reason = "the slice ties the top bit of its register status low, so its timing view has no arc to it and the bit reads as unclocked"
 
 # ----------------------------------------------------------------------------
 # Scan

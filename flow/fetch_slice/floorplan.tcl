@@ -14,24 +14,24 @@ read_constraints constraints/fetch_slice.sdc
 # Outline
 # ----------------------------------------------------------------------------
 # Each bank is a row of two mirrored data pairs and its tag copy, bank 0 on
-# the west and bank 1 on the east, with the logic between them. The logic is
-# as wide as 54% utilization of the final database asks, and at least as wide
-# as the fetch pins need.
+# the west and bank 1 on the east, with the logic between them. Rows are cut
+# in the thin strips over and under the data macros, so cells can stand only
+# between the data macros of the two banks. That span is as wide as 54%
+# utilization at the clock stage asks.
 set data [macros_of fakeram_256x128]
 set tags [macros_of fakeram7_128x64]
 lassign [master_size fakeram_256x128] data_width data_height
 lassign [master_size fakeram7_128x64] tag_width tag_height
 
-set pair_width [expr {2 * $data_width + $pin_channel}]
-set bank_width [expr {2 * $pair_width + 4 * $keep_out + $tag_width + $keep_out}]
+set pair_width  [expr {2 * $data_width + $pin_channel}]
+set data_block  [expr {2 * $pair_width + 3 * $keep_out}]
 set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+set data_y      [expr {$core_margin + [snap [expr {($core_height - $data_height) / 2}] $row_height]}]
+set strip       [expr {max($data_y - $core_margin, $core_margin + $core_height - $data_y - $data_height)}]
 
-set cell_area   [expr {([standard_cell_area] + [scan_growth]) * $final_growth}]
-set blocked     [expr {8 * ($data_width + 2 * $keep_out) * ($data_height + 2 * $keep_out) \
-                     + 2 * ($tag_width + 2 * $keep_out) * ($tag_height + 2 * $keep_out) \
-                     + 4 * $pin_channel * $data_height + 4 * 2 * $keep_out * $data_height}]
-set core_width  [expr {($cell_area / $utilization + $blocked) / $core_height}]
-set core_width  [expr {max($core_width, 2 * $bank_width + $logic_least)}]
+set cell_area   [expr {([standard_cell_area] + [scan_growth]) * $clock_growth}]
+set tag_blocked [expr {2 * ($tag_width + 2 * $keep_out) * ($tag_height + 2 * $strip)}]
+set core_width  [expr {2 * $data_block + ($cell_area / $utilization + $tag_blocked) / $core_height}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 
 set x0 $core_margin
@@ -43,13 +43,12 @@ initialize_floorplan -site asap7sc7p5t \
                      -core_area [list $x0 $y0 $x1 $y1]
 source $::platform/openRoad/make_tracks.tcl
 
-puts [format "outline: core %.2f x %.2f um, cell area %.0f um2" $core_width $core_height $cell_area]
+puts [format "outline: core %.2f x %.2f um, cell area %.0f um2 at the clock stage" $core_width $core_height $cell_area]
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-set data_y [expr {$y0 + [snap [expr {($core_height - $data_height) / 2}] $row_height]}]
-set tag_y  [expr {$y0 + [snap [expr {($core_height - $tag_height) / 2}] $row_height]}]
+set tag_y [expr {$y0 + [snap [expr {($core_height - $tag_height) / 2}] $row_height]}]
 
 # Bank 0 from the west edge: pairs, then the tag copy mirrored to face the logic.
 set x $x0
@@ -70,23 +69,42 @@ set x [expr {$x - $tag_width}]
 place_fixed [lindex $tags 1] $x $tag_y R0
 set logic_x1 [expr {$x - $keep_out}]
 
+puts [format "logic: x %.2f to %.2f um between the tag copies" $logic_x0 $logic_x1]
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# The core's fetch ports run along the north edge over the logic, port 0 to 3
-# from west to east with the drain ports in the middle. Everything toward the
-# top's centre (miss, fill, retirement, registers, clock, reset, scan) runs
-# along the south edge over the logic.
-set stretch [expr {($logic_x1 - $logic_x0) / 9.0}]
-foreach port {0 1 2 3} from {0 2 5 7} to {2 4 7 9} {
-  set_io_pin_constraint -pin_names [fetch_port_names $port] \
-    -region [edge_region top [expr {$logic_x0 + $from * $stretch}] [expr {$logic_x0 + $to * $stretch}]]
+# The core's fetch and drain ports take the whole north edge on M5, which
+# crosses the macros because they block only M1 to M4. Requests, ready and
+# drain lie over the logic, where the skid buffers and their tight input
+# paths are. The responses of ports 0 and 1 lie over bank 0 and those of
+# ports 2 and 3 over bank 1, since F4 drives each pin through one buffer.
+set requests {}
+set responses {{} {} {} {}}
+foreach port {0 1 2 3} {
+  foreach name [fetch_port_names $port] {
+    if {[string match fetch_rsp_* $name]} {
+      lset responses $port [concat [lindex $responses $port] [list $name]]
+    } else {
+      lappend requests $name
+    }
+  }
+  if {$port == 1} {
+    lappend requests drain_req_valid drain_ack
+    for {set bit 0} {$bit < 10} {incr bit} {
+      lappend requests "drain_req_handle\[$bit\]"
+    }
+  }
 }
-set_io_pin_constraint -pin_names [get_ports {drain_req_valid drain_req_handle* drain_ack}] \
-  -region [edge_region top [expr {$logic_x0 + 4 * $stretch}] [expr {$logic_x0 + 5 * $stretch}]]
+spread_pins [concat [lindex $responses 0] [lindex $responses 1]] top $x0 $logic_x0 M5
+spread_pins $requests top $logic_x0 $logic_x1 M5
+spread_pins [concat [lindex $responses 2] [lindex $responses 3]] top $logic_x1 $x1 M5
 
+# Everything toward the top's centre (miss, fill, retirement, registers,
+# clock, reset, scan) runs along the south edge, over the logic and both tag
+# copies.
 set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_* miss_* fill_* retire_* reg_* init_done}] \
-  -region [edge_region bottom $logic_x0 $logic_x1]
+  -region [edge_region bottom [expr {$logic_x0 - $tag_width - 2 * $keep_out}] [expr {$logic_x1 + $tag_width + 2 * $keep_out}]]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
 
@@ -95,7 +113,6 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 # ----------------------------------------------------------------------------
 # The strips above and below the data macros are thinner than the strap pitch
 # can reach, so their rows are cut with the keep-out.
-set strip [expr {max($data_y - $y0, $y1 - $data_y - $data_height)}]
 insert_taps $keep_out [expr {$strip + 0.01}] $empty_channel
 build_partition_grid $::macros
 

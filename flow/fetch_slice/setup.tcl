@@ -24,13 +24,12 @@ set ::clock_layers  M4-M6
 # Floorplan
 # ----------------------------------------------------------------------------
 set ::utilization   0.54
-set ::final_growth  1.20
+set ::clock_growth  1.17
 set ::die_height    92.0
 set ::core_margin   1.08
 set ::keep_out      1.0
 set ::pin_channel   10.0
 set ::empty_channel 12.0
-set ::logic_least   50.0
 set ::place_density 0.65
 
 # ----------------------------------------------------------------------------

@@ -31,7 +31,24 @@ proc clock_stage {max_skew hold_margin} {
   report_clock_skew                          > build/$::level/clock_skew.rpt
   report_checks -path_delay max -group_path_count 20 -digits 1 > build/$::level/clock_paths.rpt
   report_checks -path_delay min -group_path_count 20 -digits 1 >> build/$::level/clock_paths.rpt
-  puts [format "timing: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-         [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  puts [format "timing: worst setup slack %.1f ps, tns %.1f ps, worst hold slack %.1f ps (slow), %.1f ps (fast)" \
+         [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+         [corner_hold_slack slow] [corner_hold_slack fast]]
+  puts [format "area: %.0f um2 of standard cells, utilization %.1f%%, %.1f%% of cells SLVT" \
+         [standard_cell_area] [expr {100 * [utilization]}] [expr {100 * [slvt_share]}]]
   close_stage clock
+}
+
+# Worst hold slack at one corner, read from the end-point report
+proc corner_hold_slack {corner} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -corner $corner -format end -digits 1
+  set log [sta::redirect_string_end]
+  set worst 1e9
+  foreach line [split $log "\n"] {
+    if {[regexp {\s-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
 }

@@ -47,6 +47,23 @@ proc scan_growth {} {
   return [expr {[count_masters DFFHQNx1*] * $extra * $::row_height}]
 }
 
+# Share of the standard cells, taps aside, that are SLVT.
+proc slvt_share {} {
+  set cells 0
+  set slvt  0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {$cells ? double($slvt) / $cells : 0.0}]
+}
+
 proc count_masters {pattern} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -171,4 +188,20 @@ proc fetch_port_names {port} {
 
 proc edge_region {edge low high} {
   return [format "%s:%.2f-%.2f" $edge $low $high]
+}
+
+# Pins in the given order, evenly spaced along one stretch of the north or
+# south edge and fixed there, so that the placer of the remaining pins
+# leaves them where they are.
+proc spread_pins {names edge low high layer} {
+  set die   [[ord::get_db_block] getDieArea]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set y     [expr {$edge eq "top" ? [$die yMax] / double($dbu) : [$die yMin] / double($dbu)}]
+  set pitch [expr {($high - $low) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    place_pin -pin_name $name -layer $layer -location [list [expr {$low + ($index + 0.5) * $pitch}] $y] \
+              -force_to_die_boundary
+    incr index
+  }
 }

@@ -13,25 +13,25 @@ read_constraints constraints/program_table.sdc
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The four table macros form two mirrored pairs along the north edge and set
-# the width, with row pieces beside them wider than an empty channel. The
-# AXI4 logic lies below them on the west, toward the die edge, and the merge
-# table and fill path on the east, toward the L1.5. The height is what 54%
-# utilization of the final database asks, and at least the macros and one
-# band of logic.
+# The partition is as tall as a slice, so that it fills the middle band with
+# the top's east to west routes in strips above and below it. The four table
+# macros stand in one column at the centre, as two mirrored pairs stacked one
+# above the other. The AXI4 logic lies west of the column and the request and
+# fill logic east of it. The width is what 54% utilization at the clock stage
+# asks.
 set table [macros_of fakeram_256x64]
 lassign [master_size fakeram_256x64] table_width table_height
 
-set pair_width [expr {2 * $table_width + $pin_channel}]
-set row_width  [expr {2 * $pair_width + 2 * $keep_out}]
-set core_width [expr {ceil(($row_width + 2 * ($empty_channel + 2 * $keep_out)) / $site_width) * $site_width}]
+set pair_width   [expr {2 * $table_width + $pin_channel}]
+set column_width [expr {$pair_width + 2 * $keep_out}]
+set column_height [expr {2 * $table_height + 2 * $keep_out}]
+set core_height  [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+set column_y     [expr {$core_margin + [snap [expr {($core_height - $column_height) / 2}] $row_height]}]
+set strip        [expr {max($column_y - $core_margin, $core_margin + $core_height - $column_y - $column_height)}]
 
-set cell_area   [expr {([standard_cell_area] + [scan_growth]) * $final_growth}]
-set blocked     [expr {($row_width + 2 * $keep_out) * ($table_height + $keep_out)}]
-set core_height [expr {($cell_area / $utilization + $blocked) / $core_width}]
-set core_height [expr {max($core_height, $table_height + $logic_least)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+set cell_area  [expr {([standard_cell_area] + [scan_growth]) * $clock_growth}]
+set core_width [expr {$column_width + $cell_area / $utilization / $core_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
 set x0 $core_margin
 set y0 $core_margin
@@ -42,17 +42,16 @@ initialize_floorplan -site asap7sc7p5t \
                      -core_area [list $x0 $y0 $x1 $y1]
 source $::platform/openRoad/make_tracks.tcl
 
-puts [format "outline: core %.2f x %.2f um, cell area %.0f um2" $core_width $core_height $cell_area]
+puts [format "outline: core %.2f x %.2f um, cell area %.0f um2 at the clock stage" $core_width $core_height $cell_area]
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The pairs are centred on the north edge, flush with it so that no thin row
-# is left above them.
-set table_y [expr {$y1 - $table_height}]
-set x [expr {$x0 + [snap [expr {($core_width - $row_width) / 2}] $site_width]}]
+set x [expr {$x0 + [snap [expr {($core_width - $pair_width) / 2}] $site_width]}]
+set y $column_y
 foreach {west east} $table {
-  set x [expr {[place_pair $west $east $x $table_y $pin_channel] + 2 * $keep_out}]
+  place_pair $west $east $x $y $pin_channel
+  set y [expr {$y + $table_height + 2 * $keep_out}]
 }
 
 # ----------------------------------------------------------------------------
@@ -68,7 +67,9 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 # ----------------------------------------------------------------------------
 # Taps, grid and scan
 # ----------------------------------------------------------------------------
-insert_taps $keep_out $keep_out $empty_channel
+# The strips above and below the column are thinner than the strap pitch can
+# reach, so their rows are cut with the keep-out.
+insert_taps $keep_out [expr {$strip + 0.01}] $empty_channel
 build_partition_grid $::macros
 
 puts "scan: [swap_scan_flops scan_en] flops swapped"

@@ -14,17 +14,27 @@ read_constraints constraints/whaleback_l1i.sdc
 # Outline
 # ----------------------------------------------------------------------------
 # A 2:1 die: the slices of cores 0 and 1 in the north band, of cores 2 and 3
-# in the south band, and the program table, ring nodes and L1.5 in the middle
-# band. The die grows past its planned 600 um only if two slices and the
-# centre column no longer fit side by side.
+# in the south band, and from west to east in the middle band the program
+# table, the ring nodes of the table and the L1.5, and the L1.5 around the
+# die centre. The die grows past its planned 600 um only if the middle band or
+# the two slices of a band no longer fit.
 set slices [macros_of fetch_slice]
 set table  [lindex [macros_of program_table] 0]
 lassign [master_size fetch_slice]   slice_width slice_height
 lassign [master_size program_table] table_width table_height
 
-set die_width  [expr {max($die_least, 2 * ($slice_width + $edge_strip) + $centre_column)}]
-set die_width  [expr {ceil($die_width / 2 / $row_height) * 2 * $row_height}]
-set die_height [expr {$die_width / 2}]
+set data [macros_of fakeram7_256x256]
+set tag  [lindex [macros_of fakeram_256x64] 0]
+lassign [master_size fakeram7_256x256] data_width data_height
+lassign [master_size fakeram_256x64]   tag_width tag_height
+set pair_width  [expr {2 * $data_width + $pin_channel}]
+set group_width [expr {2 * $pair_width + 2 * $keep_out}]
+
+set band_width  [expr {2 * ($edge_strip + $table_width + $node_column + $group_width) + $centre_column}]
+set band_height [expr {2 * ($edge_strip + $slice_height) + $table_height + 2 * $route_strip}]
+set die_width   [expr {max($die_least, 2 * ($slice_width + $edge_strip), $band_width, 2 * $band_height)}]
+set die_width   [expr {ceil($die_width / 2 / $row_height) * 2 * $row_height}]
+set die_height  [expr {$die_width / 2}]
 set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
 set core_width  [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
 
@@ -55,7 +65,7 @@ foreach inst $slices x [list $west_x $east_x $west_x $east_x] y [list $north_y $
 }
 
 # The program table sits at the west end of the middle band, beside the AXI4
-# pins.
+# pins, with strips above and below it for the top's east to west routes.
 set table_y [snap [expr {$centre_y - $table_height / 2}] $row_height]
 place_fixed $table $west_x $table_y R0
 set table_east [expr {$west_x + $table_width}]
@@ -63,30 +73,27 @@ set table_east [expr {$west_x + $table_width}]
 # ----------------------------------------------------------------------------
 # L1.5
 # ----------------------------------------------------------------------------
-# Ways 0 and 1 form the west group and ways 2 and 3 the east group, each as
-# two mirrored pairs with one pin channel a pair. The fill broadcast register
-# and the tag macro take the centre column between the groups.
-set data [macros_of fakeram7_256x256]
-set tag  [lindex [macros_of fakeram_256x64] 0]
-lassign [master_size fakeram7_256x256] data_width data_height
-lassign [master_size fakeram_256x64]   tag_width tag_height
+# The west group holds the pairs of ways 0 and 1 and the east group those of
+# ways 2 and 3, one mirrored pair a beat, each with its own pin channel. The
+# fill broadcast register and the tag macro take the centre column between
+# the groups.
+set data_y [snap [expr {$centre_y - $data_height / 2}] $row_height]
 
-set pair_width  [expr {2 * $data_width + $pin_channel}]
-set group_width [expr {2 * $pair_width + 2 * $keep_out}]
-set data_y      [snap [expr {$centre_y - $data_height / 2}] $row_height]
+set groups {west {} east {}}
+foreach inst $data {
+  set side [expr {[string match *u_pair_west_* [$inst getName]] ? "west" : "east"}]
+  dict lappend groups $side $inst
+}
 
 set x [snap [expr {$centre_x - $centre_column / 2 - $group_width}] $site_width]
-if {$x < $table_east + $keep_out} {
-  error "the L1.5 west group overlaps the program table by [expr {$table_east + $keep_out - $x}] um"
-}
-puts [format "middle band: %.2f um between the program table and the L1.5 for the ring nodes and miss arbiter" \
+puts [format "middle band: %.2f um between the program table and the L1.5 for the ring nodes" \
         [expr {$x - $table_east}]]
-foreach {west east} [lrange $data 0 3] {
-  set x [expr {[place_pair $west $east $x $data_y $pin_channel] + 2 * $keep_out}]
+foreach {lower upper} [dict get $groups west] {
+  set x [expr {[place_pair $lower $upper $x $data_y $pin_channel] + 2 * $keep_out}]
 }
 set x [snap [expr {$centre_x + $centre_column / 2}] $site_width]
-foreach {west east} [lrange $data 4 7] {
-  set x [expr {[place_pair $west $east $x $data_y $pin_channel] + 2 * $keep_out}]
+foreach {lower upper} [dict get $groups east] {
+  set x [expr {[place_pair $lower $upper $x $data_y $pin_channel] + 2 * $keep_out}]
 }
 place_fixed $tag [snap [expr {$centre_x - $tag_width / 2}] $site_width] \
                  [snap [expr {$data_y + $data_height - $tag_height}] $row_height] R0
@@ -123,14 +130,27 @@ foreach inst $slices core {0 1 2 3} edge {top top bottom bottom} {
   set_io_pin_constraint -pin_names $names -region [edge_region $edge {*}[slice_pin_stretch $inst]]
 }
 
-# AXI4 enters beside the program table, and the ring, clocks, resets and scan
-# in the rest of the middle band's west edge.
-set band_low  [expr {$south_y + $slice_height}]
-set band_high $north_y
+# AXI4 enters beside the program table. The clocks, resets and ring enter in
+# the strip above it and the scan ports of the program table and the top in
+# the strip below, where the routes toward the centre run.
 set_io_pin_constraint -pin_names [get_ports axi_*] \
   -region [edge_region left $table_y [expr {$table_y + $table_height}]]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n ring_* scan_*}] \
-  -region [edge_region left $band_low $band_high]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n ring_*}] \
+  -region [edge_region left [expr {$table_y + $table_height}] $north_y]
+set_io_pin_constraint -pin_names [get_ports {scan_en scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+                                             scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}] \
+  -region [edge_region left [expr {$south_y + $slice_height}] $table_y]
+
+# The slices' chains enter and leave in the band gaps, between the two slices
+# of their band, so that a chain of slice 1 or 3 does not cross the die.
+set gap_low  [expr {$west_x + $slice_width}]
+set gap_high $east_x
+set_io_pin_constraint -pin_names [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                             scan_out[0] scan_out[1] scan_out[2] scan_out[3]}] \
+  -region [edge_region top $gap_low $gap_high]
+set_io_pin_constraint -pin_names [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                                             scan_out[4] scan_out[5] scan_out[6] scan_out[7]}] \
+  -region [edge_region bottom $gap_low $gap_high]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
 

@@ -27,6 +27,8 @@ set ::die_least     600.0
 set ::core_margin   1.08
 set ::edge_strip    5.0
 set ::centre_column 40.0
+set ::node_column   18.0
+set ::route_strip   5.0
 set ::keep_out      1.0
 set ::pin_channel   10.0
 set ::empty_channel 12.0

@@ -430,9 +430,9 @@ COMPONENTS 54 ;
     - g_bank\[1\].u_bank.g_way\[2\].u_data.u_macro fakeram_256x128 + FIXED ( 179446 3780 ) FN ;
     - g_bank\[1\].u_bank.g_way\[3\].u_data.u_macro fakeram_256x128 + FIXED ( 206166 3780 ) E ;
     - g_bank\[1\].u_bank.u_tag.u_macro fakeram7_128x64 + FIXED ( 160726 35100 ) N ;
-    - channel_cell_0 BUFx2_ASAP7_75t_R + PLACED ( 20000 20000 ) N ;
-    - channel_cell_1 BUFx2_ASAP7_75t_R + PLACED ( 20000 20540 ) N ;
-    - channel_cell_2 BUFx2_ASAP7_75t_R + PLACED ( 20000 21080 ) N ;
+    - channel_cell_0 BUFx2_ASAP7_75t_SL + PLACED ( 20000 20000 ) N ;
+    - channel_cell_1 BUFx2_ASAP7_75t_SL + PLACED ( 20000 20540 ) N ;
+    - channel_cell_2 BUFx2_ASAP7_75t_SL + PLACED ( 20000 21080 ) N ;
     - plain_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 120000 20000 ) N ;
 END COMPONENTS
 PINS 12 ;
