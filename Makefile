@@ -164,6 +164,22 @@ $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
 $(BUILD)/%/clock.def: $(BUILD)/%/clock.odb ;
 
 # ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+# One picture a level from its clock-stage database, for the documents. The
+# top needs a wider image, or its cells are too small to be drawn.
+picture_width = $(if $(filter whaleback_l1i,$(1)),2400,1200)
+
+.PHONY: pictures
+pictures: $(foreach l,$(LEVELS),doc/images/$(l)_clock.png)
+
+doc/images/%_clock.png: $(BUILD)/%/clock.odb flow/picture.tcl
+	mkdir -p doc/images
+	LEVEL=$* STAGE=clock WIDTH=$(call picture_width,$*) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
