@@ -6,12 +6,12 @@ Whaleback-L1I integration notes
 =========
 
 Whaleback-L1I is delivered as one hard block, ``whaleback_l1i``, the
-instruction cache of one four-core shader cluster. A chip carries one block
-for each cluster. The block is about 600 x 300 um in ASAP7 (estimate), routes
-its signals on M1 to M7 and is fed on M9 from the bumps above it. Everything
-seen at its ports and registers is specified in the interface specification,
-and the floorplan and clocking are given in the plan. These notes collect what
-the chip and its software must provide around the block.
+instruction cache of one four-core shader cluster. A chip carries one block for
+each cluster. The block is 600.48 x 300.24 um in ASAP7 (the plan, section 8.5),
+routes its signals on M1 to M7 and is fed on M9 from the bumps above it.
+Everything seen at its ports and registers is specified in the interface
+specification, and the floorplan and clocking are given in the plan. These
+notes collect what the chip and its software must provide around the block.
 
 The pins lie on the edges below, so that each core's ports face the slice that
 serves it.
@@ -19,10 +19,12 @@ serves it.
 =====  ==============================================================================
 Edge   Ports
 =====  ==============================================================================
-North  Fetch and drain ports of cores 0 and 1, each over its slice.
-South  Fetch and drain ports of cores 2 and 3, each over its slice.
-West   AXI4 ports in the middle of the edge. Clocks, resets, ring and scan
-       ports just above and below them.
+North  Fetch and drain ports of cores 0 and 1, each over its slice. Scan ports of
+       slices 0 and 1 between the two slices.
+South  Fetch and drain ports of cores 2 and 3, each over its slice. Scan ports of
+       slices 2 and 3 between the two slices.
+West   AXI4 ports in the middle of the edge. Clocks, resets and ring ports just
+       above them, and ``scan_en`` with the other scan ports just below.
 East   None.
 =====  ==============================================================================
 
@@ -39,8 +41,10 @@ Signal          Requirement
                 The block's insertion delay is given in its Liberty views.
 ``ring_clk``    200 MHz, asynchronous to ``clk``.
 ``rst_n``       May be asserted asynchronously at any time and is released through a
-                synchronizer inside the block. ``clk`` must run while it is low, for at least
-                as many cycles as the block's reset tree is deep (not yet fixed).
+                synchronizer inside the block. ``clk`` must run for at least three cycles
+                while it is low, because the synchronized reset passes the two stages of the
+                reset tree before it acts. ``fetch_req_ready``, ``axi_arvalid`` and
+                ``axi_rready`` go low within 888 ps of ``rst_n`` falling at the pin.
 ``ring_rst_n``  The same in the ring domain, with ``ring_clk`` running.
 ``scan_en``     Held low in functional operation.
 ==============  ================================================================================
@@ -48,9 +52,12 @@ Signal          Requirement
 Each reset may be used alone, and the outcome of each is given in the interface
 specification, section 9. After ``rst_n`` is released, the block clears its
 tags and sets every program table entry to ``FREE``. Until this ends,
-``fetch_req_ready`` stays low and the ring answers IN_RESET. The time it takes
-is not yet measured. Because all entries are ``FREE`` afterwards, software must
-load its programs again after each core reset before the cores fetch.
+``fetch_req_ready`` stays low and the ring answers IN_RESET. In the testbench's
+core reset run, the first fetch requests were taken 134 cycles after the
+release (``test=core_reset``, commit ``ab81643``). How long the ring answers
+IN_RESET was not measured. Because all entries are ``FREE`` afterwards,
+software must load its programs again after each core reset before the cores
+fetch.
 
 3. AXI4 read master
 ===================
@@ -66,8 +73,9 @@ The fabric's side of this port must be reset with ``rst_n``, as AXI4 requires
 for both sides of an interface. When ``rst_n`` is asserted, the block forgets
 the reads in flight and reuses their IDs after the reset. A fabric that kept
 such a read would return its data under an ID that now names a new read, and
-the block would install it as another program's line. While ``rst_n`` is low,
-``axi_arvalid`` and ``axi_rready`` are low.
+the block would install it as another program's line. ``axi_arvalid`` and
+``axi_rready`` are low from 888 ps after ``rst_n`` falls at its pin until the
+reset is released.
 
 The block never writes memory. The rules that software must keep for the
 memory behind a handle are given in the interface specification, section 3.
@@ -169,8 +177,10 @@ Until the ECO is in place, either of the following avoids the erratum.
   holds the right instructions.
 * Let each core acknowledge a drain only after all fetches that it issued with
   the handle have been answered. No fill of the handle then waits in a slice
-  after the acknowledge. This workaround is derived from the erratum's
-  condition and is not yet covered by a test.
+  after the acknowledge. The protocol models check this workaround on the
+  frozen slice (``make model-cases``, cases ``retire_ack_late`` and
+  ``slice_ack_late``, the protocol models document, section 5.1), and no
+  bench run covers it yet.
 
 7. Scan
 =======
@@ -183,9 +193,9 @@ gates pass the clock while ``scan_en`` is high. Only the shift and functional
 modes are timed, so capture runs in the functional mode with ``scan_en`` low.
 
 Each chain inverts the data at each stage, because the kit's scan flip-flop
-has only an inverted output. The chain lengths and flip-flop order come from
-stitching and are delivered with the netlist. The chains are not yet stitched,
-and until they are, ``scan_out`` is driven low.
+has only an inverted output. The chains are stitched in placement order when
+each level is placed, and the RTL drives ``scan_out`` low. The chain lengths
+and flip-flop order are delivered with the netlist and are not yet recorded.
 
 8. Timing and electrical
 ========================
@@ -219,24 +229,29 @@ Each level (``whaleback_l1i``, ``fetch_slice`` and ``program_table``) is
 delivered as the views below, for the frozen design and again for the ECO
 design. The ECO keeps the outline and the pins, so its LEF is the frozen one.
 The partition budgets stand in the partitions' constraints and the pin orders
-in their floorplan scripts. The Makefile builds only working views so far,
-and no hand-off view has been built.
+in their floorplan scripts. The run table records no routed run yet, so none
+of these views has been checked.
 
-=====================  ===============================  =============================  =====================================
+=====================  ===============================  =============================  =============================================
 View                   Corners or modes                 Make target                    State
-=====================  ===============================  =============================  =====================================
-LEF abstract                                            ``abstract-fetch_slice``,      partitions only, from the placed
-                                                        ``abstract-program_table``     database for the top floorplan. No
-                                                                                       target for the top or the routed
-                                                                                       database yet.
-Liberty timing view    SS 0.63 V 100 C, TT 0.70 V       the same targets               SS and FF of the partitions only,
-                       25 C, FF 0.77 V 0 C                                             from the placed database. No TT view
-                                                                                       and no target for the top yet.
-Gate-level netlist                                      ``place-LEVEL``                placed netlist only. No target for
-                                                                                       the routed netlist yet.
-SPEF                   SS, TT, FF                       none yet                       not built
+=====================  ===============================  =============================  =============================================
+LEF abstract                                            ``abstract-fetch_slice``,      partitions only, from the routed database.
+                                                        ``abstract-program_table``     No target for the top.
+Liberty timing view    SS 0.63 V 100 C, TT 0.70 V       the same targets               all three corners of the partitions, from
+                       25 C, FF 0.77 V 0 C                                             the routed database with extracted
+                                                                                       parasitics. No view of the top.
+Gate-level netlist                                      ``route-LEVEL``                routed netlist with the scan chains
+                                                                                       stitched. ``clock-LEVEL`` gives the
+                                                                                       netlist after the clock tree, which
+                                                                                       ``equiv-fetch_slice`` proves against the
+                                                                                       slice's RTL.
+SPEF                   SS, TT, FF                       ``route-LEVEL``                one extraction with the kit's rules, not
+                                                                                       one file for each corner
+ECO database                                            ``eco-LEVEL``                  the stage exists and makes no change
+                                                                                       yet
 SDC                    ``func``, ``shift``              none needed                    ``constraints/LEVEL_func.sdc`` and
-                                                                                       ``constraints/LEVEL_shift.sdc``,
-                                                                                       still being written
+                                                                                       ``constraints/LEVEL_shift.sdc``, which
+                                                                                       read ``constraints/LEVEL.sdc`` in their
+                                                                                       mode
 GDS                                                     none yet                       not built
-=====================  ===============================  =============================  =====================================
+=====================  ===============================  =============================  =============================================

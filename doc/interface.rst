@@ -15,16 +15,16 @@ hardened partitions. The plan (doc/plan.rst) gives the floorplan and clocking.
 
 The design has three levels.
 
-========================  ==================  =================================
-Level                     Instances           Contents
-========================  ==================  =================================
-``whaleback_l1i``         top                 L1.5, miss arbiter, fill
-                                              broadcast, register ring, resets
-``fetch_slice``           ``u_slice0`` to 3   two banks of 16 KB, miss queue,
-                                              fill buffer, tag walk
-``program_table``         ``u_program_table`` 1,024 entries, merge table,
-                                              AXI4 read master, retirement
-========================  ==================  =================================
+========================  ====================  =================================
+Level                     Instances             Contents
+========================  ====================  =================================
+``whaleback_l1i``         top                   L1.5, miss arbiter, fill
+                                                broadcast, register ring, resets
+``fetch_slice``           ``u_slice0`` to 3     two banks of 16 KB, miss queue,
+                                                fill buffer, tag walk
+``program_table``         ``u_program_table``   1,024 entries, merge table,
+                                                AXI4 read master, retirement
+========================  ====================  =================================
 
 2. Clocks, resets and modes
 ===========================
@@ -297,15 +297,15 @@ An entry is written in two commands: a write of field 0 stages the low word,
 and a write of field 1 writes the whole entry from the staged low word and the
 written high word. The entry formats are listed below.
 
-=======  =====  =========================================================
-Field    Bits   Content
-=======  =====  =========================================================
-0 (low)  31:0   Physical line base bits 31:0 (address bits 37:6)
-1 (high) 5:0    Physical line base bits 37:32 (address bits 43:38)
-1 (high) 18:6   Length in lines (0 to 4096)
-1 (high) 21:20  State: 0 ``FREE``, 1 ``VALID``, 2 ``RETIRING``
-1 (high) other  Read as 0, ignored on write
-=======  =====  =========================================================
+========  =====  =========================================================
+Field     Bits   Content
+========  =====  =========================================================
+0 (low)   31:0   Physical line base bits 31:0 (address bits 37:6)
+1 (high)  5:0    Physical line base bits 37:32 (address bits 43:38)
+1 (high)  18:6   Length in lines (0 to 4096)
+1 (high)  21:20  State: 0 ``FREE``, 1 ``VALID``, 2 ``RETIRING``
+1 (high)  other  Read as 0, ignored on write
+========  =====  =========================================================
 
 The commands of node 0 are listed below.
 
@@ -412,25 +412,29 @@ avoid the erratum by reusing a handle only for the same program image.
 Each reset acts on its own domain only. The outcome of each reset is listed
 below.
 
-======================  ====================================================================
-Event                   Outcome
-======================  ====================================================================
-``rst_n`` low           Every fetch, miss, fill, AXI read and retirement in flight is
-                        dropped; no response is given for a fetch transferred before it.
-                        ``fetch_req_ready``, ``axi_arvalid`` and ``axi_rready`` are low
-                        while ``rst_n`` is low. The macros keep their contents.
-``rst_n`` released      Slices clear both tag copies (128 rows), the L1.5 its 256 tag
-                        rows, and the program table writes all 1,024 entries ``FREE``
-                        with base 0, length 0 and their check bits. The retirement
-                        status reads 0. Until a unit has finished, its fetch
-                        ports stay not ready and its ring node answers IN_RESET.
-                        Counters read 0.
-``ring_rst_n`` low      Frames on the ring are lost. A command already handed to the core
-                        domain completes there, but its response is not sent.
-``ring_rst_n`` released From the third rising edge of ``ring_clk`` after the release, words
-                        on ``ring_in`` are accepted. A node whose abandoned handshake has
-                        not yet been completed answers BUSY.
-======================  ====================================================================
+========================  ====================================================================
+Event                     Outcome
+========================  ====================================================================
+``rst_n`` low             Every fetch, miss, fill, AXI read and retirement in flight is
+                          dropped; no response is given for a fetch transferred before it.
+                          ``fetch_req_ready``, ``axi_arvalid`` and ``axi_rready`` are low
+                          while ``rst_n`` is low. The macros keep their contents.
+``rst_n`` released        Slices clear both tag copies (128 rows), the L1.5 its 256 tag
+                          rows, and the program table writes all 1,024 entries ``FREE``
+                          with base 0, length 0 and their check bits. The retirement
+                          status reads 0. Until a unit has finished, its fetch
+                          ports stay not ready and its ring node answers IN_RESET.
+                          Counters read 0.
+``ring_rst_n`` low        Frames on the ring are lost. A command already handed to the core
+                          domain completes there, but its response is not sent.
+``ring_rst_n`` released   From the third rising edge of ``ring_clk`` after the release, words
+                          on ``ring_in`` are accepted. A node whose abandoned handshake has
+                          not yet been completed answers BUSY.
+========================  ====================================================================
+
+``fetch_req_ready``, ``axi_arvalid`` and ``axi_rready`` go low within one
+core period (0.888 ns) of ``rst_n`` falling at its pin, as the constraints
+bound these paths (the port budget note, section 8).
 
 No port accepts a transfer while the logic behind it is in reset. A request
 presented in the first cycle in which ``fetch_req_ready`` is high after a reset
