@@ -158,6 +158,10 @@ module fetch_slice #(
   logic                                  walk_request;
   logic                                  walk_complete;
   logic [HANDLE_W-1:0]                   retiring_handle;
+  logic [PORTS-1:0]                      skid_holds_handle;
+  logic                                  queue_holds_handle;
+  logic                                  lines_hold_handle;
+  logic                                  handle_in_flight;
 
   // Response
   logic [PORTS-1:0][WARP_W-1:0]          rsp_warp;
@@ -181,7 +185,9 @@ module fetch_slice #(
       .head_handle (head_handle[p]),
       .head_offset (head_offset[p]),
       .head_warp   (head_warp[p]),
-      .pop         (pop[p])
+      .pop         (pop[p]),
+      .retiring_handle (retiring_handle),
+      .holds_handle    (skid_holds_handle[p])
     );
   end
 
@@ -316,7 +322,9 @@ module fetch_slice #(
     .replay_error   (replay_error),
     .replay_taken   (replay_taken),
     .issue_new      (issue_new),
-    .new_allowed    (new_allowed)
+    .new_allowed    (new_allowed),
+    .retiring_handle (retiring_handle),
+    .holds_handle    (queue_holds_handle)
   );
 
   fs_fill_buffer #(
@@ -411,6 +419,24 @@ module fetch_slice #(
   // ==========================================================================
   // Retirement
   // ==========================================================================
+  // A slice reports done only when no fetch, fill-buffer line or install of
+  // the retiring handle is left in it. A fill-buffer line stays busy until
+  // its tag write, so it also covers an install in progress.
+  always_comb begin
+    lines_hold_handle = 1'b0;
+    for (int l = 0; l < FILL_LINES; l++) begin
+      lines_hold_handle = lines_hold_handle | (line_busy[l] & (line_handle[l] == retiring_handle));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handle_in_flight <= 1'b0;
+    end else begin
+      handle_in_flight <= (|skid_holds_handle) | queue_holds_handle | lines_hold_handle;
+    end
+  end
+
   fs_retire u_retire (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -422,7 +448,8 @@ module fetch_slice #(
     .drain_req_valid (drain_req_valid),
     .drain_ack       (drain_ack),
     .walk_request    (walk_request),
-    .walk_complete   (walk_complete)
+    .walk_complete   (walk_complete),
+    .handle_in_flight (handle_in_flight)
   );
 
   assign drain_req_handle = retiring_handle;

@@ -38,7 +38,11 @@ module fs_miss_queue
 
   // New-fetch credits
   input  logic [1:0]                        issue_new,
-  output logic [1:0]                        new_allowed
+  output logic [1:0]                        new_allowed,
+
+  // Retiring handle
+  input  logic [HANDLE_W-1:0]               retiring_handle,
+  output logic                              holds_handle
 );
 
   localparam int ENTRIES = 8;
@@ -244,6 +248,16 @@ module fs_miss_queue
       credit_bank    <= ~credit_bank;
       new_allowed[0] <= (credits_next >= 4'd2) | ((credits_next == 4'd1) & credit_bank);
       new_allowed[1] <= (credits_next >= 4'd2) | ((credits_next == 4'd1) & ~credit_bank);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Retiring handle
+  // --------------------------------------------------------------------------
+  always_comb begin
+    holds_handle = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      holds_handle = holds_handle | (entry_valid[e] & (entry_handle[e] == retiring_handle));
     end
   end
 

@@ -20,7 +20,10 @@ module fs_skid_buffer
   output logic [HANDLE_W-1:0] head_handle,
   output logic [OFFSET_W-1:0] head_offset,
   output logic [WARP_W-1:0]   head_warp,
-  input  logic                pop
+  input  logic                pop,
+
+  input  logic [HANDLE_W-1:0] retiring_handle,
+  output logic                holds_handle
 );
 
   logic [1:0] entry_valid;
@@ -92,5 +95,11 @@ module fs_skid_buffer
   assign head_handle = read_pointer ? g_entry[1].handle : g_entry[0].handle;
   assign head_offset = read_pointer ? g_entry[1].offset : g_entry[0].offset;
   assign head_warp   = read_pointer ? g_entry[1].warp   : g_entry[0].warp;
+
+  // --------------------------------------------------------------------------
+  // Retiring handle
+  // --------------------------------------------------------------------------
+  assign holds_handle = (entry_valid[0] & (g_entry[0].handle == retiring_handle))
+                      | (entry_valid[1] & (g_entry[1].handle == retiring_handle));
 
 endmodule
