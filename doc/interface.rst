@@ -187,6 +187,13 @@ answer with a one-cycle pulse or hold the acknowledge longer. Fetches of the
 handle that are still in flight after the acknowledge are served normally or
 answered with an error fill, as section 4.2 states.
 
+A core may acknowledge while fetches of the handle are still open, when no
+warp waits on them (a stopped warp, for example). After the acknowledge it
+must present no fetch of the handle until the entry has been written again.
+Every open fetch is still answered, with the old program's chunk or with
+``fetch_rsp_error``. A core that acknowledges only after all its fetches of the
+handle have been answered never meets the erratum of section 8.1.
+
 6. AXI4 read master
 ===================
 
@@ -377,7 +384,9 @@ the slices and the L1.5 have walked their tags and dropped its lines.
    ``retire_valid`` with the handle to the four slices until step 4.
 2. Each slice raises ``drain_req_valid`` to its core. On ``drain_ack`` it
    reports drained, then walks both tag copies (128 sets, each read and written
-   back with the handle's ways cleared) and reports done.
+   back with the handle's ways cleared). It reports done once the walk has
+   written its last set and no fetch, fill-buffer line or install of the
+   handle has been left in it for four cycles in a row.
 3. Misses of the handle are served normally until all four slices have
    reported drained, and answered with error fills from then on. Once all four
    have reported drained and no merge-table entry or table lookup of the handle
@@ -403,8 +412,15 @@ waiting after the core's acknowledge (for example a fetch of a warp that was
 stopped) and its data comes from the fabric or an L1.5 hit after the walk. The
 fix compares a fill's handle with the retiring handle ahead of the tag write
 enables, armed from the start of the slice's walk until the end of the
-retirement, and will be delivered as a change to the fetch slice. Software can
-avoid the erratum by reusing a handle only for the same program image.
+retirement, and will be delivered as a change to the fetch slice. Arming it
+earlier, at ``retire_valid``, would block the fills that running warps still
+need, and their fetches would replay without end. An install that the
+comparison blocks writes its tag row with the victim way invalid, because the
+way's data rows are written before its tag, and releases its waiting fetches,
+which miss again and end with an error fill. Software can avoid the erratum by
+reusing a handle only for the same program image, or cores can acknowledge a
+drain only after all their fetches of the handle have been answered
+(section 5).
 
 9. Resets
 =========
@@ -558,7 +574,9 @@ beat and the new tag after its second, only if both beats have
 on the second beat alone). The victim way is reserved from the
 first beat to the second and is not chosen by another fill meanwhile. When
 every way of the set is reserved, the fill is broadcast without being
-installed. Fills of the handle being walked are not installed either. L1.5
+installed. Fills of the handle being walked are not installed either. A fill
+whose line is already present in its set, or already being installed, takes
+no second way, so a line is never held in two ways. L1.5
 read data and program table fills share the broadcast, one beat a cycle, and
 neither can wait forever. Each lookup, fill beat and walk step holds the L1.5
 for two cycles, so a walk takes at least 512 cycles.
