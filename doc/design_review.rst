@@ -15,8 +15,9 @@ each finding, and the corrections are part of the interface specification and
 of the plan.
 
 DR-19 to DR-22 were found later, by working the corrected plan's late change,
-L1.5 installs and program table merging through the same kind of cases. They
-were handled in the same way, and the interface specification follows them.
+L1.5 installs and program table merging through the same kind of cases. DR-23
+was found by the retirement model. They were handled in the same way, and the
+interface specification follows them.
 
 2. Findings
 ===========
@@ -165,6 +166,13 @@ DR-22  Serious   At ``retire_free`` a beat of the handle is      The end of the 
                  handled it. The late change disarms at          beats already delivered (``retire_path_quiet``  which end the retirement early and must report a
                  ``retire_free``, and the slice installs the     high for 4 cycles).                             line of two programs or of another program.
                  stale line even with the ECO.
+DR-23  Serious   A slice reports done while a fetch of the       The slice reports done only when its request    Retirement model, case ``retire_done_early``,
+                 handle is still open in it. With the late       buffers, miss queue and fill-buffer lines have  which must report another program's line.
+                 change, that fetch's fill is blocked, it        held nothing of the handle for four cycles in   ``test=retire`` runs the slice's done condition
+                 replays after the retirement has ended, and     a row. Found by the retirement model, after     with a stopped warp's read open.
+                 takes the next program's line. The quiet        the plan's review.
+                 window of DR-22 does not cover it, since a
+                 replay can wait for its bank without bound.
 =====  ========  ==============================================  ==============================================  ==================================================
 
 The arming window that DR-8 first gave, from ``retire_valid`` to
