@@ -70,9 +70,9 @@ $(BUILD)/%/synth.v: $$($$*_FILES) constraints/%.sdc tools/synth.tcl tools/tools.
 # Layout stages
 # ----------------------------------------------------------------------------
 # Each stage starts from the database of the one before. The top floorplan
-# reads the partitions' abstracts, written after their clock trees.
+# reads the partitions' views, written again from their routed databases.
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/%/floorplan.tcl flow/%/setup.tcl $(FLOW_LIB) \
-                          $$(foreach b,$$($$*_BLOCKS),$(BUILD)/$$(b)/$$(b).lef)
+                          $$(foreach b,$$($$*_BLOCKS),$(BUILD)/$$(b)/views.final)
 	$(call layout,$*,flow/$*/floorplan.tcl,floorplan)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb flow/place.tcl $(FLOW_LIB)
@@ -84,6 +84,12 @@ $(BUILD)/%/clock.odb: $(BUILD)/%/place.odb flow/%/clock.tcl $(FLOW_LIB)
 $(BUILD)/%/eco.odb: $(BUILD)/%/clock.odb flow/%/eco.tcl $(FLOW_LIB)
 	$(call layout,$*,flow/$*/eco.tcl,eco)
 
+$(BUILD)/%/groute.odb: $(BUILD)/%/clock.odb flow/global_route.tcl $(FLOW_LIB)
+	$(call layout,$*,flow/global_route.tcl,groute)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/groute.odb flow/route.tcl $(FLOW_LIB)
+	$(call layout,$*,flow/route.tcl,route)
+
 $(BUILD)/fetch_slice/fetch_slice.lef: $(BUILD)/fetch_slice/clock.odb flow/abstract.tcl
 	$(call layout,fetch_slice,flow/abstract.tcl,abstract_fast,CORNER=fast)
 	$(call layout,fetch_slice,flow/abstract.tcl,abstract_typical,CORNER=typical)
@@ -94,16 +100,52 @@ $(BUILD)/program_table/program_table.lef: $(BUILD)/program_table/clock.odb flow/
 	$(call layout,program_table,flow/abstract.tcl,abstract_typical,CORNER=typical)
 	$(call layout,program_table,flow/abstract.tcl,abstract_slow,CORNER=slow)
 
-.PHONY: $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) clock-$(l) eco-$(l))
+.PHONY: $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) clock-$(l) eco-$(l) groute-$(l) route-$(l))
 $(foreach l,$(LEVELS),$(eval synth-$(l): $(BUILD)/$(l)/synth.v))
 $(foreach l,$(LEVELS),$(eval floorplan-$(l): $(BUILD)/$(l)/floorplan.odb))
 $(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/place.odb))
 $(foreach l,$(LEVELS),$(eval clock-$(l): $(BUILD)/$(l)/clock.odb))
 $(foreach l,$(LEVELS),$(eval eco-$(l): $(BUILD)/$(l)/eco.odb))
+$(foreach l,$(LEVELS),$(eval groute-$(l): $(BUILD)/$(l)/groute.odb))
+$(foreach l,$(LEVELS),$(eval route-$(l): $(BUILD)/$(l)/final.odb))
+
+# The routed views replace the clock-stage ones under the same names, which
+# the top's sign-off reads. The early checks keep the clock-stage views,
+# since they run without a routed partition.
+$(BUILD)/%/views.final: $(BUILD)/%/final.odb flow/abstract.tcl
+	$(call layout,$*,flow/abstract.tcl,abstract_fast,CORNER=fast STAGE=final)
+	$(call layout,$*,flow/abstract.tcl,abstract_typical,CORNER=typical STAGE=final)
+	$(call layout,$*,flow/abstract.tcl,abstract_slow,CORNER=slow STAGE=final)
+	touch $@
 
 .PHONY: abstract-fetch_slice abstract-program_table
 abstract-fetch_slice:   $(BUILD)/fetch_slice/fetch_slice.lef
 abstract-program_table: $(BUILD)/program_table/program_table.lef
+
+.PHONY: views-fetch_slice views-program_table
+views-fetch_slice:      $(BUILD)/fetch_slice/views.final
+views-program_table:    $(BUILD)/program_table/views.final
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# Cells stay instances of the kit's own layouts. The top takes in the
+# partitions' streams, so its GDS holds the whole design.
+KIT       := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS  := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach f,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
+KIT_GDS   := $(foreach f,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
+
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/stream.py $$(foreach b,$$($$*_BLOCKS),$(BUILD)/$$(b)/final.gds)
+	klayout -zz -r flow/stream.py -rd platform=$(KIT) -rd define=$< -rd out=$@ \
+	  -rd lefs="$(KIT_LEFS) $(foreach m,$($*_MACROS),$(KIT)/lef/$(m).lef) $(foreach b,$($*_BLOCKS),$(BUILD)/$(b)/$(b).lef)" \
+	  -rd gds="$(foreach b,$($*_BLOCKS),$(BUILD)/$(b)/final.gds) $(KIT_GDS)" \
+	  > $(BUILD)/$*/stream.log 2>&1 || { tail -20 $(BUILD)/$*/stream.log; exit 1; }
+	grep '^stream' $(BUILD)/$*/stream.log
+
+.PHONY: $(foreach l,$(LEVELS),gds-$(l))
+$(foreach l,$(LEVELS),$(eval gds-$(l): $(BUILD)/$(l)/final.gds))
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -160,23 +202,37 @@ check-floorplan-fault:
 	  grep -q 'of the cells are SLVT' $(BUILD)/check_floorplan_fault.log && \
 	  echo "check-floorplan-fault: the check refused the case as it should"
 
+# The stage gates must refuse a placed slice with a bad constraint file, a
+# turned macro and a cell off its supply.
+.PHONY: check-gates-fault
+check-gates-fault: $(BUILD)/fetch_slice/place.odb flow/check_gates_fault.tcl
+	$(call layout,fetch_slice,flow/check_gates_fault.tcl,gates_fault)
+	grep -q 'refused all four planted faults' $(BUILD)/fetch_slice/gates_fault.log
+
 $(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
 $(BUILD)/%/clock.def: $(BUILD)/%/clock.odb ;
 
 # ----------------------------------------------------------------------------
 # Layout pictures
 # ----------------------------------------------------------------------------
-# One picture a level from its clock-stage database, for the documents. The
-# top needs a wider image, or its cells are too small to be drawn.
+# One picture a level from its clock-stage database and one from its routed
+# database, for the documents. The top needs a wider image, or its cells are
+# too small to be drawn.
 picture_width = $(if $(filter whaleback_l1i,$(1)),2400,1200)
 
-.PHONY: pictures
+.PHONY: pictures pictures-routed
 pictures: $(foreach l,$(LEVELS),doc/images/$(l)_clock.png)
+pictures-routed: $(foreach l,$(LEVELS),doc/images/$(l)_route.png)
 
 doc/images/%_clock.png: $(BUILD)/%/clock.odb flow/picture.tcl
 	mkdir -p doc/images
 	LEVEL=$* STAGE=clock WIDTH=$(call picture_width,$*) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+doc/images/%_route.png: $(BUILD)/%/final.odb flow/picture.tcl
+	mkdir -p doc/images
+	LEVEL=$* STAGE=final WIDTH=$(call picture_width,$*) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture_route.log 2>&1
 
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,6 @@
+# ============================================================================
+# constraint_no_port.sdc : a constraint that names no port of the slice
+# ============================================================================
+
+create_clock -name clk -period 888 [get_ports clk]
+set_input_delay 100 -clock clk [get_ports fetch_req_color]
