@@ -33,9 +33,10 @@ Drain acknowledge (4)    Stop the core's fetches of the retiring handle, wait un
 AXI4 slave               Holds the memory image. Accepts reads with random ``arready``
                          stalls, returns beats after a random latency, reorders bursts and
                          interleaves beats of different IDs, inserts gaps, gives SLVERR or
-                         DECERR on chosen beats, and can hold all read data. It is reset
-                         with ``rst_n``, as the interface specification requires of the
-                         fabric.
+                         DECERR on chosen beats, and can hold all read data. It can also
+                         park bursts after their first beat and send their second beats
+                         only when the vectors release them. It is reset with ``rst_n``,
+                         as the interface specification requires of the fabric.
 Ring host                Sends command frames back to back at the full ring rate and parses
                          every frame on ``ring_out``. Each response must echo its command's
                          node, op, field, index and tag, carry an allowed status, and hold
@@ -125,13 +126,13 @@ Code   Record           Action
 0x01   item             A fetch: handle, offset, expected kind and chunk
 0x02   stream           Queue items on a port, repeated, with stall and flags
 0x03   fetch at         Queue one item at a cycle after a mark or after a line's AR
-0x04   wait idle        Wait until every fetch has answered
+0x04   wait idle        Wait until the fetches of every port, or of chosen ports, answer
 0x05   wait             Wait a number of core cycles
 0x06   ring             Queue a command or a pass-through frame with its check
 0x07   ring wait        Wait until every ring command has answered
 0x08   poll             Repeat a read until its data matches
-0x09   AXI mode         Reorder, interleave, hold, latency range, gaps, stalls
-0x0A   AXI wait         Wait until a number of reads is open
+0x09   AXI mode         Reorder, interleave, hold, park or release, latency, gaps, stalls
+0x0A   AXI wait         Wait until a number of reads is open, or parked
 0x0B   AXI mark         Clear the AR counts
 0x0C   AXI expect       Compare the AR count of a line, or of all lines, with a range
 0x0D   core reset       Assert or release ``rst_n``
@@ -145,6 +146,7 @@ Code   Record           Action
 0x15   wait ready       Wait until every port is ready after a reset
 0x16   mark             Note the cycle for timed fetches
 0x17   retire arm       Allow drain requests for a handle, or check that they ended
+0x18   share            Count each port's responses over a window against a minimum
 =====  ===============  ============================================================
 
 2.1 Outcomes that depend on timing
@@ -177,8 +179,11 @@ and uncorrectable entry counts. The others are given as ranges.
 
 Every run opens with the reset, waits for every node to answer OK, writes
 handle 1023 and fetches it at offset 0x3E00. From all-ones memories this
-fetch would hit four stale ways if the tags were not cleared (DR-6). The runs
-are listed below, with the design-review findings that each covers.
+fetch would hit four stale ways if the tags were not cleared (DR-6). A second
+fetch of handle 1023 at 0x3FFF follows once the first line has been
+installed, because registers that start as all ones name exactly that handle
+and line. The runs are listed below, with the design-review findings that
+each covers.
 
 ==============================  ============================================================  ==============
 Run                             Content                                                       Findings
@@ -194,8 +199,8 @@ Run                             Content                                         
                                 interleaved data; slice and L1.5 set conflicts; five
                                 lines of one L1.5 set filled with interleaved beats; a
                                 line used before every miss of its full set never
-                                evicted (tree pseudo-LRU); one line in each of the 128
-                                slice sets, all chunks read back as hits.
+                                evicted; one line in each of the 128 slice sets, all
+                                chunks read back as hits. Then the cases of section 3.1.
 ``+test=install_race``          A line's other chunks fetched at each cycle across its        DR-2
                                 fabric fill (20 offsets) and across an L1.5 fill (24
                                 offsets). One AR and one fill-buffer line per line, all
@@ -237,7 +242,62 @@ The workload fails when a slice averages fewer than 1.998 responses a cycle
 over the window, which is 36.0 GB/s at the 0.888 ns period. The rate is printed
 from the responses counted and ``+period_ns``.
 
-3.1 Decisions taken where the specification is open
+In the mixed run, the reads of the retired entry and of the retirement status
+are answered before the entry is written for reuse. A read answered BUSY is
+sent again behind the commands already queued, so without this wait it could
+read the rewritten entry.
+
+3.1 Arbitration, full fill buffers and replacement
+--------------------------------------------------
+
+The last five phases of the ``miss`` run test the rules below. Each is checked
+through data, AR counts and counters at the ports, not through the way a line
+occupies.
+
+=====================  ========================================================================
+Phase                  Content and checks
+=====================  ========================================================================
+One bank               All four ports of every slice stream hits on one bank, first bank 0
+                       and then bank 1. Round-robin must give each port at least 60 of the
+                       256 responses that the bank returns in a 256-cycle window.
+Fill buffer full       In every slice, two reads held by the fabric and one L1.5 hit occupy
+                       the three fill-buffer lines, and a fourth miss waits. The fourth miss
+                       must be answered within 300 cycles while both reads are still held,
+                       because the L1.5 hit frees a line. The L1.5 hit takes the first,
+                       second and third place in turn, and the fourth miss is swept over 8
+                       cycles (24 rounds). Each held line gets one AR, each L1.5 hit none.
+L1.5 full set          Four lines fill an L1.5 set. Five more lines of the set miss in four
+                       slices, and every second beat is parked until all five first beats
+                       have arrived. Exactly four installs are counted, since a fill that
+                       finds every way reserved is only broadcast. The five lines read back
+                       at once through other slices give exactly one AR.
+L1.5 held installs     Three installs into a full set are parked between their beats while
+                       a fourth line of the set is installed. The next line must take the
+                       fourth line's way, the only one not reserved. Five installs are
+                       counted, the three parked lines and the last one read back as L1.5
+                       hits with no AR and correct data, and the fourth line gives one AR.
+                       The set is refilled with five lines before each of four repeats.
+Slice replacement      In every set of every slice, two new lines are fetched and then
+                       seven rounds of two fetches of cached lines and one new line. Once
+                       every set is done, all chunks of the three lines that each set
+                       still holds for certain are read again, so that macro rows that
+                       alias show another line's data. Every fetch of a cached line must
+                       hit, and the counters of each slice must show exactly 3,328 hits
+                       and 1,152 misses.
+=====================  ========================================================================
+
+The interface specification fixes tree pseudo-LRU in the slices but not its
+state after reset or whether empty ways are filled first. The bench relies
+only on a property that holds in every such case: neither of the two lines
+used last in a set is the victim of the next miss. Each round fetches two of
+the three lines that are cached for certain, so they must hit. The generator
+checks that with its order of rounds a tree bit stuck at 0 or 1 evicts one of
+those lines, from each of the eight tree states, whether or not empty ways
+are filled first. The specification fixes no L1.5 victim order, so the L1.5
+phases check only what it states: a reserved way is never chosen, a fill that
+finds a way free is installed, and a fill that finds none is not.
+
+3.2 Decisions taken where the specification is open
 ---------------------------------------------------
 
 * The handle bits of the retirement status register are not checked after a
@@ -260,53 +320,119 @@ from the responses counted and ``+period_ns``.
 4. Results
 ==========
 
-The results below are for the RTL as it stands in the working tree, built
-with Verilator 5.046 as the sign-off command builds it (``--x-initial
-unique``), one thread, at 0.888 ns. The eleven runs take about 3 s together
-after a build of about 2 minutes. They pass as well from random register
-state (seeds 2 to 5) and in the four-state simulator.
+The results below are for the RTL of commit ``6461d9e``, built with Verilator
+5.046 as the sign-off command builds it (``--x-initial unique``), one thread,
+at 0.888 ns. The eleven runs take about 4 s together after a build of about
+3 minutes (the sign-off command measured 3.96 s to 4.57 s at the three
+levels). They pass from all-zero and all-ones register state, from random
+register state (seeds 2 to 5) and in the four-state simulator.
 
 ==========================  ===========  ======  ===============================================
 Run                         Core cycles  Result  Figures
 ==========================  ===========  ======  ===============================================
-``+test=workload``          3,344        pass    36.04 GB/s per slice, longest hit 5 cycles
-``+test=miss``              8,901        pass    280 AXI reads
-``+test=install_race``      3,879        pass
-``+test=errors``            7,995        pass
-``+test=retire``            6,026        pass    322 fetches stopped at the drain
-``+test=retire_busy``       5,860        pass
-``+test=core_reset``        6,158        pass    12 reads open at the reset, first requests
+``+test=workload``          3,389        pass    36.04 GB/s per slice, longest hit 5 cycles
+``+test=miss``              36,925       pass    3,087 AXI reads, 64 responses a port in every
+                                                 256-cycle window on one bank
+``+test=install_race``      3,912        pass
+``+test=errors``            8,040        pass
+``+test=retire``            5,985        pass    322 fetches stopped at the drain
+``+test=retire_busy``       5,980        pass
+``+test=core_reset``        6,330        pass    12 reads open at the reset, first requests
                                                  taken 134 cycles after the release
-``+test=ring_reset``        2,223        pass    3 commands lost at the reset
-``+test=ring``              6,751        pass    173 BUSY answers
-``+test=mixed +seed=1``     4,680        pass
-``+test=mixed +seed=2``     4,754        pass
+``+test=ring_reset``        2,279        pass    3 commands lost at the reset
+``+test=ring``              6,823        pass    174 BUSY answers
+``+test=mixed +seed=1``     4,848        pass
+``+test=mixed +seed=2``     4,890        pass
 ==========================  ===========  ======  ===============================================
 
-The mutant check of the sign-off command gave the counts below on this RTL
-(default draw, all runs as listed in section 3).
+4.1 Mutants
+-----------
+
+The mutant check of the sign-off command gave the counts below with its
+default draw, from ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,mutants -j 4`` on the RTL and bench above. The previous
+check, on the RTL before commit ``6461d9e`` and without the cases of section
+3.1 and the second fetch of the opening, caught 24 of 30 and 17 of 20 at the
+top, 27 of 30 and 15 of 20 in the slice, and 27 of 30 and 16 of 20 in the
+program table.
 
 ===================  ===============  ===============  ====================
 Level                All modules      Control logic    Bars
 ===================  ===============  ===============  ====================
-``program_table``    27 of 30         16 of 20         26 of 30, 14 of 20
-``fetch_slice``      27 of 30         15 of 20         26 of 30, 14 of 20
-``whaleback_l1i``    24 of 30         17 of 20         26 of 30, 14 of 20
+``whaleback_l1i``    27 of 30         18 of 20         26 of 30, 14 of 20
+``fetch_slice``      28 of 30         18 of 20         26 of 30, 14 of 20
+``program_table``    27 of 30         17 of 20         26 of 30, 14 of 20
 ===================  ===============  ===============  ====================
 
-The slice's count of 27 includes a mutant that stops bank 0 hits from
-updating the replacement state. It survived the last full check, and a
-replay of that mutant fails the ``miss`` run now that the replacement case
-touches its line through each bank.
+The survivors that remain are listed below with the reason why no run at the
+ports catches them. The number is the mutant's number in the check's report,
+and C marks the control draw.
 
-The survivors at the top are a high bit of an L1.5 counter, the merge table's
-allocation pointer, the slice's fill-line free flag, the L1.5 victim pointer
-and install table, and one replacement bit of one slice set. The first cannot
-be reached in a short run. The next four change only which way or ID is used,
-or how long a miss waits, none of which the interface specification fixes.
-The last needs a replacement check in every set of every slice, which costs
-several thousand cycles in each run that repeats it. The slice's survivors
-are of the same two kinds, plus a data macro address bit of way 3.
+=================  =====  ==============================================  ===========================================
+Level              Num.   Change                                          Reason
+=================  =====  ==============================================  ===========================================
+``whaleback_l1i``  0      Bit 25 of the L1.5 miss counter stuck at 0      It needs 2^25 misses, and the counters
+                                                                          cannot be written.
+\                  13     Bit 3 of the merge table's last-allocation      It changes only a lookup result that
+                          register stuck at 0                             reaches the merge table in the cycle after
+                                                                          entry 3 was allocated. The L1.5 sends at
+                                                                          most one request every two cycles, so two
+                                                                          results meet only if a ring command takes
+                                                                          the table port in exactly the cycle of the
+                                                                          first. A scratch probe of the merge
+                                                                          table's inputs found no results in
+                                                                          consecutive cycles in any run.
+\                  21     Slice 0 reports the end of its walk without     The report is early by three cycles at
+                          waiting for four quiet cycles                   most, and it matters only as the last
+                                                                          condition of the retirement's end. The
+                                                                          L1.5 walk, at least 512 cycles from the
+                                                                          time every slice has reported drained,
+                                                                          always ends later.
+\                  C100   Wrong free flag of the L1.5 install table       That needs 13 installs in flight, and the
+                          while its entries 0 to 11 are in use            slices' 12 fill-buffer lines allow at most
+                                                                          12 reads.
+\                  C111   Slice 3's ring node hands commands to its       The core side of the node then answers
+                          unit during initialization                      IN_RESET itself, so only the time of the
+                                                                          answer changes.
+``fetch_slice``    17     Bit 7 of the miss queue's round-robin sum       With entry 7 and a lower entry both above
+                          stuck at 1                                      the last grant, both are granted, and
+                                                                          entry 7 replays with the other's error
+                                                                          flag. This shows only in the case of
+                                                                          section 5 that no run arranges.
+\                  28     The miss queue's credit bank held at one        With one credit left, only one bank takes
+                          value                                           new fetches. Only the wait of a fetch
+                                                                          under contention changes, which the
+                                                                          specification does not bound.
+\                  C91    The walk's end reported without the quiet       As mutant 21 of the top.
+                          cycles (condition inverted)
+\                  C110   The fill buffer's miss request kept through     Only a miss waiting at the miss port in
+                          a core reset                                    the cycle of the reset is sent again. Its
+                                                                          handle is FREE after the reset, so it ends
+                                                                          as an error fill that no fetch waits for,
+                                                                          seen only by a counter that the
+                                                                          ``core_reset`` run checks as a range.
+``program_table``  5      A merge-table entry is freed after its first    An entry takes no merge once its first
+                          beat instead of its second                      beat is sent, so only the retirement's
+                                                                          view of the table changes, and the
+                                                                          retirement also waits for every slice,
+                                                                          whose fill-buffer lines hold the read.
+\                  14     A refused retire command writes the corrected   It needs a retire command answered BUSY or
+                          entry back with state bit 0 set                 DENIED on an entry with a single-bit
+                                                                          error, the case of section 5.
+\                  27     The registers' read data cleared when a         The read data is written again when the
+                          command arrives                                 answer is made, one cycle or more later.
+\                  C101   The merge table never reports an entry of       The L1.5 walk may then start with a read
+                          the retiring handle                             of the handle open, but the retirement
+                                                                          still waits for every slice, which reports
+                                                                          done only when none of its fill-buffer
+                                                                          lines waits for the handle. Fills of a
+                                                                          ``RETIRING`` handle are never installed
+                                                                          in the L1.5.
+\                  C104   An entry's correction counted although it       It needs a second read of an entry with a
+                          was forwarded from a write in flight            planted error close enough to the first
+                                                                          read's write-back to be forwarded.
+\                  C105   The table macros enabled in every cycle         It adds macro reads that no output uses.
+=================  =====  ==============================================  ===========================================
 
 The bench was seen to fail as it should on a block whose partitions are empty
 (no ring response, BENCH FAIL), on a changed expected chunk (BENCH FAIL with
@@ -336,4 +462,12 @@ The cases below are not covered at the top level.
   miss and fill ports.
 * A line installed in two ways. It is seen only through the fill-buffer
   allocation count and later hits.
+* Program table lookup results for one line in consecutive cycles. The L1.5
+  sends at most one request every two cycles, and no run stalls the table
+  port in the one cycle that would make two of them meet.
+* Eight fetches waiting in one slice's miss queue on an error fill and a good
+  fill that complete together.
+* A retire command answered BUSY or DENIED on an entry that holds a planted
+  single-bit error. A ``FREE`` entry written with the inversion mask and then
+  retired would test that the correction write-back keeps its state.
 * Scan shift, which has its own simulation.

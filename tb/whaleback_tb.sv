@@ -12,8 +12,8 @@ module whaleback_tb;
   // A record is 256 bits: op [255:248], a [247:240], b [239:224], c [223:192],
   // d [191:160], e [159:128] and f [127:0]. A memory line is 576 bits: error
   // beats [575:568], rresp [561:560], line address [549:512] and data.
-  localparam int OPS_DEPTH    = 8192;
-  localparam int MEMORY_DEPTH = 2048;
+  localparam int OPS_DEPTH    = 16384;
+  localparam int MEMORY_DEPTH = 4096;
 
   localparam logic [7:0] OP_ITEM        = 8'h01;
   localparam logic [7:0] OP_STREAM      = 8'h02;
@@ -38,6 +38,7 @@ module whaleback_tb;
   localparam logic [7:0] OP_WAIT_READY  = 8'h15;
   localparam logic [7:0] OP_MARK        = 8'h16;
   localparam logic [7:0] OP_RETIRE_ARM  = 8'h17;
+  localparam logic [7:0] OP_SHARE       = 8'h18;
 
   localparam int KIND_DATA   = 0;
   localparam int KIND_ERROR  = 1;
@@ -63,6 +64,8 @@ module whaleback_tb;
   localparam int AXI_REORDER    = 1;
   localparam int AXI_INTERLEAVE = 2;
   localparam int AXI_HOLD       = 4;
+  localparam int AXI_PARK       = 8;
+  localparam int AXI_RELEASE    = 16;
 
   // ---------------------------------------------------------------------------
   // Ring codes
@@ -274,6 +277,8 @@ module whaleback_tb;
   int          max_hit_latency;
   bit          measuring;
   longint      measured_responses;
+  bit          sharing;
+  int          port_responses [16];
   longint      reset_assert_cycle;
   longint      reset_release_cycle;
   bit          reset_flushed;
@@ -314,8 +319,9 @@ module whaleback_tb;
     end
   endfunction
 
-  function automatic bit ports_idle();
+  function automatic bit ports_idle(logic [15:0] ports);
     for (int p = 0; p < 16; p++) begin
+      if (!ports[p]) continue;
       if (port_queue[p].size() != 0 || presenting[p] || outstanding[p] != 0) return 1'b0;
     end
     return 1'b1;
@@ -374,6 +380,7 @@ module whaleback_tb;
     outstanding[p]--;
     responses_seen++;
     if (measuring) measured_responses++;
+    if (sharing) port_responses[p]++;
   endfunction
 
   function automatic void check_reset_outputs();
@@ -576,6 +583,7 @@ module whaleback_tb;
     logic [3:0]  id;
     logic [37:0] line;
     logic        beat;
+    logic        parked;
     logic [63:0] ready_cycle;
   } burst_t;
 
@@ -607,6 +615,15 @@ module whaleback_tb;
     axi_arready <= 1'b0;
   endfunction
 
+  function automatic int axi_open(bit parked_only);
+    int count;
+    count = 0;
+    foreach (bursts[i]) begin
+      if (!parked_only || bursts[i].parked) count++;
+    end
+    return count;
+  endfunction
+
   function automatic int find_burst(int serial);
     foreach (bursts[i]) begin
       if (int'(bursts[i].serial) == serial) return i;
@@ -630,6 +647,7 @@ module whaleback_tb;
     burst.id = axi_arid;
     burst.line = line;
     burst.beat = 1'b0;
+    burst.parked = 1'b0;
     burst.ready_cycle = 64'(cycle + random_range(axi_latency_min, axi_latency_max));
     burst_serial++;
     bursts.push_back(burst);
@@ -654,6 +672,7 @@ module whaleback_tb;
     started = -1;
     count = 0;
     foreach (bursts[i]) begin
+      if (bursts[i].parked) continue;
       if (bursts[i].beat && started < 0) started = i;
       if (bursts[i].ready_cycle <= 64'(cycle)) count++;
     end
@@ -665,7 +684,7 @@ module whaleback_tb;
       int pick;
       pick = (axi_mode & AXI_REORDER) != 0 ? random_range(0, count - 1) : 0;
       foreach (bursts[i]) begin
-        if (bursts[i].ready_cycle <= 64'(cycle)) begin
+        if (!bursts[i].parked && bursts[i].ready_cycle <= 64'(cycle)) begin
           if (pick == 0) begin
             choice = i;
             break;
@@ -713,6 +732,7 @@ module whaleback_tb;
         bursts.delete(index);
       end else begin
         bursts[index].beat = 1'b1;
+        bursts[index].parked = (axi_mode & AXI_PARK) != 0;
       end
       r_presenting = 1'b0;
       axi_rvalid <= 1'b0;
@@ -1033,15 +1053,15 @@ module whaleback_tb;
                    record_word[223:192], status, data, value, mask));
   endtask
 
-  task automatic wait_until_idle(int limit);
+  task automatic wait_until_idle(int limit, logic [15:0] ports);
     longint start;
     start = cycle;
-    while (!ports_idle()) begin
+    while (!ports_idle(ports)) begin
       @(negedge clk);
       if (cycle - start > limit) begin
         fail($sformatf("fetches still open after %0d cycles", limit));
         for (int p = 0; p < 16; p++) begin
-          if (port_queue[p].size() != 0 || presenting[p] || outstanding[p] != 0) begin
+          if (ports[p] && (port_queue[p].size() != 0 || presenting[p] || outstanding[p] != 0)) begin
             $display("  port %0d: %0d queued, presenting %0d (ready %b), %0d outstanding", p,
                      port_queue[p].size(), presenting[p], fetch_req_ready[p], outstanding[p]);
           end
@@ -1112,6 +1132,32 @@ module whaleback_tb;
     end
   endtask
 
+  // Round-robin over ports that keep one bank busy gives each its share.
+  task automatic measure_share(int skip, int window, logic [15:0] ports, int minimum);
+    longint start;
+    int     low;
+    int     high;
+    start = responses_seen;
+    while (responses_seen == start) @(negedge clk);
+    wait_cycles(skip);
+    for (int p = 0; p < 16; p++) port_responses[p] = 0;
+    sharing = 1'b1;
+    wait_cycles(window);
+    sharing = 1'b0;
+    low = window;
+    high = 0;
+    for (int p = 0; p < 16; p++) begin
+      if (!ports[p]) continue;
+      if (port_responses[p] < low) low = port_responses[p];
+      if (port_responses[p] > high) high = port_responses[p];
+      if (port_responses[p] < minimum) begin
+        fail($sformatf("port %0d: %0d responses in %0d cycles, fewer than %0d", p,
+                       port_responses[p], window, minimum));
+      end
+    end
+    $display("%0d to %0d responses a port in %0d cycles", low, high, window);
+  endtask
+
   task automatic run_ops();
     logic [255:0] r;
     logic [7:0]   op;
@@ -1154,7 +1200,7 @@ module whaleback_tb;
           port_queue[r[243:240]].push_back('{item: r[223:192], flags: 32'd0});
         end
 
-        OP_WAIT_IDLE: wait_until_idle(int'(r[191:160]));
+        OP_WAIT_IDLE: wait_until_idle(int'(r[191:160]), r[143:128] == 16'd0 ? 16'hFFFF : r[143:128]);
 
         OP_WAIT: wait_cycles(longint'(r[191:160]));
 
@@ -1182,18 +1228,23 @@ module whaleback_tb;
           axi_latency_min = int'(r[223:192]);
           axi_latency_max = int'(r[191:160]);
           axi_gap = int'(r[159:128]);
+          // A parked burst keeps its second beat until a mode that releases it.
+          if ((axi_mode & AXI_RELEASE) != 0) begin
+            foreach (bursts[i]) bursts[i].parked = 1'b0;
+          end
         end
 
         OP_AXI_WAIT: begin
           start = cycle;
-          while (bursts.size() < int'(r[191:160])) begin
+          while (axi_open(r[240]) < int'(r[191:160])) begin
             @(negedge clk);
             if (cycle - start > longint'(r[159:128])) begin
-              fail($sformatf("%0d AXI reads outstanding, waited for %0d", bursts.size(), r[191:160]));
+              fail($sformatf("%0d AXI reads %s, waited for %0d", axi_open(r[240]),
+                             r[240] ? "parked" : "outstanding", r[191:160]));
               break;
             end
           end
-          $display("cycle %0d: %0d AXI reads outstanding", cycle, bursts.size());
+          $display("cycle %0d: %0d AXI reads outstanding, %0d parked", cycle, bursts.size(), axi_open(1'b1));
         end
 
         OP_AXI_MARK: begin
@@ -1249,6 +1300,8 @@ module whaleback_tb;
 
         OP_MEASURE: measure(int'(r[223:192]), int'(r[191:160]));
 
+        OP_SHARE: measure_share(int'(r[223:192]), int'(r[191:160]), r[143:128], int'(r[31:0]));
+
         OP_PHASE: begin
           phase_number = int'(r[223:192]);
           phase_name = $sformatf("%s", r[127:0]);
@@ -1256,7 +1309,7 @@ module whaleback_tb;
         end
 
         OP_END: begin
-          wait_until_idle(4000);
+          wait_until_idle(4000, 16'hFFFF);
           start = cycle;
           while (!ring_idle() && cycle - start < 4000) @(negedge clk);
           if (!ring_idle()) fail("ring commands still open at the end");
@@ -1366,6 +1419,7 @@ module whaleback_tb;
     max_hit_latency = 0;
     measuring = 1'b0;
     measured_responses = 0;
+    sharing = 1'b0;
     reset_assert_cycle = 0;
     reset_release_cycle = 0;
     reset_flushed = 1'b1;
