@@ -54,6 +54,18 @@ define layout
 	tools/hooks/stage_summary.sh $(BUILD)/$(1)/$(3).log
 endef
 
+# Overflow of a global route stage, from laypnr's log. The stage fails where
+# the last round before a final congestion report (GRT-0096) still leaves
+# edges short of tracks (GRT-9038). Overflow past the reserve alone, with
+# free tracks on every edge (GRT-9010), is printed for the run record.
+# $(call route_overflow,LOG)
+define route_overflow
+	awk '/GRT-9038\] Overflow/ { last = $$0 } \
+	     /GRT-0096\]/ { if (last ~ /[1-9][0-9]* edges short of tracks/) { print "route: " last; short = 1 } } \
+	     /GRT-9010\]|GRT-9011\]/ { print "route: " $$0 } \
+	     END { exit short }' $(1)
+endef
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
