@@ -86,6 +86,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/clock.odb flow/%/eco.tcl $(FLOW_LIB)
 
 $(BUILD)/%/groute.odb: $(BUILD)/%/clock.odb flow/global_route.tcl $(FLOW_LIB)
 	$(call layout,$*,flow/global_route.tcl,groute)
+	$(call route_overflow,$(BUILD)/$*/groute.log)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/groute.odb flow/route.tcl $(FLOW_LIB)
 	$(call layout,$*,flow/route.tcl,route)
@@ -248,6 +249,7 @@ ci:
 .PHONY: help clean
 help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | clock-LEVEL   (LEVEL: $(LEVELS))"
+	@echo "make groute-LEVEL | route-LEVEL | gds-LEVEL | views-PARTITION | pictures-routed"
 	@echo "make bench | early-LEVEL | equiv-fetch_slice | check-floorplan | ci | model"
 
 clean:

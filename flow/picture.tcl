@@ -21,9 +21,11 @@ set blocks [dict get {
 read_kit_lefs $macros $blocks
 read_def build/$level/$stage.def
 
-# Cells and macros only: the supply straps and signal wires would hide the
-# placement at this size.
+# Cells and macros only before routing, since the supply straps would hide
+# the placement at this size. A routed picture adds the signal and clock
+# wires.
+set wires [expr {$stage eq "final" ? "true" : "false"}]
 save_image -width $::env(WIDTH) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal $wires] -display_option [list Nets/Clock $wires] \
   $image

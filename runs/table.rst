@@ -5,8 +5,9 @@ Whaleback-L1I runs
 Every run that decided something is listed below, in order, with a record
 of its own where one is named. Slack is setup slack at the slow corner (SS,
 0.63 V, 100 C) with OCV derates and 27 ps of uncertainty, with ideal clocks
-up to placement. Overflow and DRC count need a global and a detailed route,
-which no run has reached yet. Area is standard-cell area without macros.
+up to placement. Overflow is counted in tracks past the global router's
+reserve after the repair at global route, and DRC is the router's marker
+count. Area is standard-cell area without macros.
 Figures through a memory macro rest on its typical-only view and are
 estimates.
 
@@ -34,12 +35,40 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 19   whaleback_l1i  clock tree           +0.4    0        +4.9     n/a       n/a  4,371       ``09_top_floorplan.rst``
 20   whaleback_l1i  clock tree           +3.4    0        +3.0     n/a       n/a  4,388       ``10_clock_stage.rst``
 21   all            CI, clean clone      n/a     n/a      n/a      n/a       n/a  n/a         ``11_ci_mutants.rst``
+22   program_table  global route         +21.4   0        +11.3    296       n/a  1,992       ``12_partition_routes.rst``
+23   fetch_slice    global route         +2.8    0        +2.7     465       n/a  2,957       ``12_partition_routes.rst``
+24   program_table  global route         +19.5   0        +11.3    0         n/a  1,991       ``12_partition_routes.rst``
+25   fetch_slice    global route         +8.2    0        +5.9     31        n/a  2,970       ``12_partition_routes.rst``
+26   fetch_slice    global route         +4.6    0        +2.6     16        n/a  3,049       ``12_partition_routes.rst``
+27   fetch_slice    global route         +11.3   0        +3.4     14        n/a  2,972       ``12_partition_routes.rst``
+28   fetch_slice    route, sign-off      +10.1   0        +9.6     8         0    2,991       ``12_partition_routes.rst``
+29   program_table  route                +26.2   0        +6.1     0         0    1,980       ``12_partition_routes.rst``
+30   program_table  route                +39.6   0        +8.5     0         0    2,008       ``12_partition_routes.rst``
+31   fetch_slice    route                +7.7    0        +5.6     4         0    2,988       ``12_partition_routes.rst``
+32   program_table  route                +47.2   0        +9.7     2         0    2,019       ``12_partition_routes.rst``
+33   fetch_slice    route                +5.2    0        +4.3     30        0    3,029       ``12_partition_routes.rst``
+34   program_table  route                +22.5   0        +11.2    1         0    2,039       ``12_partition_routes.rst``
+35   fetch_slice    sign-off             +5.8    0        +2.5     n/a       n/a  3,002       ``14_first_signoff.rst``
+36   program_table  sign-off             +19.2   0        +10.6    n/a       n/a  2,000       ``14_first_signoff.rst``
+37   whaleback_l1i  global route         -206.7  -12,812  -95.2    13,529    n/a  n/a         ``13_top_route.rst``
+38   whaleback_l1i  global route         -196.8  -17,126  -13.4    2,826     n/a  6,549       ``13_top_route.rst``
+39   whaleback_l1i  global route         -94.9   -3,782   -0.5     3,314     n/a  n/a         ``13_top_route.rst``
+40   whaleback_l1i  global route         -139.8  -28,459  +11.0    5         n/a  6,906       ``13_top_route.rst``
+41   whaleback_l1i  global route         -200.3  -1,836   -24.7    171       n/a  7,265       ``13_top_route.rst``
+42   whaleback_l1i  route                -23.4   -89      +11.0    16        37   5,300       ``13_top_route.rst``
+43   whaleback_l1i  route                -12.5   -4,838   +5.9     16        0    5,300       ``13_top_route.rst``
+44   whaleback_l1i  sign-off             +4.5    0        -0.4     n/a       n/a  5,086       ``14_first_signoff.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
-Hold is the worst hold slack at the fast corner after the clock tree. Runs
-12 on carry three fill-buffer lines, and the top runs 16 on carry the RTL
-with the L1.5 pair registers and the partitions' views written after their
-clock trees.
+Hold is the worst hold slack at the fast corner after the clock tree, and
+from run 22 on after the stage named. Runs 12 on carry three fill-buffer
+lines, and the top runs 16 on carry the RTL with the L1.5 pair registers.
+The top's views of the partitions were written after the partitions' clock
+trees up to run 20, and from their routed databases from run 37 on. The top's
+overflow is that of its first global route, before repair, and runs 38 to
+41 give setup and hold after the repair at global route (run 37 was stopped
+during repair, so its figures are from before it). Runs 35, 36 and 44 give
+sign-off's own figures.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own
 timing of the netlist without wires or repair; placement repairs it.

@@ -93,3 +93,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_req_wdata", "retire_free"]
+reason = "The slice's registers are read-only, so a write is answered DENIED without its data. The slice ends a retirement when retire_valid falls; retire_free is kept at the port for the late change's comparison, which disarms on it."
+
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rsp_status[3]"]
+reason = "The slice answers only the status codes 0 to 4, so bit 3 of the code is always 0."

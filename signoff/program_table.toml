@@ -89,3 +89,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rresp[0]"]
+reason = "OKAY and EXOKAY are read alike; bit 1 alone marks SLVERR and DECERR, which make the line an error fill."

@@ -102,11 +102,15 @@ spread_pins [concat [lindex $responses 2] [lindex $responses 3]] top $logic_x1 $
 
 # Everything toward the top's centre (miss, fill, retirement, registers,
 # clock, reset, scan) runs along the south edge, over the logic and both tag
-# copies.
+# copies. The stretch ends short of the data macros' corners, where the
+# gcells beside the macros have little horizontal room left.
 set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_* miss_* fill_* retire_* reg_* init_done}] \
-  -region [edge_region bottom [expr {$logic_x0 - $tag_width - 2 * $keep_out}] [expr {$logic_x1 + $tag_width + 2 * $keep_out}]]
+  -region [edge_region bottom [expr {$logic_x0 - $tag_width}] [expr {$logic_x1 + $tag_width}]]
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
+# The fill data pins are drawn toward the data macros. On every track they
+# packed into 6 um at each end of the stretch, where global routing
+# overflowed, so they keep three tracks apart.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks -corner_avoidance 2
 
 # ----------------------------------------------------------------------------
 # Taps, grid and scan

@@ -33,6 +33,17 @@ set ::empty_channel 12.0
 set ::place_density 0.65
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# M6 is the only horizontal layer over the macros and its straps take a
+# sixth of it, so it keeps a smaller reserve than the pin layers below. The
+# bank write buses run along the cell-free strips under the data macros on
+# M2 to M4, which need no reserve for pin access, so those layers keep 0.20.
+set ::route_adjustment    {M2-M4 0.20 M5 0.25 M6 0.10}
+set ::hold_margin         10
+set ::route_repair_design 1
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 set ::scan_chains {clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}}

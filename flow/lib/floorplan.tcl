@@ -2,8 +2,10 @@
 # floorplan.tcl : macro, keep-out, tap and grid procedures
 # ============================================================================
 
-set ::row_height  0.270
-set ::site_width  0.054
+set ::row_height   0.270
+set ::site_width   0.054
+set ::track_pitch  0.048
+set ::track_offset 0.012
 
 # ----------------------------------------------------------------------------
 # Queries
@@ -33,7 +35,7 @@ proc standard_cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
       continue
     }
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
@@ -81,7 +83,21 @@ proc snap {value grid} {
 # ----------------------------------------------------------------------------
 # Macros and keep-outs
 # ----------------------------------------------------------------------------
+# Macro and partition pins lie on M4 and M5 tracks of their own origin, so
+# the origin is moved onto the die's tracks. A flip about the x axis moves
+# the pins by the height, which the y snap allows for. Without it, the
+# router finds no access to the memories' M4 pins (DRT-0073).
 proc place_fixed {inst x y orientation} {
+  set height [lindex [master_size [[$inst getMaster] getName]] 1]
+  if {$orientation in {MX R180}} {
+    set shift [expr {2 * $::track_offset - $height}]
+    set y [expr {[snap [expr {$y - $shift}] $::track_pitch] + $shift}]
+  } else {
+    set y [snap $y $::track_pitch]
+  }
+  if {$orientation in {R0 MX}} {
+    set x [snap $x $::track_pitch]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
@@ -122,17 +138,20 @@ proc connect_supplies {} {
   global_connect
 }
 
-# M1 rails, M5 and M6 straps, and M5 over every macro onto its M4 supply
-# pins. The M6 straps are the partition's supply pins.
+# M1 and M2 rails, M5 and M6 straps, and M5 over every macro onto its M4
+# supply pins. The M6 straps are the partition's supply pins.
 proc build_partition_grid {macro_masters} {
   connect_supplies
   set_voltage_domain -name CORE -power VDD -ground VSS
 
   define_pdn_grid -name core -voltage_domains CORE -pins M6
-  add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.500
+  add_core_rails core
+
+  # M5 straps stand 1.08 um apart in the logic. At 2.16 um the rail of the
+  # slice's last row beside a data macro, full of port buffers, ran 2.5 um
+  # past its last strap and dropped 0.51% (the partition's share is 0.5%).
+  add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 1.500
   add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-  add_pdn_connect -grid core -layers {M1 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
   define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
@@ -142,6 +161,17 @@ proc build_partition_grid {macro_masters} {
   add_pdn_connect -grid macros -layers {M5 M6}
 
   pdngen
+}
+
+# Each M1 rail has an M2 rail over it, and the M5 straps land on M2. Dropped
+# straight from M1 to M5, the stacks left small M2 pads whose V1 cuts stood
+# diagonally too close to the router's V1 cuts beside the rails (V1.S.3, a
+# rule that the technology LEF does not carry).
+proc add_core_rails {grid} {
+  add_pdn_stripe  -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe  -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_connect -grid $grid -layers {M1 M2}
+  add_pdn_connect -grid $grid -layers {M2 M5}
 }
 
 # Standard-cell area (taps and ties included) over the rows that are left
@@ -190,18 +220,20 @@ proc edge_region {edge low high} {
   return [format "%s:%.2f-%.2f" $edge $low $high]
 }
 
-# Pins in the given order, evenly spaced along one stretch of the north or
-# south edge and fixed there, so that the placer of the remaining pins
-# leaves them where they are.
+# Pins in the given order, evenly spaced along one stretch of an edge and
+# fixed there, so that the placer of the remaining pins leaves them where
+# they are.
 proc spread_pins {names edge low high layer} {
   set die   [[ord::get_db_block] getDieArea]
   set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-  set y     [expr {$edge eq "top" ? [$die yMax] / double($dbu) : [$die yMin] / double($dbu)}]
+  set side  [dict get [list top [$die yMax] bottom [$die yMin] left [$die xMin] right [$die xMax]] $edge]
+  set side  [expr {$side / double($dbu)}]
   set pitch [expr {($high - $low) / [llength $names]}]
   set index 0
   foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list [expr {$low + ($index + 0.5) * $pitch}] $y] \
-              -force_to_die_boundary
+    set along [expr {$low + ($index + 0.5) * $pitch}]
+    set location [expr {$edge in {top bottom} ? [list $along $side] : [list $side $along]}]
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
     incr index
   }
 }

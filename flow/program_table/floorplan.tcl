@@ -59,7 +59,11 @@ foreach {west east} $table {
 # ----------------------------------------------------------------------------
 # AXI4 enters on the west edge, at the die's west edge beside it. All else
 # faces the L1.5, the ring nodes and the fill register on the east edge.
-set_io_pin_constraint -pin_names [get_ports axi_*] -region left:*
+# Placed freely, the AXI4 pins packed into the south third of the west edge,
+# and the top's port buffers in front of them overflowed its edge strip. They
+# are spread evenly over the whole edge instead, in the order of the ports.
+set axi_pins [lsort -dictionary [lmap port [get_ports axi_*] {get_full_name $port}]]
+spread_pins $axi_pins left [expr {$y0 + 2}] [expr {$y1 - 2}] M4
 set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_* pt_* retire_* l15_* reg_* init_done}] -region right:*
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks -corner_avoidance 2

@@ -66,9 +66,13 @@ foreach inst $slices x [list $west_x $east_x $west_x $east_x] y [list $north_y $
 
 # The program table sits at the west end of the middle band, beside the AXI4
 # pins, with strips above and below it for the top's east to west routes.
+# It stands off the west edge by the AXI4 strip: rows narrower than the
+# widest empty channel are dropped, and in the 5 um edge strip the AXI4 port
+# buffers had no rows and piled up at the table's corners.
 set table_y [snap [expr {$centre_y - $table_height / 2}] $row_height]
-place_fixed $table $west_x $table_y R0
-set table_east [expr {$west_x + $table_width}]
+set table_x [snap $axi_strip $site_width]
+place_fixed $table $table_x $table_y R0
+set table_east [expr {$table_x + $table_width}]
 
 # ----------------------------------------------------------------------------
 # L1.5
@@ -130,11 +134,21 @@ foreach inst $slices core {0 1 2 3} edge {top top bottom bottom} {
   set_io_pin_constraint -pin_names $names -region [edge_region $edge {*}[slice_pin_stretch $inst]]
 }
 
-# AXI4 enters beside the program table. The clocks, resets and ring enter in
-# the strip above it and the scan ports of the program table and the top in
-# the strip below, where the routes toward the centre run.
-set_io_pin_constraint -pin_names [get_ports axi_*] \
-  -region [edge_region left $table_y [expr {$table_y + $table_height}]]
+# AXI4 enters level with the program table's own pins, so that each net
+# crosses the edge strip straight through its port buffer. The clocks,
+# resets and ring enter in the strip above the table and the scan ports of
+# the program table and the top in the strip below, where the routes toward
+# the centre run.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach iterm [$table getITerms] {
+  set name [[$iterm getMTerm] getName]
+  if {![string match axi_* $name]} {
+    continue
+  }
+  set box [$iterm getBBox]
+  place_pin -pin_name $name -layer M4 -location [list 0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -force_to_die_boundary
+}
 set_io_pin_constraint -pin_names [get_ports {clk rst_n ring_*}] \
   -region [edge_region left [expr {$table_y + $table_height}] $north_y]
 set_io_pin_constraint -pin_names [get_ports {scan_en scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
@@ -162,20 +176,21 @@ insert_taps $keep_out $keep_out $empty_channel
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# The partition grid (M1 rails, M5 and M6 straps) continues between the
-# blocks, M7 crosses every block and joins its M6 supply pins, and M8 and M9
-# carry the supply from the bumps at a 50 um pitch a rail.
+# The partition grid (M1 and M2 rails, M5 and M6 straps) continues between
+# the blocks, M7 crosses every block and joins its M6 supply pins, and M8 and
+# M9 carry the supply from the bumps at a 50 um pitch a rail. Straps over
+# 1 um wide on M8 and M9 need 1 um between them along a long run, which the
+# router checks on the final database.
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_core_rails core
 add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16  -offset 1.500
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.504
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.80 -offset 2.000
-add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 25.00 -offset 5.000
-add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 25.00 -offset 5.000
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 25.00 -offset 5.000
+add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 25.00 -offset 5.000
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}

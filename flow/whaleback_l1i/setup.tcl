@@ -26,13 +26,27 @@ set ::clock_layers  M4-M7
 set ::die_least     600.0
 set ::core_margin   1.08
 set ::edge_strip    5.0
+set ::axi_strip     15.0
 set ::centre_column 40.0
 set ::node_column   18.0
-set ::route_strip   5.0
+set ::route_strip   10.0
 set ::keep_out      1.0
 set ::pin_channel   10.0
 set ::empty_channel 12.0
 set ::place_density 0.60
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# M6 is the only horizontal layer over the memories and partitions, so it
+# keeps a smaller reserve than the others.
+set ::route_adjustment    {M2-M5 0.25 M6 0.10 M7 0.25}
+set ::hold_margin         10
+
+# Slew and load are repaired at placement. Run again on global routes,
+# repair_design took the detours of the long nets for long wires and
+# buffered 18,941 nets, which grew the top's cells by 64%.
+set ::route_repair_design 0
 
 # ----------------------------------------------------------------------------
 # Scan

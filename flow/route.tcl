@@ -1,0 +1,64 @@
+# ============================================================================
+# route.tcl : detailed route, antennas, fill and final views
+# ============================================================================
+
+source flow/$::env(LEVEL)/setup.tcl
+source flow/lib/route.tcl
+
+open_routing_stage groute
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Fill goes in ahead of the router, which then keeps its wires clear of the
+# decap cells' metal.
+filler_placement $::fill_cells
+connect_supplies
+check_placement
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+lassign [split $::signal_layers -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+               -output_drc build/$::level/route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's LEF states no antenna rules and has no diode cell, so the check
+# is kept as a gate and there is nothing to repair.
+set antennas [check_antennas -report_file build/$::level/route_antenna.rpt]
+if {$antennas > 0} {
+  fault "$antennas antenna violations"
+}
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+# The router writes its report of markers left at the end, empty when
+# there are none.
+set markers build/$::level/route_drc.rpt
+if {[file exists $markers] && [file size $markers] > 0} {
+  fault "router markers left, see $markers"
+} else {
+  puts "route: no router markers"
+}
+check_macros
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+# Database and DEF are written ahead of extraction, which drops the router's
+# patches.
+close_stage final
+write_sdc build/$::level/final.sdc
+
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef build/$::level/final.spef
+read_spef build/$::level/final.spef
+report_stage_paths build/$::level/final_paths.rpt
+report_corners "extracted"
+puts [format "area: %.0f um2 of standard cells, utilization %.1f%%, %.1f%% of cells SLVT" \
+       [standard_cell_area] [expr {100 * [utilization]}] [expr {100 * [slvt_share]}]]
