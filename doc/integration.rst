@@ -7,7 +7,7 @@ Whaleback-L1I integration notes
 
 Whaleback-L1I is delivered as one hard block, ``whaleback_l1i``, the
 instruction cache of one four-core shader cluster. A chip carries one block for
-each cluster. The block is 600.48 x 300.24 um in ASAP7 (the plan, section 8.5),
+each cluster. The block is 612.36 x 306.18 um in ASAP7 after routing (the plan, section 8.5),
 routes its signals on M1 to M7 and is fed on M9 from the bumps above it.
 Everything seen at its ports and registers is specified in the interface
 specification, and the floorplan and clocking are given in the plan. These

@@ -256,7 +256,8 @@ listed below.
 ==============================  ==================================  ===========  ===============================================
 Region                          Position (um, origin south-west)    Orientation  Contents
 ==============================  ==================================  ===========  ===============================================
-Die                             600.48 x 300.24
+Die                             600.48 x 300.24 (612.36 x 306.18
+                                routed, section 8.5)
 Edge strip                      5 um along each edge                             the top's port buffers
 Slice 0                         x 5.0 to 258.7, y 203.3 to 295.3    R0           fetch and drain pins on the north edge
 Slice 1                         x 341.8 to 595.5, y 203.3 to 295.3  R0           fetch and drain pins on the north edge
@@ -353,9 +354,13 @@ band gaps, so that a chain of slice 1 or 3 does not cross the die.
 8.5 Die size
 ------------
 
-The die keeps the planned 600 x 300 um outline, rounded up to whole rows,
-which gives 600.48 x 300.24 um (run 20, commit ``ae7a241``). The floorplan
-grows it only if one of the needs below no longer fits.
+The die kept the planned 600 x 300 um outline, rounded up to whole rows,
+as 600.48 x 300.24 um through the clock tree (run 20, commit ``ae7a241``).
+Routing then widened the east-west route strips from 5 to 10 um and moved the
+program table 15 um off the west edge, so the routed top is 612.36 x 306.18 um,
+still 2:1 (run record of the top's route, commit ``7d30a71``). The positions
+in section 8.1 are those of run 20. The floorplan grows the die only if one
+of the needs below no longer fits.
 
 ==========================================================  ==========
 Need                                                        Size (um)

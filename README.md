@@ -9,55 +9,57 @@ retires handles. It is built in ASAP7 at 1.125 GHz as a top level
 (`whaleback_l1i`) with two hardened partitions, `fetch_slice` (placed four
 times) and `program_table`, and 53 SRAM macros.
 
-![Top level after the clock tree: four slices, the program table at the west end of the middle band and the L1.5 macros around the center](doc/images/whaleback_l1i_clock.png)
+![The routed top level: four slices north and south, the program table at the west end of the middle band, the L1.5 macros around the center](doc/images/whaleback_l1i_route.png)
 
-The picture is the top's clock-stage database of run 20 (`make pictures`).
-The design is **not signed off**: it has been placed and given clock trees at
-every level, and has not been routed yet.
+The picture is the top's routed database of run 43 (`make pictures-routed`).
+The design is **not signed off**. Every level is routed to GDS with no router
+marker, and each has had one whole sign-off run, which failed on the items in
+`signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the statement of work against the latest
-measured figure. Runs are numbered as in `runs/table.rst`. Timing is at the
-slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and 27 ps of setup
-uncertainty, before routing, and every path through a memory macro rests on
-its typical-only view, so these figures are estimates.
+measured figure. Runs are numbered as in `runs/table.rst`. Timing is
+sign-off's own, on extracted parasitics at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV derates and 27 ps of setup uncertainty, and hold at the fast
+corner. Every path through a memory macro rests on its typical-only view, so
+those figures are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 0.888 ns | met after the clock tree at every level (below) | runs 14, 15, 20; `ae7a241` |
-| Fetch rate per slice | 36.0 GB/s | 36.04 GB/s | bench `test=workload`; `ab81643` |
+| Core clock, setup WNS slice / table / top | 0 ps at 0.888 ns | +5.8 / +19.2 / +4.5 ps | runs 35, 36, 44; `7d30a71` |
+| Hold WNS at FF, slice / table / top | 0 ps | +2.5 / +10.6 / **-0.4** ps (2 endpoints) | runs 35, 36, 44; `7d30a71` |
+| Fetch rate per slice | 36.0 GB/s | 36.04 GB/s | bench `test=workload`, runs 35 and 44; `7d30a71` |
 | L1 hit, request pin to response pin | 5 cycles | 5 cycles | bench `test=workload`; `ab81643` |
 | L1.5 hit, miss port to first beat | 8 cycles | 7 cycles by the RTL's pipeline; the bench does not see this boundary | `0154863` |
-| Cells, `fetch_slice` | 20,000 (estimate) | 13,869 after synthesis | run 12; `ae7a241` |
-| Cells, `program_table` | 18,000 (estimate) | 9,149 after synthesis | run 15; `ae7a241` |
-| Cells, top's own logic | 14,000 (estimate) | 16,033 after synthesis | run 20; `ae7a241` |
-| Utilization, `fetch_slice` | 54% | 53.3% after the clock tree | run 14; `ae7a241` |
-| Utilization, `program_table` | 54% | 52.8% after the clock tree | run 15; `ae7a241` |
-| Setup WNS, `fetch_slice` | 0 ps | +19.8 placed, +2.5 after the clock tree | run 14; `ae7a241` |
-| Setup WNS, `program_table` | 0 ps | +20.7 placed, +13.6 after the clock tree | run 15; `ae7a241` |
-| Setup WNS, `whaleback_l1i` | 0 ps | -26.2 placed, +3.4 after the clock tree | run 20; `ae7a241` |
-| Hold WNS at FF, slice / table / top | 0 ps | +7.0 / +10.0 / +3.0 | runs 14, 15, 20; `ae7a241` |
-| SLVT share, slice / table / top | 25% at most | 10.9% / 3.8% / 8.3% | runs 14, 15, 20; `ae7a241` |
-| Static IR drop | 0.5% per partition, 2.5% top | not measured (no routed grid yet) | |
+| Cells, `fetch_slice` | 20,000 (estimate) | 14,301 after synthesis | run 35; `7d30a71` |
+| Cells, `program_table` | 18,000 (estimate) | 9,145 after synthesis | run 36; `7d30a71` |
+| Cells, top's own logic | 14,000 (estimate) | 16,019 after synthesis | run 44; `7d30a71` |
+| Utilization, `fetch_slice` / `program_table` | 54% | 55.3% / 55.2% routed | runs 33, 34; `7d30a71` |
+| SLVT share, slice / table | 25% at most | 9.4% / 3.9% routed | runs 33, 34; `7d30a71` |
+| Static IR drop, slice / table / top | 0.5% / 0.5% / 2.5% | 0.26% / 0.14% / 1.83% | `runs/14_first_signoff.rst`; `7d30a71` |
+| Router markers, DRC | 0 | 0 at every level | runs 33, 34, 43, 44; `7d30a71` |
+| Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `doc/verification.rst` section 4.1; `e796efd` |
 | Flat timing across both levels | met | not run | |
-| Sign-off | SIGNOFF PASS at every level | not run beyond `lock,design,bench,mutants` and `--early` | |
+| Sign-off | SIGNOFF PASS at every level | FAIL at every level (first runs) | runs 35, 36, 44 |
 
 `FILL_LINES` is 3, the largest allowed value, because the three levels total
-about 78,200 cells against the 112,000 that the statement of work plans
-(`runs/06_fill_lines.rst`).
+about 78,200 cells at synthesis against the 112,000 that the statement of
+work plans (`runs/06_fill_lines.rst`).
 
 ## Open items
 
 Every known miss of the sign-off command stands in `signoff/pending` with its
 figure. In short:
 
-- The top's mutants: see `signoff/pending` and `doc/verification.rst`.
-- Nothing is routed, so routing, antennas, GDS, DRC, LVS, IR drop, power,
-  flat timing and the scan shift and four-state simulations have not run.
-- Scan flops and clock gates are in every level, but the 14 chains are not
-  stitched, so `scan_out` is tied low.
-- The east end of the top's middle band (about 100 x 92 um) holds no cells.
+- The top misses hold at the fast corner by 0.4 ps on two endpoints.
+- The program table's two `scan_out` nets keep a second driver from the scan
+  stitch, which the stitch must remove.
+- The slice's last whole run stopped on vectors being rewritten during it;
+  no whole run has passed since its structure items got their reasons.
+- Flat timing, the scan shift simulation and the four-state reset simulation
+  have no project script yet. The 14 chains are stitched by location in the
+  placement stage but have not been shifted in simulation.
 - The stale-fill erratum of the interface specification (section 8.1) is in
   this RTL on purpose; its fix comes as a change to the fetch slice.
 
@@ -87,9 +89,10 @@ a link to a cache folder.
 | Command | What it does |
 |---|---|
 | `make ci` | The checks of every landing, as CI runs them (`.ci/run`) |
-| `make synth-LEVEL`, `place-LEVEL`, `clock-LEVEL` | One stage of one level (`fetch_slice`, `program_table`, `whaleback_l1i`) |
+| `make synth-LEVEL`, `place-LEVEL`, `clock-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `gds-LEVEL` | One stage of one level (`fetch_slice`, `program_table`, `whaleback_l1i`) |
+| `make views-PARTITION` | A partition's LEF and Liberty views from its routed database |
 | `make bench` | `signoff run --only lock,design,bench` at each level |
 | `make early-LEVEL` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Floorplan and scan targets of the partitions |
 | `make model`, `make model-cases` | The protocol models, outside CI |
-| `make pictures` | The layout pictures in `doc/images/` |
+| `make pictures`, `make pictures-routed` | The layout pictures in `doc/images/` |
