@@ -8,6 +8,7 @@ fetch_slice,excepted_endpoints,0
 fetch_slice,exceptions,2
 fetch_slice,hold_slack_ns,0.002479
 fetch_slice,period_ns,0.888
+fetch_slice,power_mw,72.2285
 fetch_slice,setup_slack_ns,0.005805
 fetch_slice,synth_cells,14301
 fetch_slice,timed_endpoints,20258
