@@ -58,6 +58,7 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 42   whaleback_l1i  route                -23.4   -89      +11.0    16        37   5,300       ``13_top_route.rst``
 43   whaleback_l1i  route                -12.5   -4,838   +5.9     16        0    5,300       ``13_top_route.rst``
 44   whaleback_l1i  sign-off             +4.5    0        -0.4     n/a       n/a  5,086       ``14_first_signoff.rst``
+45   fetch_slice    sign-off             +5.8    0        +2.5     n/a       n/a  3,002       ``15_slice_signoff.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
@@ -67,7 +68,7 @@ The top's views of the partitions were written after the partitions' clock
 trees up to run 20, and from their routed databases from run 37 on. The top's
 overflow is that of its first global route, before repair, and runs 38 to
 41 give setup and hold after the repair at global route (run 37 was stopped
-during repair, so its figures are from before it). Runs 35, 36 and 44 give
+during repair, so its figures are from before it). Runs 35, 36, 44 and 45 give
 sign-off's own figures.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own

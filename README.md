@@ -13,8 +13,8 @@ times) and `program_table`, and 53 SRAM macros.
 
 The picture is the top's routed database of run 43 (`make pictures-routed`).
 The design is **not signed off**. Every level is routed to GDS with no router
-marker, and each has had one whole sign-off run, which failed on the items in
-`signoff/pending`.
+marker. The fetch slice gives SIGNOFF PASS (run 45); the program table and the
+top still fail on the items in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ those figures are estimates.
 | Router markers, DRC | 0 | 0 at every level | runs 33, 34, 43, 44; `7d30a71` |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `doc/verification.rst` section 4.1; `e796efd` |
 | Flat timing across both levels | met | not run | |
-| Sign-off | SIGNOFF PASS at every level | FAIL at every level (first runs) | runs 35, 36, 44 |
+| Sign-off | SIGNOFF PASS at every level | PASS for `fetch_slice`; FAIL for `program_table` and the top | runs 45, 36, 44 |
 
 `FILL_LINES` is 3, the largest allowed value, because the three levels total
 about 78,200 cells at synthesis against the 112,000 that the statement of
@@ -55,8 +55,6 @@ figure. In short:
 - The top misses hold at the fast corner by 0.4 ps on two endpoints.
 - The program table's two `scan_out` nets keep a second driver from the scan
   stitch, which the stitch must remove.
-- The slice's last whole run stopped on vectors being rewritten during it;
-  no whole run has passed since its structure items got their reasons.
 - Flat timing, the scan shift simulation and the four-state reset simulation
   have no project script yet. The 14 chains are stitched by location in the
   placement stage but have not been shifted in simulation.
