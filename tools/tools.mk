@@ -97,3 +97,13 @@ endef
 define simulate
 	$(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 endef
+
+# Gate-level runs start every register and memory at X in four states. The
+# kit's specify blocks are left out, so the cells have no delay. A bench's
+# $error makes the run exit with 1.
+# $(call gate_simulate,FILELIST,SEED,LOG)
+GATE_SIM_THREADS ?= 4
+
+define gate_simulate
+	$(POPPY) sim -f $(1) --top tb --seed $(2) -nospecify --timescale 1ns/1ps --threads $(GATE_SIM_THREADS) > $(3) 2>&1
+endef
