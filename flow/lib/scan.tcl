@@ -78,8 +78,48 @@ proc stitch_chains {domains} {
         set previous [output_net $inst]
       }
       set port [$block findBTerm [lindex $outputs $chain]]
+      set held [$port getNet]
       $port disconnect
       $port connect $previous
+      sweep_net $held
+    }
+  }
+}
+
+# A scan output's old net keeps its driver, a buffer of the RTL's tie, under
+# the port's own name. The netlist would then show the port with two drivers,
+# so the net and the cells left driving nothing are removed.
+proc sweep_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set inputs {}
+        break
+      }
+    }
+    if {[llength $inputs] || [[$inst getMaster] getType] eq "CORE_TIEHIGH" ||
+        [string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      foreach input $inputs {
+        sweep_net $input
+      }
     }
   }
 }
