@@ -51,6 +51,8 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 # Each folder's own make fragment is included here, one line a folder.
 -include model/model.mk
+-include flow/flat.mk
+include tb/gate/gate.mk
 
 ifeq ($(wildcard model/model.mk),)
 .PHONY: model
@@ -88,8 +90,13 @@ $(BUILD)/%/groute.odb: $(BUILD)/%/clock.odb flow/global_route.tcl $(FLOW_LIB)
 	$(call layout,$*,flow/global_route.tcl,groute)
 	$(call route_overflow,$(BUILD)/$*/groute.log)
 
-$(BUILD)/%/final.odb: $(BUILD)/%/groute.odb flow/route.tcl $(FLOW_LIB)
+$(BUILD)/%/routed.odb: $(BUILD)/%/groute.odb flow/route.tcl $(FLOW_LIB)
 	$(call layout,$*,flow/route.tcl,route)
+
+# The last hold and setup misses are repaired on the routed database, against
+# its extracted wires, and the touched nets routed again.
+$(BUILD)/%/final.odb: $(BUILD)/%/routed.odb flow/timing_eco.tcl $(FLOW_LIB)
+	$(call layout,$*,flow/timing_eco.tcl,timing_eco)
 
 $(BUILD)/fetch_slice/fetch_slice.lef: $(BUILD)/fetch_slice/clock.odb flow/abstract.tcl
 	$(call layout,fetch_slice,flow/abstract.tcl,abstract_fast,CORNER=fast)
@@ -109,6 +116,10 @@ $(foreach l,$(LEVELS),$(eval clock-$(l): $(BUILD)/$(l)/clock.odb))
 $(foreach l,$(LEVELS),$(eval eco-$(l): $(BUILD)/$(l)/eco.odb))
 $(foreach l,$(LEVELS),$(eval groute-$(l): $(BUILD)/$(l)/groute.odb))
 $(foreach l,$(LEVELS),$(eval route-$(l): $(BUILD)/$(l)/final.odb))
+
+# Every stage's database is kept, so that a run restarts from the stage that
+# changed.
+.SECONDARY: $(foreach l,$(LEVELS),$(foreach s,floorplan place clock groute routed final,$(BUILD)/$(l)/$(s).odb))
 
 # The routed views replace the clock-stage ones under the same names, which
 # the top's sign-off reads. The early checks keep the clock-stage views,
@@ -137,6 +148,8 @@ KIT_LEFS  := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach f,R L SL,$(KIT)/lef/a
 KIT_GDS   := $(foreach f,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
 
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
+$(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+$(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/stream.py $$(foreach b,$$($$*_BLOCKS),$(BUILD)/$$(b)/final.gds)
 	klayout -zz -r flow/stream.py -rd platform=$(KIT) -rd define=$< -rd out=$@ \
@@ -177,6 +190,22 @@ early-whaleback_l1i: $(BUILD)/whaleback_l1i/synth.v $(BUILD)/fetch_slice/fetch_s
 $(foreach l,$(LEVELS),early-$(l)):
 	signoff run signoff/$(@:early-%=%).toml -j $(THREADS) --early $(call early_input,$(@:early-%=%)) \
 	  --out $(BUILD)/signoff/$(@:early-%=%).early
+
+# Whole sign-off, one level at a time, the partitions first: the top's run
+# needs each partition's verdict on the same GDS. The project's own checks
+# follow, for what the command does not measure.
+SIGNOFF_THREADS ?= 4
+
+.PHONY: signoff $(foreach l,$(LEVELS),signoff-$(l))
+signoff: signoff-whaleback_l1i flat-timing metrics scan-shift reset-x
+
+$(foreach l,$(LEVELS),signoff-$(l)): signoff-%: $(BUILD)/%/final.gds
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*.full \
+	  > $(BUILD)/signoff/$*.full.log 2>&1; status=$$?; tail -25 $(BUILD)/signoff/$*.full.log; exit $$status
+
+signoff-whaleback_l1i: signoff-fetch_slice signoff-program_table
+signoff-program_table: signoff-fetch_slice
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -251,6 +280,7 @@ help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | clock-LEVEL   (LEVEL: $(LEVELS))"
 	@echo "make groute-LEVEL | route-LEVEL | gds-LEVEL | views-PARTITION | pictures-routed"
 	@echo "make bench | early-LEVEL | equiv-fetch_slice | check-floorplan | ci | model"
+	@echo "make signoff | signoff-LEVEL | flat-timing | metrics | scan-shift | reset-x"
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)/*)

@@ -30,7 +30,7 @@ global_route -start_incremental
 if {$::route_repair_design} {
   repair_design
 }
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::route_setup_margin
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 check_placement

@@ -48,17 +48,12 @@ check_macros
 check_supplies
 
 # ----------------------------------------------------------------------------
-# Final views
+# Routed views
 # ----------------------------------------------------------------------------
 # Database and DEF are written ahead of extraction, which drops the router's
-# patches.
-close_stage final
-write_sdc build/$::level/final.sdc
+# patches. The timing ECO reads the routed database next.
+close_stage routed
 
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef build/$::level/final.spef
-read_spef build/$::level/final.spef
-report_stage_paths build/$::level/final_paths.rpt
+extract_routed build/$::level/routed.spef
+report_stage_paths build/$::level/routed_paths.rpt
 report_corners "extracted"
-puts [format "area: %.0f um2 of standard cells, utilization %.1f%%, %.1f%% of cells SLVT" \
-       [standard_cell_area] [expr {100 * [utilization]}] [expr {100 * [slvt_share]}]]

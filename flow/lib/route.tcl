@@ -33,3 +33,16 @@ proc report_stage_paths {file} {
   report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
+
+# The extracted wires are read for each corner in turn.
+proc read_routed_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_routed_parasitics $spef
+}

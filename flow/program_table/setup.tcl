@@ -38,7 +38,12 @@ set ::place_density 0.65
 # M6 is the only horizontal layer over the macros and its straps take a
 # sixth of it, so it keeps a smaller reserve than the pin layers below.
 set ::route_adjustment    {M2-M5 0.25 M6 0.10}
+set ::route_setup_margin  0
 set ::hold_margin         10
+set ::eco_hold_margin     10
+set ::eco_setup_floor     3
+set ::eco_hold_buffers    {BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set ::eco_setup_hold_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
 set ::route_repair_design 1
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,345 @@
+# ============================================================================
+# timing_eco.tcl : hold and setup repair on the routed database
+# ============================================================================
+
+source flow/$::env(LEVEL)/setup.tcl
+source flow/lib/route.tcl
+
+# Nets whose pins changed or whose cells moved, against a signature taken
+# before an edit
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc changed_nets {before} {
+  set changed {}
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Endpoints under a slack at one corner, from the end-point report
+proc endpoints_under {type corner slack} {
+  sta::redirect_string_begin
+  report_checks -path_delay $type -corner $corner -slack_max $slack -group_path_count 1000 \
+                -endpoint_path_count 1 -format end -digits 1
+  set log [sta::redirect_string_end]
+  set found {}
+  foreach line [split $log "\n"] {
+    if {[regexp {^\s*(\S+)(?:\s+\(\S+\))?\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> pin value]} {
+      lappend found $pin $value
+    }
+  }
+  return $found
+}
+
+proc endpoint_slack {type corner pin} {
+  sta::redirect_string_begin
+  report_checks -path_delay $type -corner $corner -to [get_pins $pin] -format end -digits 1
+  set log [sta::redirect_string_end]
+  foreach line [split $log "\n"] {
+    if {[regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> value]} {
+      return $value
+    }
+  }
+  return -1e6
+}
+
+# The net that drives a pin, from the database
+proc get_net_of {pin} {
+  set block [ord::get_db_block]
+  if {[regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} {
+    return [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  }
+  return [[$block findBTerm $pin] getNet]
+}
+
+proc pin_location {pin} {
+  set block [ord::get_db_block]
+  regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name
+  lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found x y
+  return [list $x $y]
+}
+
+# Takes out a buffer that insert_buffer added, joining its load to its
+# driver's net again
+proc undo_buffer {buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+open_routing_stage routed
+read_routed_parasitics build/$::level/routed.spef
+report_corners "routed"
+report_stage_paths build/$::level/eco_before_paths.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup and hold are repaired against the extracted wires of the routed
+# layout, with the cells that stay kept in place.
+set before [net_signatures]
+set fillers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {*FILLER*} [[$inst getMaster] getName]] || [string match {*DECAP*} [[$inst getMaster] getName]]} {
+    lappend fillers $inst
+  }
+}
+foreach inst $fillers {
+  odb::dbInst_destroy $inst
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::eco_setup_floor -skip_cell_moves
+repair_timing -hold -hold_margin $::eco_hold_margin -skip_cell_moves
+
+# Repair keeps setup slack in hand on paths into a partition's pins, where
+# the partition's own hold time is large. An endpoint left under the margin
+# gets a buffer of its own, and then the buffers in front of it are swapped
+# one at a time for slower ones (higher threshold, then lower drive). Each
+# step is kept only while setup at the slow corner stays above a floor.
+proc slower_buffers {master} {
+  if {![regexp {^BUFx([0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> drive strong flavor]} {
+    return {}
+  }
+  set flavors [lrange {SL L R} [expr {[lsearch {SL L R} $flavor] + 1}] end]
+  set found {}
+  foreach candidate [lmap f $flavors {format BUFx%s%s_ASAP7_75t_%s $drive $strong $f}] {
+    lappend found $candidate
+  }
+  foreach f [lrange {SL L R} [lsearch {SL L R} $flavor] end] {
+    if {"BUFx2_ASAP7_75t_$f" ne $master} {
+      lappend found BUFx2_ASAP7_75t_$f
+    }
+  }
+  return $found
+}
+
+proc path_buffers {pin depth} {
+  set buffers {}
+  set net [get_net_of $pin]
+  for {set level 0} {$level < $depth} {incr level} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      break
+    }
+    set inst [$output getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $buffers
+}
+
+set endpoints [endpoints_under min fast $::eco_hold_margin]
+puts "eco: [expr {[llength $endpoints] / 2}] endpoints under $::eco_hold_margin ps of hold at the fast corner"
+foreach {pin slack} $endpoints {
+  set setup_before [endpoint_slack max slow $pin]
+  set hold [endpoint_slack min fast $pin]
+
+  # The buffer stands at the endpoint, so that the extracted wire still
+  # stands for the whole way from the driver. The fastest buffer that
+  # reaches the margin is taken, else the one that gains most.
+  if {$hold < $::eco_hold_margin} {
+    lassign [pin_location $pin] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set chosen ""
+    foreach cell $::eco_hold_buffers {
+      set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
+                                        -location $location -buffer_name eco_hold -net_name eco_hold]]
+      read_routed_parasitics build/$::level/routed.spef
+      set trial [endpoint_slack min fast $pin]
+      set setup [endpoint_slack max slow $pin]
+      undo_buffer $buffer
+      read_routed_parasitics build/$::level/routed.spef
+      puts [format "eco: %s in front of %s would give hold %.1f ps, setup %.1f ps" $cell $pin $trial $setup]
+      if {$setup >= $::eco_setup_floor && $trial > $hold} {
+        set chosen $cell
+        if {$trial >= $::eco_hold_margin} {
+          break
+        }
+      }
+    }
+    if {$chosen ne ""} {
+      set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $pin] -buffer_cell $chosen \
+                                        -location $location -buffer_name eco_hold -net_name eco_hold]]
+      read_routed_parasitics build/$::level/routed.spef
+      set hold [endpoint_slack min fast $pin]
+      puts "eco: [$buffer getName] ($chosen) added in front of $pin"
+    }
+  }
+
+  # Where no buffer reaches the margin, the buffers in front are swapped
+  foreach inst [path_buffers $pin 2] {
+    if {$hold >= $::eco_hold_margin} {
+      break
+    }
+    set original [[$inst getMaster] getName]
+    set best $original
+    foreach candidate [slower_buffers $original] {
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      set trial [endpoint_slack min fast $pin]
+      if {[endpoint_slack max slow $pin] >= $::eco_setup_floor && $trial > $hold} {
+        set hold $trial
+        set best $candidate
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $original} {
+      puts "eco: [$inst getName] from $original to $best"
+    }
+  }
+
+  puts [format "eco: %s hold %.1f to %.1f ps, setup %.1f to %.1f ps" $pin $slack $hold \
+          $setup_before [endpoint_slack max slow $pin]]
+}
+# Setup at the slow corner on paths into a partition's pins is bounded by
+# hold at the fast one. At an endpoint under the setup floor, the buffer in
+# front is swapped for a faster one, with a buffer at the endpoint where
+# hold would then fall under its margin. SLVT buffers lose less at the slow
+# corner for the delay they add at the fast one, so the pair can meet both.
+proc faster_buffers {master} {
+  if {![regexp {^BUFx([0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> drive strong flavor]} {
+    return {}
+  }
+  set found {}
+  foreach candidate [list BUFx${drive}${strong}_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL] {
+    if {$candidate ne $master && $candidate ni $found} {
+      lappend found $candidate
+    }
+  }
+  return $found
+}
+
+proc try_pair {pin inst candidate cell location} {
+  $inst swapMaster [[ord::get_db] findMaster $candidate]
+  set buffer ""
+  if {$cell ne ""} {
+    set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
+                                      -location $location -buffer_name eco_setup -net_name eco_setup]]
+    read_routed_parasitics build/$::level/routed.spef
+  }
+  return [list $buffer [endpoint_slack max slow $pin] [endpoint_slack min fast $pin]]
+}
+
+set endpoints [endpoints_under max slow $::eco_setup_floor]
+puts "eco: [expr {[llength $endpoints] / 2}] endpoints under $::eco_setup_floor ps of setup at the slow corner"
+foreach {pin slack} $endpoints {
+  if {![regexp {^(.+)/([^/]+)$} $pin] || [llength [path_buffers $pin 1]] == 0} {
+    continue
+  }
+  set inst [lindex [path_buffers $pin 1] 0]
+  set original [[$inst getMaster] getName]
+  set hold_before [endpoint_slack min fast $pin]
+  lassign [pin_location $pin] x y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+  set best [list $slack $original ""]
+  foreach candidate [faster_buffers $original] {
+    foreach cell [concat {{}} $::eco_setup_hold_buffers] {
+      lassign [try_pair $pin $inst $candidate $cell $location] buffer setup hold
+      if {$buffer ne ""} {
+        undo_buffer $buffer
+        read_routed_parasitics build/$::level/routed.spef
+      }
+      if {$hold >= min($::eco_hold_margin, $hold_before) && $setup > [lindex $best 0]} {
+        set best [list $setup $candidate $cell]
+      }
+    }
+  }
+
+  lassign $best setup candidate cell
+  if {$candidate eq $original} {
+    $inst swapMaster [[ord::get_db] findMaster $original]
+    puts [format "eco: %s setup %.1f ps, no pair of buffers gains without breaking hold" $pin $slack]
+    continue
+  }
+  lassign [try_pair $pin $inst $candidate $cell $location] buffer setup hold
+  puts [format "eco: %s setup %.1f to %.1f ps, hold %.1f to %.1f ps, %s from %s to %s%s" $pin $slack $setup \
+          $hold_before $hold [$inst getName] $original $candidate \
+          [expr {$buffer eq "" ? "" : ", [$buffer getName] ($cell) added"}]]
+}
+
+detailed_placement
+check_placement
+report_corners "repaired"
+
+# The router keeps a net's old wires where its pins changed, so those wires
+# are taken off and the nets routed again.
+set changed [changed_nets $before]
+set block [ord::get_db_block]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $changed] nets changed"
+
+# ----------------------------------------------------------------------------
+# Route and fill
+# ----------------------------------------------------------------------------
+filler_placement $::fill_cells
+connect_supplies
+check_placement
+
+lassign [split $::signal_layers -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+               -output_drc build/$::level/eco_drc.rpt -verbose 1
+
+set antennas [check_antennas -report_file build/$::level/eco_antenna.rpt]
+if {$antennas > 0} {
+  fault "$antennas antenna violations"
+}
+set markers build/$::level/eco_drc.rpt
+if {[file exists $markers] && [file size $markers] > 0} {
+  fault "router markers left, see $markers"
+} else {
+  puts "eco: no router markers"
+}
+check_macros
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+close_stage final
+write_sdc build/$::level/final.sdc
+
+extract_routed build/$::level/final.spef
+report_stage_paths build/$::level/final_paths.rpt
+report_corners "extracted"
+puts [format "area: %.0f um2 of standard cells, utilization %.1f%%, %.1f%% of cells SLVT" \
+       [standard_cell_area] [expr {100 * [utilization]}] [expr {100 * [slvt_share]}]]
