@@ -456,6 +456,14 @@ No port accepts a transfer while the logic behind it is in reset. A request
 presented in the first cycle in which ``fetch_req_ready`` is high after a reset
 is served normally.
 
+Valid, ready, acknowledge, done and status outputs are known from the first
+clock edge of a reset on. The payload of a valid/ready or valid-only channel
+(handles, lines, offsets, addresses, IDs and data) is defined only while its
+valid is high, and its registers carry no reset, so it can read unknown in a
+four-state simulation until the channel's first transfer. This holds for the
+ports of sections 4 to 7 and for the partition interfaces of section 10.
+``scan_out`` is defined only while ``scan_en`` is high.
+
 10. Partition interfaces
 ========================
 

@@ -439,7 +439,65 @@ The bench was seen to fail as it should on a block whose partitions are empty
 port, warp, handle, offset and both chunks), on reads held for ever (no
 response after 5,000 cycles) and on a run that never ends (watchdog).
 
-5. Not covered
+5. Gate-level checks
+====================
+
+Two simulations run on the routed netlists of every level, in the four-state
+simulator with the kit's cell models and no delays (``make scan-shift`` and
+``make reset-x``, benches in ``tb/gate``). The kit has models of its RVT cells
+only, so the LVT and SLVT cells are given the same models at run time.
+
+5.1 Scan shift
+--------------
+
+Each chain is traced from its scan output back to its scan input through the
+netlists, partition instances included, and its length and inversion are
+counted from the netlist on every run. The bench holds ``scan_en`` high with
+the resets released, shifts a walking one and then a pseudo-random pattern
+into every chain, and checks that each pattern leaves the chain after exactly
+the counted number of edges, with the counted polarity and no unknown bit.
+The chains found in the netlists of run 49 are listed below.
+
+=====================  ================================  ======================  =============
+Level                  Chains                            Lengths                 Inverting
+=====================  ================================  ======================  =============
+``fetch_slice``        0, 1                              2,058, 2,059            1
+``program_table``      0, 1                              1,490, 1,491            1
+``whaleback_l1i``      0 to 7, two through each slice    as the slice's          4
+``whaleback_l1i``      8, 9, through the program table   as the table's          1
+``whaleback_l1i``      10, 11, 12 on ``clk``             1,277, 1,278, 1,278     10
+``whaleback_l1i``      13 on ``ring_clk``                1,168                   none
+=====================  ================================  ======================  =============
+
+Every chain passed at every level. The check was seen to fail on three
+planted faults (``make scan-shift-fault``): a slice flop taken out of chain 1
+(the chain came out one edge short, with the other polarity), a flop of
+chain 0 whose scan enable was tied low, and the same in the top's ring chain.
+Each time only the faulty chain failed. The simulation has no delays, so it
+shows the order of the chains and not their hold timing, which the shift
+mode's sign-off covers.
+
+5.2 Four-state reset
+--------------------
+
+The bench starts every register and memory of a netlist at X, holds both
+resets for 200 cycles with the clocks running and ``scan_en`` low, releases
+the ring reset and then the core reset, and keeps the inputs idle for about
+1,000 cycles. Every valid, ready, acknowledge, done and status output must
+be known from the first clock edge of a reset on, and the idle ones must be
+low. A payload output may be unknown only while its valid is low, as section
+9 of the interface specification states.
+
+The top, the slice and the program table pass. The first run on the program
+table failed on ``pt_fill_handle`` and ``pt_fill_line``, which read unknown
+until the first fill beat. Their registers hold a payload and carry no reset,
+as the fill data does, and the specification did not yet say that a payload
+is undefined while its valid is low. That sentence was added to the
+specification, and the bench now holds these outputs to it. The check was
+seen to fail on a top netlist whose ``ring_out_valid`` register was fed from
+its own output (``make reset-x-fault``).
+
+6. Not covered
 ==============
 
 The cases below are not covered at the top level.
@@ -470,4 +528,4 @@ The cases below are not covered at the top level.
 * A retire command answered BUSY or DENIED on an entry that holds a planted
   single-bit error. A ``FREE`` entry written with the inversion mask and then
   retired would test that the correction write-back keeps its state.
-* Scan shift, which has its own simulation.
+* Scan shift, which has its own simulation on the routed netlists (section 5).
