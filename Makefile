@@ -51,7 +51,7 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 # Each folder's own make fragment is included here, one line a folder.
 -include model/model.mk
--include flow/flat.mk
+include flow/flat.mk
 include tb/gate/gate.mk
 
 ifeq ($(wildcard model/model.mk),)
