@@ -119,7 +119,8 @@ $(foreach l,$(LEVELS),$(eval route-$(l): $(BUILD)/$(l)/final.odb))
 
 # Every stage's database is kept, so that a run restarts from the stage that
 # changed.
-.SECONDARY: $(foreach l,$(LEVELS),$(foreach s,floorplan place clock groute routed final,$(BUILD)/$(l)/$(s).odb))
+.SECONDARY: $(foreach l,$(LEVELS),$(foreach s,floorplan place clock groute routed final,$(BUILD)/$(l)/$(s).odb) \
+                                   $(foreach f,def v spef,$(BUILD)/$(l)/final.$(f)))
 
 # The routed views replace the clock-stage ones under the same names, which
 # the top's sign-off reads. The early checks keep the clock-stage views,

@@ -49,8 +49,9 @@ proc endpoints_under {type corner slack} {
 }
 
 proc endpoint_slack {type corner pin} {
+  set endpoint [expr {[string first / $pin] < 0 ? [get_ports $pin] : [get_pins $pin]}]
   sta::redirect_string_begin
-  report_checks -path_delay $type -corner $corner -to [get_pins $pin] -format end -digits 1
+  report_checks -path_delay $type -corner $corner -to $endpoint -format end -digits 1
   set log [sta::redirect_string_end]
   foreach line [split $log "\n"] {
     if {[regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> value]} {
@@ -255,9 +256,39 @@ proc try_pair {pin inst candidate cell location} {
 set endpoints [endpoints_under max slow $::eco_setup_floor]
 puts "eco: [expr {[llength $endpoints] / 2}] endpoints under $::eco_setup_floor ps of setup at the slow corner"
 foreach {pin slack} $endpoints {
-  if {![regexp {^(.+)/([^/]+)$} $pin] || [llength [path_buffers $pin 1]] == 0} {
+  if {[llength [path_buffers $pin 1]] == 0} {
     continue
   }
+
+  # An output port keeps its place, so the buffers in front of it, hold
+  # buffers among them, are only swapped for faster ones, one at a time.
+  if {[string first / $pin] < 0} {
+    set hold_before [endpoint_slack min fast $pin]
+    set setup $slack
+    foreach inst [path_buffers $pin 3] {
+      if {$setup >= $::eco_setup_floor} {
+        break
+      }
+      set original [[$inst getMaster] getName]
+      set best $original
+      foreach candidate [faster_buffers $original] {
+        $inst swapMaster [[ord::get_db] findMaster $candidate]
+        set trial [endpoint_slack max slow $pin]
+        if {[endpoint_slack min fast $pin] >= min($::eco_hold_margin, $hold_before) && $trial > $setup} {
+          set setup $trial
+          set best $candidate
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $original} {
+        puts "eco: [$inst getName] from $original to $best"
+      }
+    }
+    puts [format "eco: %s setup %.1f to %.1f ps, hold %.1f to %.1f ps" $pin $slack $setup \
+            $hold_before [endpoint_slack min fast $pin]]
+    continue
+  }
+
   set inst [lindex [path_buffers $pin 1] 0]
   set original [[$inst getMaster] getName]
   set hold_before [endpoint_slack min fast $pin]
