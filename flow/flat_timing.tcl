@@ -136,6 +136,72 @@ dict for {name module} $partitions {
 }
 
 # ----------------------------------------------------------------------------
+# Port budget reference
+# ----------------------------------------------------------------------------
+# The top's constraints count the port budgets from the register nearest the
+# mean clock arrival. Read flat, that mean takes in the partitions' registers,
+# which the top's own runs and its sign-off see only as clock pins of blocks.
+# The budgets are the top's, so they are counted here from the top's own
+# registers, as there. Slack against the reference chosen flat is reported
+# beside it.
+set flat_reference [list [worst_slack -max] [worst_slack -min]]
+
+proc top_reference {clock} {
+  set times {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string first / [string range $name 0 [string last / $name]-1]] >= 0} {
+      continue
+    }
+    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] < 0} {
+      continue
+    }
+    lappend times [list $name [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]]
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $times {lindex $entry 1}]] / [llength $times]}]
+  set ranked [lsort -real -index 0 [lmap entry $times {list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]}]]
+  return [lindex $ranked 0 1]
+}
+
+set written $out.ports.sdc
+write_sdc $written
+set channel [open $written]
+set lines {}
+set references {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\] (\[get_ports .*\])$} \
+         $line -> kind clock pin ports]} {
+    lappend lines [list $kind $clock $pin $ports $line]
+    dict set references $clock $pin
+  }
+}
+close $channel
+if {![llength $lines]} {
+  fault "no port delay with a reference register was found in $written"
+}
+
+dict for {clock flat_pin} $references {
+  set pin [top_reference $clock]
+  if {$pin eq ""} {
+    fault "no register of the top is clocked by $clock"
+    continue
+  }
+  dict set references $clock $pin
+  puts "reference: $session, $clock budgets count from $pin, not $flat_pin"
+}
+foreach entry $lines {
+  lassign $entry kind clock pin ports line
+  unset_${kind}_delay -clock [get_clocks $clock] [subst $ports]
+}
+foreach entry $lines {
+  lassign $entry kind clock pin ports line
+  eval [string map [list "\{$pin\}" "\{[dict get $references $clock]\}"] $line]
+}
+
+# ----------------------------------------------------------------------------
 # Annotation and constraint checks
 # ----------------------------------------------------------------------------
 # A driver without parasitics passes only where its net has no other pin,
@@ -278,6 +344,8 @@ puts $report [format "%-20s %10s %12s %10s" "Check" "WNS (ps)" "TNS (ps)" "Faili
 puts $report [format "%-20s %10.1f %12.1f %10d" setup $setup_wns $setup_tns $setup_count]
 puts $report [format "%-20s %10.1f %12.1f %10d" hold $hold_wns $hold_tns $hold_count]
 puts $report [format "%-20s %10d" "unconstrained" $unconstrained]
+puts $report [format "%-20s %10.1f %12s %10s" "setup, flat mean" [lindex $flat_reference 0] "" ""]
+puts $report [format "%-20s %10.1f %12s %10s" "hold, flat mean" [lindex $flat_reference 1] "" ""]
 puts $report [format "%-20s %10d" "dangling drivers" $dangling]
 puts $report ""
 puts $report [format "%-16s %10s %10s %10s %10s %10s" "Level" "Endpoints" "Setup" "Failing" "Hold" "Failing"]
@@ -285,6 +353,7 @@ puts $figures "session $session"
 puts $figures "setup $setup_wns $setup_tns $setup_count"
 puts $figures "hold $hold_wns $hold_tns $hold_count"
 puts $figures "unconstrained $unconstrained"
+puts $figures "flat_reference [lindex $flat_reference 0] [lindex $flat_reference 1]"
 foreach level $levels {
   if {![dict exists $setup_levels $level] || ![dict exists $hold_levels $level]} {
     fault "no endpoint of $level was timed"
@@ -325,6 +394,8 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew 
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $out.rpt
 
 set verdict [expr {$setup_wns < 0 || $hold_wns < 0 || [llength $::stage_faults] ? "FAIL" : "PASS"}]
+puts [format "timing: flat %s against the flat mean, setup %.1f ps, hold %.1f ps" $session \
+       [lindex $flat_reference 0] [lindex $flat_reference 1]]
 puts [format "timing: flat %s, setup %.1f ps (tns %.1f ps, %d failing), hold %.1f ps (tns %.1f ps, %d failing), %d unconstrained, %s" \
        $session $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count $unconstrained $verdict]
 
