@@ -141,29 +141,37 @@ dict for {name module} $partitions {
 # The top's constraints count the port budgets from the register nearest the
 # mean clock arrival. Read flat, that mean takes in the partitions' registers,
 # which the top's own runs and its sign-off see only as clock pins of blocks.
-# The budgets are the top's, so they are counted here from the top's own
-# registers, as there. Slack against the reference chosen flat is reported
-# beside it.
+# The budgets are the top's, so they are counted here from the register that
+# the top's routed database was closed against, as its final constraints
+# name it. Slack against the register chosen flat is reported beside it.
 set flat_reference [list [worst_slack -max] [worst_slack -min]]
 
+set final_sdc build/whaleback_l1i/final.sdc
+if {![file exists $final_sdc]} {
+  stop "$final_sdc is missing"
+}
+note_input $final_sdc
+set channel [open $final_sdc]
+set closed {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} \
+         $line -> clock pin]} {
+    dict incr closed [list $clock $pin]
+  }
+}
+close $channel
+
 proc top_reference {clock} {
-  set times {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    if {[string first / [string range $name 0 [string last / $name]-1]] >= 0} {
-      continue
+  set best ""
+  set most 0
+  dict for {key count} $::closed {
+    lassign $key name pin
+    if {$name eq $clock && $count > $most} {
+      set best $pin
+      set most $count
     }
-    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] < 0} {
-      continue
-    }
-    lappend times [list $name [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]]
   }
-  if {![llength $times]} {
-    return ""
-  }
-  set mean [expr {[tcl::mathop::+ {*}[lmap entry $times {lindex $entry 1}]] / [llength $times]}]
-  set ranked [lsort -real -index 0 [lmap entry $times {list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0]}]]
-  return [lindex $ranked 0 1]
+  return $best
 }
 
 set written $out.ports.sdc
@@ -186,7 +194,7 @@ if {![llength $lines]} {
 dict for {clock flat_pin} $references {
   set pin [top_reference $clock]
   if {$pin eq ""} {
-    fault "no register of the top is clocked by $clock"
+    fault "$final_sdc names no reference register for $clock"
     continue
   }
   dict set references $clock $pin
