@@ -181,6 +181,11 @@ insert_taps $keep_out $keep_out $empty_channel
 # M9 carry the supply from the bumps at a 50 um pitch a rail. Straps over
 # 1 um wide on M8 and M9 need 1 um between them along a long run, which the
 # router checks on the final database.
+# M7 is thin and carries each slice's current down to its pins, and the
+# pins' own M6 runs between M7 straps add to it. M8 runs every 10 um and M7
+# every 5.4 um to keep both short. With M7 at 10.8 um and M8 at 25 um the
+# slices' own power dropped 4.9% at the top (run 51), and 2.8% with M8 at
+# 10 um (run 52).
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -188,8 +193,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_core_rails core
 add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16  -offset 1.500
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.504
-add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.80 -offset 2.000
-add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 25.00 -offset 5.000
+add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.40  -offset 2.000
+add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 10.00 -offset 5.000
 add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 25.00 -offset 5.000
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
