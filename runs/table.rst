@@ -59,6 +59,12 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 43   whaleback_l1i  route                -12.5   -4,838   +5.9     16        0    5,300       ``13_top_route.rst``
 44   whaleback_l1i  sign-off             +4.5    0        -0.4     n/a       n/a  5,086       ``14_first_signoff.rst``
 45   fetch_slice    sign-off             +5.8    0        +2.5     n/a       n/a  3,002       ``15_slice_signoff.rst``
+46   fetch_slice    timing ECO           +7.4    0        +10.4    27        0    3,092       ``16_timing_eco.rst``
+46   program_table  timing ECO           +31.2   0        +12.6    1         0    2,041       ``16_timing_eco.rst``
+47   whaleback_l1i  sign-off, slack      -2.7    n/a      -1.0     11        0    4,830       ``16_timing_eco.rst``
+48   whaleback_l1i  sign-off, slack      -2.4    n/a      -0.5     11        0    4,830       ``16_timing_eco.rst``
+49   whaleback_l1i  sign-off, slack      -4.3    n/a      passes   7         0    n/a         ``16_timing_eco.rst``
+50   whaleback_l1i  sign-off, slack      +0.2    0        +5.8     7         0    4,840       ``16_timing_eco.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
@@ -69,7 +75,9 @@ trees up to run 20, and from their routed databases from run 37 on. The top's
 overflow is that of its first global route, before repair, and runs 38 to
 41 give setup and hold after the repair at global route (run 37 was stopped
 during repair, so its figures are from before it). Runs 35, 36, 44 and 45 give
-sign-off's own figures.
+sign-off's own figures, and runs 47 to 50 those of its slack check alone.
+Runs 46 to 50 give the router's figures after the timing ECO where sign-off
+ran no slack check.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own
 timing of the netlist without wires or repair; placement repairs it.
