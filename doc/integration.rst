@@ -202,10 +202,13 @@ and flip-flop order are delivered with the netlist and are not yet recorded.
 
 The budgets at the block's pins are listed in the plan, section 9, and the
 constraints carry them (``constraints/whaleback_l1i_func.sdc`` and
-``constraints/whaleback_l1i_shift.sdc``). An input budget is the time after the
-``clk`` edge at the block's pin at which the chip delivers the signal, and an
-output budget is the time that the chip needs after that edge. The budgets
-hold at SS (0.63 V, 100 C) with OCV, and hold is also met at FF (0.77 V, 0 C).
+``constraints/whaleback_l1i_shift.sdc``). The budgets count from the ``clk``
+edge as it reaches the block's registers, taken at the top's register nearest
+the mean arrival of the top's own registers, about 435 ps after the ``clk``
+pin at SS and 279 ps at FF (plan, section 11). An input budget is the time
+after that edge at which the chip delivers the signal, and an output budget
+is the time that the chip needs after that edge. The budgets hold at SS
+(0.63 V, 100 C) with OCV, and hold is also met at FF (0.77 V, 0 C).
 
 Inputs are assumed to be driven by ``BUFx2_ASAP7_75t_R`` and outputs to drive
 4 fF. A chip that drives an input more weakly or loads an output more

@@ -447,6 +447,25 @@ The M6 power straps take about another 11% of the tracks (estimate). Without
 the select in each pair, the L1.5 crossing would need 1,296 of the 1,312
 tracks.
 
+8.7 Frozen outlines
+-------------------
+
+The outlines below are frozen with the RTL (tag ``rtl-freeze-1``). A later
+change, the slice's functional ECO included, keeps them, and the top's die
+area joins the targets of section 14 as a goal. Each core starts 1.08 um
+inside the die, on whole rows of 0.27 um, and the partitions' rows are cut
+away under their macros.
+
+===================  =====================  ==========================================  ==========
+Level                Die (um)               Core, south-west to north-east (um)         Rows
+===================  =====================  ==========================================  ==========
+``fetch_slice``      254.556 x 92.000       (1.080, 1.080) to (253.476, 90.720)         332
+``program_table``    88.830 x 92.000        (1.080, 1.080) to (87.750, 90.720)          332
+``whaleback_l1i``    612.360 x 306.180      (1.080, 1.080) to (611.280, 304.830)        1,125
+===================  =====================  ==========================================  ==========
+
+The top's die is 187,492 um2 (0.187 mm2).
+
 9. Port budgets
 ===============
 
@@ -494,6 +513,18 @@ between the program table and the slices, and the two ends share one cycle.
 The top's ``rst_n`` pin reaches ``fetch_req_ready``, ``axi_arvalid`` and
 ``axi_rready`` through the gates that force them low, and these paths are
 bounded to one core period (the port budget note, section 8).
+
+The fetch inputs run straight from the top's pins into the slices, so
+their setup at SS and their hold at FF leave each other only a few
+picoseconds. The slices' pins take the clock about 230 ps (SS) and 72 ps
+(FF) before the top's mean arrival, against which the budgets count, while a
+slice's own hold time at these pins is about 80 ps at FF. A timing ECO on
+each routed database closes such paths one endpoint at a time, pairing a
+faster buffer in front with an SLVT hold buffer at the pin where needed
+(run record 16). Flat timing counts the top's budgets from the top's own
+registers, as the top's runs do; counted from the mean of every register,
+partitions included, the fetch response outputs would miss setup by up to
+16 ps and the slices' fetch inputs hold by up to 4 ps (run 51).
 
 10. Power grid and IR drop
 ==========================
@@ -561,23 +592,28 @@ ring side of their handshakes.
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind ``wb_clock_gate``,
 with the test enable on ``scan_en``. Every tree is built with 30 ps of skew
-allowed, and the runs that built them are listed below.
+allowed. The arrival of the clock at the registers of each level, timed flat
+across the levels on the routed netlists of run 51 (``make flat-timing``),
+is listed below in ps, taken midway between early and late.
 
-=====================  ===========================  ==========  ==========================
-Tree                   Sinks                        Built in    Insertion delay and skew
-=====================  ===========================  ==========  ==========================
-``fetch_slice``        registers, 10 macros         run 14      not recorded
-``program_table``      registers, 4 macros          run 15      not recorded
-Top, ``clk``           registers, 9 macros, five    run 20      not recorded
-                       partition ``clk`` pins
-Top, ``ring_clk``      ring nodes                   run 20      not recorded
-=====================  ===========================  ==========  ==========================
+============  ================  ========  ===================  ===================
+Clock         Registers         Count     SS min, mean, max    FF min, mean, max
+============  ================  ========  ===================  ===================
+``clk``       top               3,856     417, 435, 449        265, 279, 295
+``clk``       program table     2,985     417, 426, 432        266, 273, 282
+``clk``       slice 0           4,127     382, 420, 426        255, 267, 274
+``clk``       slice 1           4,127     385, 423, 429        264, 276, 283
+``clk``       slice 2           4,127     386, 424, 430        262, 274, 281
+``clk``       slice 3           4,127     388, 426, 432        265, 277, 284
+``clk``       all               23,349    382, 425, 449        255, 274, 295
+``ring_clk``  top               1,206     260, 267, 278        173, 181, 194
+============  ================  ========  ===================  ===================
 
-The top's tree still clocks the program table's registers 32 to 42 ps ahead
-of the mean arrival at the top's own registers (runs 16 to 20, commit
-``ae7a241``). The
-table's AXI4 budgets take this offset into account (the port budget note,
-section 6).
+Skew is 32 ps at the top's own registers, 15 ps in the program table and
+44 ps in each slice at SS, and 67 ps over all registers of ``clk``. The
+partitions' mean arrivals lie within 16 ps of the top's at SS and 12 ps at
+FF, so the top's tree balances the partitions' insertion delays to that
+extent. Sign-off reports skew and latency over one level's registers only.
 
 12. Scan
 ========
@@ -589,8 +625,11 @@ stitched in placement order after the first global placement, in equal
 lengths within each level. The kit's scan flip-flop has only an inverted
 output, so the data inverts at each stage of a chain. No chain ends on the
 first stage of a synchronizer. Shift runs at 100 MHz with the scan port
-budgets of section 9. Every placement stitches the chains, but their lengths
-are not yet recorded, and shift has not been simulated.
+budgets of section 9. The chains hold 2,058 and 2,059 flops in each slice,
+1,490 and 1,491 in the program table, and 1,277, 1,278, 1,278 and 1,168 in
+the top's own logic, as counted from the routed netlists by the scan shift
+simulation (verification plan, section 5.1), which shifts a pattern through
+every chain at every level.
 
 13. Utilization and threshold voltages
 ======================================
@@ -606,42 +645,41 @@ partition, and the flow reports the top's.
 =======================
 
 The targets are listed below with the plan's estimate and the latest measured
-figure. A run number is that of the run table, and the commit is the latest
-that changed what the figure measures. The bench figures come from the runs
-of the verification plan, section 4. Routing, IR drop, power, DRC, LVS, flat
-timing and scan have not yet run.
+figure. A run number is that of the run table. The partitions' figures come
+from the clean rebuild of run 51 (commit ``39fdf8f``), the top's from run 53
+(commit ``76de256``), which rebuilt only the top against the same partition
+databases. Timing is sign-off's own unless marked.
 
-===================================  ====================  =======================  ===============================  =================  ===========
-Target                               Limit                 Plan estimate            Measured                         Run                Commit
-===================================  ====================  =======================  ===============================  =================  ===========
-Setup at SS with OCV, slice          0 ps at 0.888 ns      F2 at about 730 ps       +19.8 ps placed, +2.5 ps after   14                 ``ae7a241``
-                                                                                    the clock tree
-Setup at SS with OCV, program table  0 ps at 0.888 ns                               +20.7 ps placed, +13.6 ps after  15                 ``ae7a241``
-                                                                                    the clock tree
-Setup at SS with OCV, top            0 ps at 0.888 ns                               -26.2 ps placed, +3.4 ps after   20                 ``ae7a241``
-                                                                                    the clock tree
-Hold at FF after the clock tree      0 ps                                           +7.0 ps slice, +10.0 ps program  14, 15, 20         ``ae7a241``
-                                                                                    table, +3.0 ps top
-L1 hit, request pin to response pin  5 cycles              5 cycles                 5 cycles, longest serial hit     ``test=workload``  ``ab81643``
+===================================  ====================  =======================  ===================================  =================
+Target                               Limit                 Plan estimate            Measured                             Run
+===================================  ====================  =======================  ===================================  =================
+Setup at SS with OCV, slice          0 ps at 0.888 ns      F2 at about 730 ps       +5.9 ps                              51
+Setup at SS with OCV, program table  0 ps at 0.888 ns                               +29.6 ps                             51
+Setup at SS with OCV, top            0 ps at 0.888 ns                               +8.5 ps                              53
+Hold at FF                           0 ps                                           +9.4 ps slice, +12.1 ps program      51, 53
+                                                                                    table, +1.1 ps top
+Flat timing of the block             0 ps at 0.888 ns                               +2.9 ps setup at SS, +5.2 ps hold    53
+                                                                                    at FF, both modes (flat script)
+L1 hit, request pin to response pin  5 cycles              5 cycles                 5 cycles, longest serial hit         ``test=workload``
 L1.5 hit, miss port to first beat    8 cycles at most      7 cycles                 not measured at the pins
-Fetch rate per slice                 36 GB/s               36 GB/s                  36.04 GB/s                       ``test=workload``  ``ab81643``
-Utilization after the clock tree     54%, 2 points either  54% in the planned       53.3% slice, 52.8% program       14, 15             ``ae7a241``
-                                     side                  outlines                 table
-SLVT share after the clock tree      25% at most                                    10.9% slice, 3.8% program        14, 15, 20         ``ae7a241``
-                                                                                    table, 8.3% top
-Cell-free channel between macros     12 um at most         10 um pin channels       partitions pass the floorplan    21                 ``ae7a241``
-                                                                                    check, top not checked
-Static IR drop, each partition       0.5%                  about 0.35%              not yet measured
-Static IR drop, top                  2.5%                  2.3 to 4.7% with single  not yet measured
+Fetch rate per slice                 36 GB/s               36 GB/s                  36.04 GB/s                           51
+Utilization after the clock tree     54%, 2 points either  54% in the planned       53.2% slice, 53.4% program table     51
+                                     side                  outlines                 (56.5% and 55.3% routed)
+SLVT share                           25% at most                                    11.0% slice, 5.1% program table,     51, 53
+                                                                                    11.4% top, routed
+Static IR drop, each partition       0.5%                  about 0.35%              0.28% slice, 0.14% program table     51
+Static IR drop, top                  2.5%                  2.3 to 4.7% with single  2.18% VDD, **2.91% VSS**             53
                                                            feeds
-Power                                                      206 mW in the macros     not yet measured
-Routing overflow and DRC             none                                           not yet measured
-LVS                                  clean                                          not yet measured
-Flat timing of the block             0 ps at 0.888 ns                               not yet measured
+Power, workload at TT                                      206 mW in the macros     72.2 mW slice, 23.5 mW program       51, 53
+                                                                                    table, 405 mW in all
+Routing overflow and DRC             none                                           no router marker at any level;       51, 53
+                                                                                    DRC clean on the sampled windows
+LVS                                  clean                                          clean at every level, metal traced   51, 53
+                                                                                    to the cells' pins (no LVS deck)
 ECO size                             2% of the slice's     a few tens of cells      no ECO made yet
                                      instances
-Scan chain lengths                                                                  not yet measured
-===================================  ====================  =======================  ===============================  =================  ===========
+Scan chain lengths                                                                  section 12, every chain shifts       53
+===================================  ====================  =======================  ===================================  =================
 
 Every level meets the placed setup target of -44 ps (runs 14, 15 and 20). The
 top's only placed miss lies on the L1.5 pair read path, which its clock stage

@@ -345,7 +345,33 @@ Run                         Core cycles  Result  Figures
 ``+test=mixed +seed=2``     4,890        pass
 ==========================  ===========  ======  ===============================================
 
-4.1 Mutants
+4.1 Coverage
+------------
+
+Sign-off's coverage check runs the same benches with line and branch
+coverage of the RTL. The figures below come from the whole sign-off of each
+level (runs 51 and 53), and CI runs the same check. No place in the RTL
+switches coverage off.
+
+===================  ===============  ===============  ==========================================
+Level                Lines            Branches         Not covered
+===================  ===============  ===============  ==========================================
+``fetch_slice``      545 of 547       193 of 194       ``fs_retire.sv`` lines 75 and 76: a fetch
+                     (99.6%)          (99.5%)          of the handle still in the slice during
+                                                       the quiet count of a retirement
+``program_table``    524 of 532       217 of 223       a command before the table's
+                     (98.5%)          (97.3%)          initialization ends (``pt_registers.sv``
+                                                       196), the request queue's second entry
+                                                       (``pt_request_queue.sv`` 80 to 83), two
+                                                       branches of ``pt_retire.sv`` (109, 126)
+``whaleback_l1i``    1,696 of 1,715   685 of 699       the partitions' places above, and in the
+                     (98.9%)          (98.0%)          top the miss arbiter's retry slot
+                                                       (``wb_miss_arbiter.sv`` 156 to 171) and
+                                                       a ring node branch (``wb_ring_node_ring.sv``
+                                                       102), among others
+===================  ===============  ===============  ==========================================
+
+4.2 Mutants
 -----------
 
 The mutant check of the sign-off command gave the counts below with its

@@ -65,6 +65,12 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 48   whaleback_l1i  sign-off, slack      -2.4    n/a      -0.5     11        0    4,830       ``16_timing_eco.rst``
 49   whaleback_l1i  sign-off, slack      -4.3    n/a      passes   7         0    n/a         ``16_timing_eco.rst``
 50   whaleback_l1i  sign-off, slack      +0.2    0        +5.8     7         0    4,840       ``16_timing_eco.rst``
+51   fetch_slice    sign-off             +5.9    0        +9.4     27        0    3,065       ``17_clean_signoff.rst``
+51   program_table  sign-off             +29.6   0        +12.1    1         0    2,003       ``17_clean_signoff.rst``
+51   whaleback_l1i  sign-off             +8.6    0        +0.4     9         0    5,200       ``17_clean_signoff.rst``
+52   whaleback_l1i  sign-off, IR         n/a     n/a      n/a      17        0    5,147       ``17_clean_signoff.rst``
+53   whaleback_l1i  sign-off             +8.5    0        +1.1     22        0    5,170       ``17_clean_signoff.rst``
+54   whaleback_l1i  global route         -70.9   -13,645  -28.5    983       n/a  5,565       ``17_clean_signoff.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
@@ -77,7 +83,9 @@ overflow is that of its first global route, before repair, and runs 38 to
 during repair, so its figures are from before it). Runs 35, 36, 44 and 45 give
 sign-off's own figures, and runs 47 to 50 those of its slack check alone.
 Runs 46 to 50 give the router's figures after the timing ECO where sign-off
-ran no slack check.
+ran no slack check. Run 51 rebuilt every level from an empty build folder;
+runs 52 to 54 rebuilt only the top against run 51's partitions. Run 54's
+overflow counts edges short of tracks, where it stopped.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own
 timing of the netlist without wires or repair; placement repairs it.
