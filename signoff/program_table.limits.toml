@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                 # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# Outline frozen with the RTL: 88.830 x 92.000 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8173.0

@@ -66,3 +66,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_slice_fetch_gbps"
 min = 36.0
+
+# Outline frozen with the RTL: 612.360 x 306.180 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 187500.0
