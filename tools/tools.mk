@@ -94,8 +94,10 @@ endef
 # Simulation
 # ----------------------------------------------------------------------------
 # $(call simulate,FILELIST,TOP,SEED,LOG)
+SIM_THREADS ?= 4
+
 define simulate
-	$(POPPY) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+	$(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(4) 2>&1
 endef
 
 # Gate-level runs start every register and memory at X in four states. The
