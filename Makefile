@@ -52,7 +52,9 @@ include tools/tools.mk
 # Each folder's own make fragment is included here, one line a folder.
 -include model/model.mk
 include flow/flat.mk
+include flow/handoff.mk
 include tb/gate/gate.mk
+include tb/probes/probes.mk
 
 ifeq ($(wildcard model/model.mk),)
 .PHONY: model
@@ -281,7 +283,8 @@ help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | clock-LEVEL   (LEVEL: $(LEVELS))"
 	@echo "make groute-LEVEL | route-LEVEL | gds-LEVEL | views-PARTITION | pictures-routed"
 	@echo "make bench | early-LEVEL | equiv-fetch_slice | check-floorplan | ci | model"
-	@echo "make signoff | signoff-LEVEL | flat-timing | metrics | scan-shift | reset-x"
+	@echo "make signoff | signoff-LEVEL | flat-timing | metrics | scan-shift | reset-x | l15-bound"
+	@echo "make handoff | handoff-frozen | handoff-eco | budgets"
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)/*)
