@@ -285,3 +285,94 @@ from the pin to the slice (a hold buffer of 40 ps included), against the 72
 ps of section 3, and still met with the slice's own spare. The wire figures
 are estimates, to be replaced by the routed top's extracted figures, and
 every figure that passes a memory macro rests on its typical-only view.
+
+11. Generated pin and budget tables
+===================================
+
+The pin order, the port budgets and the clock arrival of both partitions are
+written from their routed databases by ``make budgets`` into
+``doc/generated``. Each file opens with a line that names the generator, the
+design it was read from and the make target, and is written again rather
+than edited when a partition changes. ``BUDGET_DESIGN=eco`` reads the ECO
+design's databases instead of the frozen ones. The files are listed below.
+
+==========================  =====================================================
+File                        Contents
+==========================  =====================================================
+``fetch_slice_pins.csv``    one row for each signal pin of the fetch slice
+``program_table_pins.csv``  one row for each signal pin of the program table
+``partition_budgets.csv``   one row for each budget and direction of a partition
+``partition_clocks.csv``    clock arrival at the registers, by partition and
+                            corner
+==========================  =====================================================
+
+11.1 Pin order
+--------------
+
+A pin's side is the die edge that its shape touches. Pins are numbered along
+each edge from its west end (north and south edges) or its south end (east
+and west edges), and supply pins are not listed. The columns are given
+below.
+
+=============  ===========================================================
+Column         Meaning
+=============  ===========================================================
+``side``       N, E, S or W
+``order``      position along the edge, from 1
+``pin``        port name, one bit a row
+``direction``  input or output
+``layer``      metal layer of the pin shape
+``x_um``       centre of the pin shape, from the partition's west edge
+``y_um``       centre of the pin shape, from the partition's south edge
+=============  ===========================================================
+
+The frozen slice has 684 pins on its north edge and 412 on its south edge,
+all on M5, and the frozen program table 309 on its west edge and 423 on its
+east edge, all on M4, as section 2 plans them.
+
+11.2 Port budgets
+-----------------
+
+Each row holds one port budget of the partition's sign-off configuration in
+one direction. The columns are given below.
+
+=============  ===========================================================
+Column         Meaning
+=============  ===========================================================
+``ports``      name patterns of the budget, as in the configuration
+``direction``  input or output
+``modes``      modes in which the budget holds
+``min_ps``     least input or output delay, from the reference
+``max_ps``     greatest input or output delay, from the reference
+``pins``       number of pins of that direction that the patterns name
+=============  ===========================================================
+
+The generator stops, and writes nothing, when a budget names no pin, when a
+pin has two budgets in one mode, or when the corners disagree on the pins.
+``make budgets-fault`` shows this on a copy of the slow-corner table without
+``drain_ack``. Clock pins take no budget. ``scan_en`` has none in the
+sign-off configurations either, so its budget stands only in the
+constraints, with the scan ports' figures of section 9.
+
+11.3 Clock arrival
+------------------
+
+The reference of every budget is the mean clock arrival at the partition's
+registers, with memories and clock gates left out, each register's arrival
+taken midway between early and late. Every corner is read in a session of
+its own, as sign-off times it, with the functional constraints and the
+extracted parasitics of the routed database. The arrival counts from the
+edge at the partition's ``clk`` pin and includes the ``BUFx2_ASAP7_75t_R``
+that the constraints place in front of it. The columns are given below.
+
+================  ===========================================================
+Column            Meaning
+================  ===========================================================
+``corner``        slow (SS), typical (TT) or fast (FF)
+``registers``     number of register clock pins
+``min_ps``        earliest register arrival
+``mean_ps``       mean arrival, the reference of the budgets
+``max_ps``        latest register arrival
+``reference``     the register that the constraints name as the reference
+``reference_ps``  arrival at that register
+================  ===========================================================

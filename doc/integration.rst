@@ -228,33 +228,62 @@ supply network up to the bumps is not part of this figure. The macros draw
 10. Hand-off views
 ==================
 
-Each level (``whaleback_l1i``, ``fetch_slice`` and ``program_table``) is
-delivered as the views below, for the frozen design and again for the ECO
-design. The ECO keeps the outline and the pins, so its LEF is the frozen one.
-The partition budgets stand in the partitions' constraints and the pin orders
-in their floorplan scripts. The run table records no routed run yet, so none
-of these views has been checked.
+``make handoff`` builds the views of every level (``whaleback_l1i``,
+``fetch_slice`` and ``program_table``) for the frozen design and for the ECO
+design, into ``build/handoff/DESIGN/LEVEL/``. ``make handoff-frozen`` and
+``make handoff-eco`` build one design each. Every file is named after its
+level, and none of them is committed. The views are listed below.
 
-=====================  ===============================  =============================  =============================================
-View                   Corners or modes                 Make target                    State
-=====================  ===============================  =============================  =============================================
-LEF abstract                                            ``abstract-fetch_slice``,      partitions only, from the routed database.
-                                                        ``abstract-program_table``     No target for the top.
-Liberty timing view    SS 0.63 V 100 C, TT 0.70 V       the same targets               all three corners of the partitions, from
-                       25 C, FF 0.77 V 0 C                                             the routed database with extracted
-                                                                                       parasitics. No view of the top.
-Gate-level netlist                                      ``route-LEVEL``                routed netlist with the scan chains
-                                                                                       stitched. ``clock-LEVEL`` gives the
-                                                                                       netlist after the clock tree, which
-                                                                                       ``equiv-fetch_slice`` proves against the
-                                                                                       slice's RTL.
-SPEF                   SS, TT, FF                       ``route-LEVEL``                one extraction with the kit's rules, not
-                                                                                       one file for each corner
-ECO database                                            ``eco-LEVEL``                  the stage exists and makes no change
-                                                                                       yet
-SDC                    ``func``, ``shift``              none needed                    ``constraints/LEVEL_func.sdc`` and
-                                                                                       ``constraints/LEVEL_shift.sdc``, which
-                                                                                       read ``constraints/LEVEL.sdc`` in their
-                                                                                       mode
-GDS                                                     none yet                       not built
-=====================  ===============================  =============================  =============================================
+============  ====================================  ==========================================
+View          Files                                 Source
+============  ====================================  ==========================================
+GDS           ``LEVEL.gds``                         routed DEF with the kit's cell layouts.
+                                                    The top's stream holds both partitions'
+                                                    streams of the same design.
+LEF abstract  ``LEVEL.lef``                         routed database, with every layer in use
+                                                    blocked over the die
+Liberty       ``LEVEL_slow.lib``,                   routed database and its extraction, one
+              ``LEVEL_typical.lib``,                corner a session, without the input
+              ``LEVEL_fast.lib``                    driving cell of the constraints
+Netlist       ``LEVEL.v``                           routed netlist with the scan chains
+                                                    stitched, without tap, fill and decap
+                                                    cells
+SPEF          ``LEVEL_slow.spef``,                  the routed database's extraction
+              ``LEVEL_typical.spef``,
+              ``LEVEL_fast.spef``
+SDC           ``LEVEL_func.sdc``,                   sign-off constraints of each mode as read
+              ``LEVEL_shift.sdc``                   on the routed database
+============  ====================================  ==========================================
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction and only the cell libraries differ between the
+corners. Sign-off times every corner with that one set too.
+
+The fakeram macros have no layout in the kit, so they are empty cells in
+every GDS and are described by their LEF and Liberty views alone. The
+partitions' LEF and Liberty views are written by the same script as the
+views that the top was placed and routed against. For the frozen design they
+are identical to those views, and each level's GDS is identical to the one
+that the flow writes into its build folder.
+
+Each SDC names, for each clock, the register that the port budgets count
+from, chosen as the one nearest the mean clock arrival at SS and FF
+together. Sign-off chooses that register at each corner, so its reference
+can differ from the named one by the spread of the registers' arrivals
+near the mean. The input driving cell is named from the SS library.
+
+The top's Liberty model gives the paths from ``rst_n`` to
+``fetch_req_ready``, ``axi_arvalid`` and ``axi_rready`` as plain
+combinational arcs. Their 888 ps bound (section 2) is an exception of the
+block's SDC that the model does not carry, so the chip's own constraints
+must apply it.
+
+The ECO design takes the fetch slice and the top from the ECO's own build
+folder and hands over the frozen program table. Until the ECO design is
+routed, ``make handoff-eco`` and ``make handoff`` stop at its first missing
+database, which make names. The partitions' pin orders and budgets are
+generated files, described in the port budgets document, section 11.
+
+Only the frozen views have been built, and none has yet been used in a
+chip-level flow.
