@@ -100,6 +100,66 @@ proc check_supplies {} {
       fault "supply net $net: $message"
     }
   }
+  check_rail_straps 3.0
+}
+
+# Every point of a row's rails must lie within reach of an M5 strap of its
+# net. A rail fed only along M1 and M2 drops fast: the top's first row above
+# the L1.5 data macros ran 36.7 um past its last strap and dropped 2.9%.
+proc check_rail_straps {reach} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set limit [expr {round($reach * $dbu)}]
+  foreach name {VDD VSS} {
+    set rails {}
+    set straps {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        switch [[$box getTechLayer] getName] {
+          M2 { lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]] }
+          M5 { lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]] }
+        }
+      }
+    }
+    if {![llength $rails] || ![llength $straps]} {
+      fault "supply net $name has no M2 rails or no M5 straps"
+      continue
+    }
+    set far 0
+    foreach rail $rails {
+      lassign $rail low high y
+      set crossings {}
+      foreach strap $straps {
+        lassign $strap x bottom top
+        if {$x >= $low && $x <= $high && $bottom <= $y && $top >= $y} {
+          lappend crossings $x
+        }
+      }
+      set crossings [lsort -integer $crossings]
+      if {[llength $crossings]} {
+        set gap [expr {max([lindex $crossings 0] - $low, $high - [lindex $crossings end])}]
+        foreach left [lrange $crossings 0 end-1] right [lrange $crossings 1 end] {
+          set gap [expr {max($gap, ($right - $left) / 2)}]
+        }
+      } else {
+        set gap [expr {$high - $low}]
+      }
+      if {$gap > $limit} {
+        incr far
+        if {$far <= 5} {
+          fault [format "%s rail at y %.3f um, x %.3f to %.3f um, lies %.2f um from its nearest M5 strap" \
+                   $name [expr {double($y) / $dbu}] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] \
+                   [expr {double($gap) / $dbu}]]
+        }
+      }
+    }
+    if {$far > 5} {
+      fault "$far $name rails lie more than $reach um from an M5 strap"
+    }
+  }
 }
 
 # A stage with faults is kept as STAGE_rejected for diagnosis, and the make

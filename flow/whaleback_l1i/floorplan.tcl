@@ -201,8 +201,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# The core straps stop half a micron above and below each memory. At the
+# 1 um keep-out they stopped short of the first row above the L1.5 data
+# macros, whose VSS rail lies just outside it, and that rail dropped 2.9%.
 define_pdn_grid -name memories -macro -cells $::macros -voltage_domains CORE \
-                -halo {1 1 1 1} -grid_over_boundary
+                -halo {1 0.5 1 0.5} -grid_over_boundary
 add_pdn_stripe  -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.500
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
