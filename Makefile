@@ -92,13 +92,19 @@ $(BUILD)/%/groute.odb: $(BUILD)/%/clock.odb flow/global_route.tcl $(FLOW_LIB)
 	$(call layout,$*,flow/global_route.tcl,groute)
 	$(call route_overflow,$(BUILD)/$*/groute.log)
 
-$(BUILD)/%/routed.odb: $(BUILD)/%/groute.odb flow/route.tcl $(FLOW_LIB)
+# The router's own extraction read about 6% more capacitance on the clock
+# nets than sign-off's, so the routed and final wires are extracted by the
+# open extractor from the DEF, as sign-off does.
+$(BUILD)/%/routed.odb: $(BUILD)/%/groute.odb flow/route.tcl flow/extract.tcl $(FLOW_LIB)
 	$(call layout,$*,flow/route.tcl,route)
+	$(call extract,$*,routed)
 
 # The last hold and setup misses are repaired on the routed database, against
 # its extracted wires, and the touched nets routed again.
-$(BUILD)/%/final.odb: $(BUILD)/%/routed.odb flow/timing_eco.tcl $(FLOW_LIB)
+$(BUILD)/%/final.odb: $(BUILD)/%/routed.odb flow/timing_eco.tcl flow/extract.tcl flow/final_report.tcl $(FLOW_LIB)
 	$(call layout,$*,flow/timing_eco.tcl,timing_eco)
+	$(call extract,$*,final)
+	$(call layout,$*,flow/final_report.tcl,final_report)
 
 $(BUILD)/fetch_slice/fetch_slice.lef: $(BUILD)/fetch_slice/clock.odb flow/abstract.tcl
 	$(call layout,fetch_slice,flow/abstract.tcl,abstract_fast,CORNER=fast)
@@ -150,6 +156,15 @@ KIT       := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS  := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach f,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
 KIT_GDS   := $(foreach f,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
 
+# $(call extract,LEVEL,STAGE)
+define extract
+	LEFS="$(KIT_LEFS) $(foreach m,$($(1)_MACROS),$(KIT)/lef/$(m).lef) $(foreach b,$($(1)_BLOCKS),$(BUILD)/$(b)/$(b).lef)" \
+	DEF=$(BUILD)/$(1)/$(2).def SPEF=$(BUILD)/$(1)/$(2).spef PLATFORM=$(KIT) \
+	  openroad -no_splash -exit -threads $(THREADS) flow/extract.tcl > $(BUILD)/$(1)/$(2)_extract.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/$(2)_extract.log; exit 1; }
+	grep -h 'RCX-0045' $(BUILD)/$(1)/$(2)_extract.log
+endef
+
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
 $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
@@ -200,7 +215,12 @@ $(foreach l,$(LEVELS),early-$(l)):
 SIGNOFF_THREADS ?= 4
 
 .PHONY: signoff $(foreach l,$(LEVELS),signoff-$(l))
-signoff: signoff-whaleback_l1i flat-timing metrics scan-shift reset-x
+signoff: signoff-whaleback_l1i flat-timing metrics scan-shift reset-x l15-bound signoff-faults
+
+# The fault cases that need routed netlists run here rather than in CI.
+.PHONY: signoff-faults
+signoff-faults: signoff-whaleback_l1i flat-timing metrics
+	$(MAKE) --no-print-directory scan-shift-fault reset-x-fault flat-timing-fault metrics-fault
 
 $(foreach l,$(LEVELS),signoff-$(l)): signoff-%: $(BUILD)/%/final.gds
 	mkdir -p $(BUILD)/signoff

@@ -138,14 +138,10 @@ dict for {name module} $partitions {
 # ----------------------------------------------------------------------------
 # Port budget reference
 # ----------------------------------------------------------------------------
-# The top's constraints count the port budgets from the register nearest the
-# mean clock arrival. Read flat, that mean takes in the partitions' registers,
-# which the top's own runs and its sign-off see only as clock pins of blocks.
-# The budgets are the top's, so they are counted here from the register that
-# the top's routed database was closed against, as its final constraints
-# name it. Slack against the register chosen flat is reported beside it.
-set flat_reference [list [worst_slack -max] [worst_slack -min]]
-
+# Read flat, the SDC counts the port budgets from the register nearest the
+# mean arrival of every register of the clock, the partitions' included,
+# which is the mean that the cores see. The register that the top's routed
+# database was closed against is named beside it, with its arrival.
 set final_sdc build/whaleback_l1i/final.sdc
 if {![file exists $final_sdc]} {
   stop "$final_sdc is missing"
@@ -156,57 +152,42 @@ set closed {}
 foreach line [split [read $channel] "\n"] {
   if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} \
          $line -> clock pin]} {
-    dict incr closed [list $clock $pin]
+    dict set closed $clock $pin
   }
 }
 close $channel
 
-proc top_reference {clock} {
-  set best ""
-  set most 0
-  dict for {key count} $::closed {
-    lassign $key name pin
-    if {$name eq $clock && $count > $most} {
-      set best $pin
-      set most $count
-    }
-  }
-  return $best
-}
-
 set written $out.ports.sdc
 write_sdc $written
-set channel [open $written]
-set lines {}
 set references {}
+set channel [open $written]
 foreach line [split [read $channel] "\n"] {
-  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\] (\[get_ports .*\])$} \
-         $line -> kind clock pin ports]} {
-    lappend lines [list $kind $clock $pin $ports $line]
+  if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} \
+         $line -> clock pin]} {
     dict set references $clock $pin
   }
 }
 close $channel
-if {![llength $lines]} {
+if {![dict size $references]} {
   fault "no port delay with a reference register was found in $written"
 }
 
-dict for {clock flat_pin} $references {
-  set pin [top_reference $clock]
-  if {$pin eq ""} {
+proc midway {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+set reference_lines {}
+dict for {clock pin} $references {
+  set line [format "%-10s flat mean  %-70s %8.1f ps" $clock $pin [midway [get_pins $pin]]]
+  lappend reference_lines $line
+  puts "reference: $session, $line"
+  if {[dict exists $closed $clock]} {
+    set top_pin [dict get $closed $clock]
+    set line [format "%-10s top        %-70s %8.1f ps" $clock $top_pin [midway [get_pins $top_pin]]]
+    lappend reference_lines $line
+    puts "reference: $session, $line"
+  } else {
     fault "$final_sdc names no reference register for $clock"
-    continue
   }
-  dict set references $clock $pin
-  puts "reference: $session, $clock budgets count from $pin, not $flat_pin"
-}
-foreach entry $lines {
-  lassign $entry kind clock pin ports line
-  unset_${kind}_delay -clock [get_clocks $clock] [subst $ports]
-}
-foreach entry $lines {
-  lassign $entry kind clock pin ports line
-  eval [string map [list "\{$pin\}" "\{[dict get $references $clock]\}"] $line]
 }
 
 # ----------------------------------------------------------------------------
@@ -316,14 +297,37 @@ set hold_count  [sta::endpoint_violation_count min]
 # Clock arrival at the registers
 # ----------------------------------------------------------------------------
 # The arrival taken is midway between early and late, which leaves out the
-# equal early and late derates.
+# equal early and late derates. Memories and clock gates are no registers
+# of the tree here, as in the budgets' mean. Port registers are those that
+# launch to an output or capture from an input other than clocks, resets
+# and scan enable.
+set port_registers {}
+set data_inputs [get_ports -quiet [lmap port [get_ports *] {
+  set name [get_full_name $port]
+  if {[get_property $port direction] ne "input" || [regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en)$} $name]} continue
+  set name
+}]]
+foreach cell [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
+                     [get_fanout -from $data_inputs -endpoints_only -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set arrival [midway $pin]
   set level [level_of [get_full_name $pin]]
+  set groups [list $level all]
+  if {[dict exists $port_registers [get_full_name $cell]]} {
+    lappend groups "$level ports"
+  }
   foreach clock [get_property $pin clocks] {
-    dict lappend arrivals [list [get_name $clock] $level] $arrival
-    dict lappend arrivals [list [get_name $clock] all] $arrival
+    foreach group $groups {
+      dict lappend arrivals [list [get_name $clock] $group] $arrival
+    }
   }
 }
 if {![dict size $arrivals]} {
@@ -352,16 +356,18 @@ puts $report [format "%-20s %10s %12s %10s" "Check" "WNS (ps)" "TNS (ps)" "Faili
 puts $report [format "%-20s %10.1f %12.1f %10d" setup $setup_wns $setup_tns $setup_count]
 puts $report [format "%-20s %10.1f %12.1f %10d" hold $hold_wns $hold_tns $hold_count]
 puts $report [format "%-20s %10d" "unconstrained" $unconstrained]
-puts $report [format "%-20s %10.1f %12s %10s" "setup, flat mean" [lindex $flat_reference 0] "" ""]
-puts $report [format "%-20s %10.1f %12s %10s" "hold, flat mean" [lindex $flat_reference 1] "" ""]
 puts $report [format "%-20s %10d" "dangling drivers" $dangling]
+puts $report ""
+puts $report "Budget reference registers (arrival midway between early and late)"
+foreach line $reference_lines {
+  puts $report "  $line"
+}
 puts $report ""
 puts $report [format "%-16s %10s %10s %10s %10s %10s" "Level" "Endpoints" "Setup" "Failing" "Hold" "Failing"]
 puts $figures "session $session"
 puts $figures "setup $setup_wns $setup_tns $setup_count"
 puts $figures "hold $hold_wns $hold_tns $hold_count"
 puts $figures "unconstrained $unconstrained"
-puts $figures "flat_reference [lindex $flat_reference 0] [lindex $flat_reference 1]"
 foreach level $levels {
   if {![dict exists $setup_levels $level] || ![dict exists $hold_levels $level]} {
     fault "no endpoint of $level was timed"
@@ -374,9 +380,9 @@ foreach level $levels {
   puts [format "timing: flat %s in %s, setup %.1f ps, hold %.1f ps" $session $level $setup $hold]
 }
 puts $report ""
-puts $report [format "%-10s %-16s %10s %10s %10s %10s %10s" "Clock" "Level" "Registers" "Min (ps)" "Mean (ps)" "Max (ps)" "Skew (ps)"]
+puts $report [format "%-10s %-22s %10s %10s %10s %10s %10s" "Clock" "Level" "Registers" "Min (ps)" "Mean (ps)" "Max (ps)" "Skew (ps)"]
 foreach clock [lsort -unique [lmap key [dict keys $arrivals] {lindex $key 0}]] {
-  foreach level [concat $levels all] {
+  foreach level [concat {*}[lmap level $levels {list $level "$level ports"}] all] {
     if {![dict exists $arrivals [list $clock $level]]} {
       continue
     }
@@ -384,9 +390,9 @@ foreach clock [lsort -unique [lmap key [dict keys $arrivals] {lindex $key 0}]] {
     set low  [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts $report [format "%-10s %-16s %10d %10.1f %10.1f %10.1f %10.1f" \
+    puts $report [format "%-10s %-22s %10d %10.1f %10.1f %10.1f %10.1f" \
                     $clock $level [llength $times] $low $mean $high [expr {$high - $low}]]
-    puts $figures "clock $clock $level [llength $times] $low $mean $high"
+    puts $figures "clock $clock [string map {" " _} $level] [llength $times] $low $mean $high"
   }
 }
 puts $report ""
@@ -402,8 +408,6 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew 
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $out.rpt
 
 set verdict [expr {$setup_wns < 0 || $hold_wns < 0 || [llength $::stage_faults] ? "FAIL" : "PASS"}]
-puts [format "timing: flat %s against the flat mean, setup %.1f ps, hold %.1f ps" $session \
-       [lindex $flat_reference 0] [lindex $flat_reference 1]]
 puts [format "timing: flat %s, setup %.1f ps (tns %.1f ps, %d failing), hold %.1f ps (tns %.1f ps, %d failing), %d unconstrained, %s" \
        $session $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count $unconstrained $verdict]
 

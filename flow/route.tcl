@@ -50,10 +50,6 @@ check_supplies
 # ----------------------------------------------------------------------------
 # Routed views
 # ----------------------------------------------------------------------------
-# Database and DEF are written ahead of extraction, which drops the router's
-# patches. The timing ECO reads the routed database next.
+# The parasitics are extracted from the DEF by the next make step, as
+# sign-off extracts them, and the timing ECO reads both next.
 close_stage routed
-
-extract_routed build/$::level/routed.spef
-report_stage_paths build/$::level/routed_paths.rpt
-report_corners "extracted"

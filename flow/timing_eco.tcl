@@ -4,6 +4,7 @@
 
 source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/route.tcl
+source flow/lib/clock.tcl
 
 # Nets whose pins changed or whose cells moved, against a signature taken
 # before an edit
@@ -96,7 +97,17 @@ proc undo_buffer {buffer} {
   odb::dbNet_destroy $output
 }
 
-open_routing_stage routed
+# The wires come before the constraints, so that the port budgets take
+# their reference register from extracted arrivals, as sign-off's do. They
+# are read again after the constraints, which time a later load wrongly.
+read_kit_libs $::macros $::blocks {slow fast}
+load_stage routed
+set_kit_parasitics
+read_routed_parasitics build/$::level/routed.spef
+set ::clock_tree_built 1
+read_constraints constraints/$::level.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
 read_routed_parasitics build/$::level/routed.spef
 report_corners "routed"
 report_stage_paths build/$::level/eco_before_paths.rpt
@@ -118,6 +129,10 @@ foreach inst $fillers {
 }
 
 global_route -start_incremental
+if {[llength $::blocks]} {
+  balance_block_clocks build/$::level/clock_balance.rpt build/$::level/routed.spef
+  report_corners "balanced"
+}
 repair_timing -setup -setup_margin $::eco_setup_floor -skip_cell_moves
 repair_timing -hold -hold_margin $::eco_hold_margin -skip_cell_moves
 
@@ -368,9 +383,3 @@ check_supplies
 # ----------------------------------------------------------------------------
 close_stage final
 write_sdc build/$::level/final.sdc
-
-extract_routed build/$::level/final.spef
-report_stage_paths build/$::level/final_paths.rpt
-report_corners "extracted"
-puts [format "area: %.0f um2 of standard cells, utilization %.1f%%, %.1f%% of cells SLVT" \
-       [standard_cell_area] [expr {100 * [utilization]}] [expr {100 * [slvt_share]}]]

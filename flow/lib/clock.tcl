@@ -52,3 +52,175 @@ proc corner_hold_slack {corner} {
   }
   return $worst
 }
+
+# ----------------------------------------------------------------------------
+# Partition clock balance
+# ----------------------------------------------------------------------------
+# The cores see the block as one, so the port budgets count from the mean of
+# every register, the partitions' included, while the top's own constraints
+# see only the top's registers. Each partition's clock pin hangs on a leaf
+# buffer of its own, whose cell is chosen (with a second buffer in front
+# where that helps) so that the mean over every register meets the top's
+# mean at the slow and the fast corner. Only extracted wires give arrivals
+# close enough for this, so it runs on the routed database.
+proc pin_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 6 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "no rising arrival of clk at [get_full_name $pin] ($corner)"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Mean arrival and count of a partition's registers from its clock pin
+proc block_registers {block corner} {
+  set file build/$block/${block}_$corner.arrival
+  if {![file exists $file]} {
+    error "$file is missing"
+  }
+  set channel [open $file]
+  lassign [split [string trim [read $channel]]] clock mean count
+  close $channel
+  return [list $mean $count]
+}
+
+proc undo_clock_buffer {buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $buffer ? [continue] : $iterm}}]
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc add_clock_buffer {inst master location} {
+  sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $inst/clk] -buffer_cell $master -location $location \
+                         -buffer_name clkbuf_balance -net_name clknet_balance]
+}
+
+# Offset of a partition's register mean from the top's mean, at each corner
+proc block_offsets {inst corners top_means} {
+  set block [get_property [get_cells $inst] ref_name]
+  lmap corner $corners mean $top_means {
+    expr {[pin_arrival [get_pins $inst/clk] $corner] + [lindex [block_registers $block $corner] 0] - $mean}
+  }
+}
+
+proc balance_block_clocks {report spef} {
+  set corners {slow fast}
+  set top_means [lmap corner $corners {mean_clock_arrival clk $corner}]
+  set top_count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+      incr top_count
+    }
+  }
+  set masters {}
+  foreach drive {2 3 4 4f 6f 8 10 12f 16f} {
+    foreach flavor {SL L R} {
+      if {[llength [get_lib_cells -quiet */BUFx${drive}_ASAP7_75t_$flavor]]} {
+        lappend masters BUFx${drive}_ASAP7_75t_$flavor
+      }
+    }
+  }
+  set fronts {{} BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  # Every choice of each partition, with the offsets that it gives
+  set partitions {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] ni $::blocks} {
+      continue
+    }
+    set inst [get_full_name $cell]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $inst/clk]] \
+                                         -filter "direction == output"]]
+    set original [get_property $driver ref_name]
+    lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set count [lindex [block_registers [get_property $cell ref_name] slow] 1]
+    set choices [list [list $original {} [block_offsets $inst $corners $top_means]]]
+    foreach front $fronts {
+      set extra ""
+      if {$front ne ""} {
+        set extra [add_clock_buffer $inst $front $location]
+        read_routed_parasitics $spef
+      }
+      foreach master $masters {
+        replace_cell $driver $master
+        lappend choices [list $master $front [block_offsets $inst $corners $top_means]]
+      }
+      replace_cell $driver $original
+      if {$extra ne ""} {
+        undo_clock_buffer $extra
+        read_routed_parasitics $spef
+      }
+    }
+    dict set partitions $inst [list $driver $original $location $count $choices 0]
+  }
+
+  # Greedy rounds: each partition in turn takes the choice that brings the
+  # flat mean nearest the top's, its own offset weighing a tenth as much
+  set total [expr {$top_count + [tcl::mathop::+ {*}[lmap {inst entry} $partitions {lindex $entry 3}]]}]
+  proc balance_score {partitions total} {
+    set sums {0 0}
+    set own 0
+    dict for {inst entry} $partitions {
+      lassign $entry driver original location count choices picked
+      set offsets [lindex $choices $picked 2]
+      set sums [lmap sum $sums offset $offsets {expr {$sum + $count * $offset}}]
+      set own [expr {max($own, [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]])}]
+    }
+    expr {[tcl::mathfunc::max {*}[lmap sum $sums {expr {abs($sum) / $total}}]] + 0.1 * $own}
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    foreach inst [dict keys $partitions] {
+      set entry [dict get $partitions $inst]
+      set best [lindex $entry 5]
+      set best_score 1e9
+      for {set index 0} {$index < [llength [lindex $entry 4]]} {incr index} {
+        dict set partitions $inst [lreplace $entry 5 5 $index]
+        set score [balance_score $partitions $total]
+        if {$score < $best_score - 1e-6} {
+          set best $index
+          set best_score $score
+        }
+      }
+      dict set partitions $inst [lreplace $entry 5 5 $best]
+    }
+  }
+
+  # Apply and report
+  set channel [open $report w]
+  puts $channel [format "%-18s %-22s %-42s %16s %16s" Partition "Leaf buffer before" "After" "Slow (ps)" "Fast (ps)"]
+  set sums {0 0}
+  set before_sums {0 0}
+  dict for {inst entry} $partitions {
+    lassign $entry driver original location count choices picked
+    lassign [lindex $choices $picked] master front
+    replace_cell $driver $master
+    if {$front ne ""} {
+      add_clock_buffer $inst $front $location
+      read_routed_parasitics $spef
+    }
+    set before [lindex $choices 0 2]
+    set after [block_offsets $inst $corners $top_means]
+    set sums [lmap sum $sums offset $after {expr {$sum + $count * $offset}}]
+    set before_sums [lmap sum $before_sums offset $before {expr {$sum + $count * $offset}}]
+    puts $channel [format "%-18s %-22s %-42s %+6.1f > %+6.1f %+6.1f > %+6.1f" $inst $original \
+                     [expr {$front eq "" ? $master : "$master, then $front"}] \
+                     [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
+  }
+  set flat_before [lmap sum $before_sums {expr {$sum / $total}}]
+  set flat_after  [lmap sum $sums {expr {$sum / $total}}]
+  puts $channel [format "%-18s %-22s %-42s %+6.1f > %+6.1f %+6.1f > %+6.1f" "flat mean" "" "" \
+                   [lindex $flat_before 0] [lindex $flat_after 0] [lindex $flat_before 1] [lindex $flat_after 1]]
+  close $channel
+  puts [format "clock: flat mean %+.1f ps (slow), %+.1f ps (fast) from the top's mean, %+.1f and %+.1f before" \
+          {*}$flat_after {*}$flat_before]
+}

@@ -40,9 +40,3 @@ proc read_routed_parasitics {spef} {
     read_spef -corner $corner $spef
   }
 }
-
-proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  read_routed_parasitics $spef
-}

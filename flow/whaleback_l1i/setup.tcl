@@ -41,13 +41,14 @@ set ::place_density 0.60
 # M6 is the only horizontal layer over the memories and partitions, so it
 # keeps a smaller reserve than the others.
 set ::route_adjustment    {M2-M5 0.25 M6 0.10 M7 0.25}
-# Sign-off read the top's routed slack 2 to 3 ps worse than the router at
-# the slow corner, and hold 4 ps worse at the fast one (runs 47 and 48), so
-# the top keeps that much in hand.
+# Global route keeps setup in hand for the detailed route. The timing ECO
+# reads the wires as sign-off extracts them and agrees with it within a
+# picosecond, so it keeps only a little. The fetch inputs leave a window of
+# a few picoseconds between setup at the slow corner and hold at the fast.
 set ::route_setup_margin  6
 set ::hold_margin         10
-set ::eco_hold_margin     8
-set ::eco_setup_floor     5
+set ::eco_hold_margin     3
+set ::eco_setup_floor     2
 set ::eco_hold_buffers    {BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set ::eco_setup_hold_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
 
