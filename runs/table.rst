@@ -71,6 +71,9 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 52   whaleback_l1i  sign-off, IR         n/a     n/a      n/a      17        0    5,147       ``17_clean_signoff.rst``
 53   whaleback_l1i  sign-off             +8.5    0        +1.1     22        0    5,170       ``17_clean_signoff.rst``
 54   whaleback_l1i  global route         -70.9   -13,645  -28.5    983       n/a  5,565       ``17_clean_signoff.rst``
+55   whaleback_l1i  sign-off, slack      +6.7    0        -0.3     9         0    n/a         ``18_top_closure.rst``
+56   whaleback_l1i  sign-off, slack      +4.1    0        -0.3     9         0    n/a         ``18_top_closure.rst``
+57   whaleback_l1i  sign-off, slack, IR  +2.5    0        +0.7     9         0    4,989       ``18_top_closure.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
@@ -84,8 +87,9 @@ during repair, so its figures are from before it). Runs 35, 36, 44 and 45 give
 sign-off's own figures, and runs 47 to 50 those of its slack check alone.
 Runs 46 to 50 give the router's figures after the timing ECO where sign-off
 ran no slack check. Run 51 rebuilt every level from an empty build folder;
-runs 52 to 54 rebuilt only the top against run 51's partitions. Run 54's
-overflow counts edges short of tracks, where it stopped.
+runs 52 to 57 rebuilt only the top against run 51's partitions. Run 54's
+overflow counts edges short of tracks, where it stopped. Runs 55 to 57 ran
+sign-off's slack check (and run 57 its power and IR checks) alone.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own
 timing of the netlist without wires or repair; placement repairs it.
