@@ -178,7 +178,8 @@ the slice.
 
 The L1.5 hit takes at most 8 cycles without contention, from the transfer at a
 slice's miss port to the first beat at that slice's fill port. The pipeline
-takes 7 of them: the read data of each macro pair is registered beside the
+takes 7 of them (measured by ``make l15-bound``, verification plan, section
+5): the read data of each macro pair is registered beside the
 pair before it crosses to the broadcast register at the center. The spare
 cycle can hold a register on a long wire between the middle band and the
 slices.
@@ -234,8 +235,9 @@ tag write enables. The comparison is armed from the start of the slice's walk,
 after ``drain_ack``, until ``retire_free``. It is delivered as a functional ECO
 on the frozen slice and keeps the outline, the pins and the macro placement of
 all four instances. The frozen slice already keeps the retiring handle in a
-register beside the tag write-enable logic. Spare cells are to be placed there,
-but the flow does not place them yet. The ECO may change at most 2% of the
+register beside the tag write-enable logic. The frozen slice holds no spare
+cells: the ECO places its new cells in the free rows beside that logic. The
+ECO may change at most 2% of the
 slice's instances, about 280 at the synthesized count of section 14, and the
 comparison needs a few tens of cells (estimate).
 
@@ -293,8 +295,8 @@ of 1 um. No cell-free channel between macros may be wider than 12 um.
 A slice is a single row of its ten macros. Bank 0's data macros stand at its
 west end and bank 1's at its east end, as two mirrored pairs each. The tag
 copy of each bank stands on the inner side of its data macros, facing the
-logic, with the tag write-enable logic beside it, where the ECO's spare cells
-are to go. The rest of the logic lies between the two tag copies. The outline is 92 um
+logic, with the tag write-enable logic beside it, where the ECO places its
+new cells in the free rows. The rest of the logic lies between the two tag copies. The outline is 92 um
 high, which holds a data macro's 84 um with its halos and a core margin of
 1.08 um (four rows) at each side. The strips over and under the data macros
 are thinner than the strap pitch can feed, so their rows are cut, and cells
@@ -447,10 +449,11 @@ The M6 power straps take about another 11% of the tracks (estimate). Without
 the select in each pair, the L1.5 crossing would need 1,296 of the 1,312
 tracks.
 
-8.7 Frozen outlines
+8.8 Frozen outlines
 -------------------
 
-The outlines below are frozen with the RTL (tag ``rtl-freeze-1``). A later
+The outlines below are frozen with the RTL at commit ``bf225a1`` (the RTL
+files have not changed since commit ``6461d9e``). A later
 change, the slice's functional ECO included, keeps them, and the top's die
 area joins the targets of section 14 as a goal. Each core starts 1.08 um
 inside the die, on whole rows of 0.27 um, and the partitions' rows are cut
@@ -545,6 +548,29 @@ M8     horizontal                                         straps
 M9     vertical                                           straps fed from the bumps
 =====  ==========  =====================================  =====================================
 
+The widths and pitches of the straps are listed below, with the reason for
+each. A strap pair holds one VDD and one VSS strap.
+
+=====  =============  ===============  ===============  ==================================================
+Layer  Width (um)     Pitch, partition Pitch, top       Reason
+=====  =============  ===============  ===============  ==================================================
+M5     0.120          1.08 um          2.16 um          At 2.16 um the slice's last row beside a data
+                                                        macro ran 2.5 um past its strap and dropped 0.51%
+M6     0.288          4.32 um          4.32 um          The partitions' supply pins
+M7     0.544          none             5.40 um          Carries each slice's current down to its M6 pins;
+                                                        at 10.8 um the slices' own power dropped 4.9% at
+                                                        the top (run 51)
+M8     1.600          none             10.0 um          At 25 um the same drop was 2.8% (run 52)
+M9     1.600          none             25.0 um          Fed from the bumps
+=====  =============  ===============  ===============  ==================================================
+
+The core straps stop 0.5 um above and below each memory of the top, so that
+they reach the first row beside it. At a 1 um keep-out, the VSS rail of the
+first row above the L1.5 data macros lay just inside it, got no strap, and
+dropped 2.91% while VDD dropped 2.18% (run 53). Every stage after the
+floorplan checks that every point of every row rail lies within 3 um of an
+M5 strap of its net.
+
 The top is fed on M9 from a bump grid of 50 um pitch for each rail, about 72
 bumps a rail over the die (estimate). Each bump is modelled as the strap
 points under a 16 um pad rather than as a single point.
@@ -635,8 +661,11 @@ every chain at every level.
 ======================================
 
 Each partition must reach 54% utilization, as defined in section 8.2. The
-floorplan check judges it on the database after the clock tree and its
-repair and allows 2 points either side, since routing can still add cells.
+statement of work gives the figure. The stage at which it is measured and
+the tolerance are this plan's own choice: the floorplan check judges it on
+the database after the clock tree and its repair, and allows 2 points either
+side, since routing can still add cells. The routed figure is reported
+beside it.
 The cells mix RVT, LVT and SLVT, and SLVT cells must stay at or below 25% of
 the cells of each level. The floorplan check reports the SLVT share of each
 partition, and the flow reports the top's.

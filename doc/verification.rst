@@ -523,6 +523,22 @@ specification, and the bench now holds these outputs to it. The check was
 seen to fail on a top netlist whose ``ring_out_valid`` register was fed from
 its own output (``make reset-x-fault``).
 
+5.3 L1.5 hit bound
+------------------
+
+The L1.5 hit bound of 8 cycles applies at the slice's miss and fill ports,
+inside the design, where the sign-off bench may not look. A probe of its own
+(``tb/probes/l15_hit_probe.sv``) is bound into the RTL bench by
+``make l15-bound`` and reads those ports in the ``miss`` and
+``install_race`` runs. It times each miss that has no other miss, fill
+beat, AXI read, ring or register traffic, program table request,
+retirement or walk beside it, from its handshake at the miss port to the
+first beat of its line at the same slice's fill port, prints the longest as
+``FIGURE l15_hit_cycles`` and fails above the bound or when nothing was
+timed. Both runs give 7 cycles (13 and 24 misses timed). The check was seen
+to fail with a bound of 3 (``make l15-bound-fault``). The other nine runs
+hold no such uncontended hit.
+
 6. Not covered
 ==============
 
@@ -537,13 +553,12 @@ The cases below are not covered at the top level.
   fill-buffer lines and each line has at most one read open, so at most twelve
   reads can be open. The ``core_reset`` run holds twelve.
 * The stale fill after the walk (DR-8), the erratum of section 8.1 of the
-  interface specification. The acknowledge models wait until the core's
-  fetches of the handle have answered, and the one stopped warp of the
-  ``retire`` run is followed by reuse with the same program image. The
-  ECO's bench case, which reuses the handle with another image, lands with
-  the ECO.
-* The L1.5 hit bound of 8 cycles, which is measured at the slice's internal
-  miss and fill ports.
+  interface specification, in the frozen design's bench. The acknowledge
+  models wait until the core's fetches of the handle have answered, and the
+  one stopped warp of the ``retire`` run is followed by reuse with the same
+  program image. The ECO's bench case (``test=erratum`` in the ECO patch)
+  reuses the handle with another image; it fails on the frozen RTL with the
+  old program's chunk and passes on the patched RTL.
 * A line installed in two ways. It is seen only through the fill-buffer
   allocation count and later hits.
 * Program table lookup results for one line in consecutive cycles. The L1.5

@@ -44,8 +44,8 @@ file mkdir $views_dir
 # tree: memories and clock gates are no registers here, as in the budgets.
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match fakeram* $master] && ![string match ICG* $master]} {
     lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
   }
 }

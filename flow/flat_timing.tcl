@@ -298,31 +298,26 @@ set hold_count  [sta::endpoint_violation_count min]
 # ----------------------------------------------------------------------------
 # The arrival taken is midway between early and late, which leaves out the
 # equal early and late derates. Memories and clock gates are no registers
-# of the tree here, as in the budgets' mean. Port registers are those that
-# launch to an output or capture from an input other than clocks, resets
-# and scan enable.
-set port_registers {}
-set data_inputs [get_ports -quiet [lmap port [get_ports *] {
-  set name [get_full_name $port]
-  if {[get_property $port direction] ne "input" || [regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en)$} $name]} continue
-  set name
-}]]
-foreach cell [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
-                     [get_fanout -from $data_inputs -endpoints_only -only_cells]] {
-  dict set port_registers [get_full_name $cell] 1
-}
+# of the tree here, as in the budgets' mean. A slice's port registers are
+# its fetch skid (F0) and response (F4) registers.
+set port_patterns {*/g_port\[*\].u_skid.* */u_response.g_port_data\[*\].* */u_response.rsp_*}
 
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+  set master [get_property $cell ref_name]
+  if {[string match fakeram* $master] || [string match ICG* $master]} {
     continue
   }
   set arrival [midway $pin]
-  set level [level_of [get_full_name $pin]]
+  set name [get_full_name $cell]
+  set level [level_of $name]
   set groups [list $level all]
-  if {[dict exists $port_registers [get_full_name $cell]]} {
-    lappend groups "$level ports"
+  foreach pattern $port_patterns {
+    if {[string match $pattern $name]} {
+      lappend groups "$level ports"
+      break
+    }
   }
   foreach clock [get_property $pin clocks] {
     foreach group $groups {

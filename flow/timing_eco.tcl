@@ -182,57 +182,65 @@ foreach {pin slack} $endpoints {
   set setup_before [endpoint_slack max slow $pin]
   set hold [endpoint_slack min fast $pin]
 
-  # The buffer stands at the endpoint, so that the extracted wire still
-  # stands for the whole way from the driver. The fastest buffer that
-  # reaches the margin is taken, else the one that gains most.
-  if {$hold < $::eco_hold_margin} {
-    lassign [pin_location $pin] x y
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    set chosen ""
-    foreach cell $::eco_hold_buffers {
-      set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
-                                        -location $location -buffer_name eco_hold -net_name eco_hold]]
-      read_routed_parasitics build/$::level/routed.spef
-      set trial [endpoint_slack min fast $pin]
-      set setup [endpoint_slack max slow $pin]
-      undo_buffer $buffer
-      read_routed_parasitics build/$::level/routed.spef
-      puts [format "eco: %s in front of %s would give hold %.1f ps, setup %.1f ps" $cell $pin $trial $setup]
-      if {$setup >= $::eco_setup_floor && $trial > $hold} {
-        set chosen $cell
-        if {$trial >= $::eco_hold_margin} {
-          break
-        }
-      }
-    }
-    if {$chosen ne ""} {
-      set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $pin] -buffer_cell $chosen \
-                                        -location $location -buffer_name eco_hold -net_name eco_hold]]
-      read_routed_parasitics build/$::level/routed.spef
-      set hold [endpoint_slack min fast $pin]
-      puts "eco: [$buffer getName] ($chosen) added in front of $pin"
-    }
-  }
-
-  # Where no buffer reaches the margin, the buffers in front are swapped
-  foreach inst [path_buffers $pin 2] {
-    if {$hold >= $::eco_hold_margin} {
+  # The setup floor holds first. Where hold then stays negative, the same
+  # steps run again down to no setup slack, since sign-off fails a hold miss
+  # and flat timing, which the floor serves, is judged apart.
+  foreach {floor target} [list $::eco_setup_floor $::eco_hold_margin 0.0 0.0] {
+    if {$floor == 0.0 && $hold >= 0.0} {
       break
     }
-    set original [[$inst getMaster] getName]
-    set best $original
-    foreach candidate [slower_buffers $original] {
-      $inst swapMaster [[ord::get_db] findMaster $candidate]
-      set trial [endpoint_slack min fast $pin]
-      if {[endpoint_slack max slow $pin] >= $::eco_setup_floor && $trial > $hold} {
-        set hold $trial
-        set best $candidate
+    # The buffer stands at the endpoint, so that the extracted wire still
+    # stands for the whole way from the driver. The fastest buffer that
+    # reaches the margin is taken, else the one that gains most.
+    if {$hold < $target} {
+      lassign [pin_location $pin] x y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set chosen ""
+      foreach cell $::eco_hold_buffers {
+        set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
+                                          -location $location -buffer_name eco_hold -net_name eco_hold]]
+        read_routed_parasitics build/$::level/routed.spef
+        set trial [endpoint_slack min fast $pin]
+        set setup [endpoint_slack max slow $pin]
+        undo_buffer $buffer
+        read_routed_parasitics build/$::level/routed.spef
+        puts [format "eco: %s in front of %s would give hold %.1f ps, setup %.1f ps" $cell $pin $trial $setup]
+        if {$setup >= $floor && $trial > $hold} {
+          set chosen $cell
+          if {$trial >= $target} {
+            break
+          }
+        }
+      }
+      if {$chosen ne ""} {
+        set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $pin] -buffer_cell $chosen \
+                                          -location $location -buffer_name eco_hold -net_name eco_hold]]
+        read_routed_parasitics build/$::level/routed.spef
+        set hold [endpoint_slack min fast $pin]
+        puts "eco: [$buffer getName] ($chosen) added in front of $pin"
       }
     }
-    $inst swapMaster [[ord::get_db] findMaster $best]
-    if {$best ne $original} {
-      puts "eco: [$inst getName] from $original to $best"
+
+    # Where no buffer reaches the margin, the buffers in front are swapped
+    foreach inst [path_buffers $pin 2] {
+      if {$hold >= $target} {
+        break
+      }
+      set original [[$inst getMaster] getName]
+      set best $original
+      foreach candidate [slower_buffers $original] {
+        $inst swapMaster [[ord::get_db] findMaster $candidate]
+        set trial [endpoint_slack min fast $pin]
+        if {[endpoint_slack max slow $pin] >= $floor && $trial > $hold} {
+          set hold $trial
+          set best $candidate
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $original} {
+        puts "eco: [$inst getName] from $original to $best"
+      }
     }
   }
 

@@ -60,9 +60,10 @@ proc corner_hold_slack {corner} {
 # every register, the partitions' included, while the top's own constraints
 # see only the top's registers. Each partition's clock pin hangs on a leaf
 # buffer of its own, whose cell is chosen (with a second buffer in front
-# where that helps) so that the mean over every register meets the top's
-# mean at the slow and the fast corner. Only extracted wires give arrivals
-# close enough for this, so it runs on the routed database.
+# where that helps) so that the partition's registers arrive at the top's
+# mean at the slow and the fast corner, and the mean over every register
+# with them. Only extracted wires give arrivals close enough for this, so
+# it runs on the routed database.
 proc pin_arrival {pin corner} {
   sta::redirect_string_begin
   report_arrival -scene $corner -digits 6 $pin
@@ -115,8 +116,8 @@ proc balance_block_clocks {report spef} {
   set top_means [lmap corner $corners {mean_clock_arrival clk $corner}]
   set top_count 0
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match fakeram* $master] && ![string match ICG* $master]} {
       incr top_count
     }
   }
@@ -164,35 +165,24 @@ proc balance_block_clocks {report spef} {
     dict set partitions $inst [list $driver $original $location $count $choices 0]
   }
 
-  # Greedy rounds: each partition in turn takes the choice that brings the
-  # flat mean nearest the top's, its own offset weighing a tenth as much
+  # Each partition takes the choice that brings its own registers nearest
+  # the top's mean at the worse of the two corners. Then the flat mean, a
+  # weighted sum of these offsets, lies as near the top's as they do.
   set total [expr {$top_count + [tcl::mathop::+ {*}[lmap {inst entry} $partitions {lindex $entry 3}]]}]
-  proc balance_score {partitions total} {
-    set sums {0 0}
-    set own 0
-    dict for {inst entry} $partitions {
-      lassign $entry driver original location count choices picked
-      set offsets [lindex $choices $picked 2]
-      set sums [lmap sum $sums offset $offsets {expr {$sum + $count * $offset}}]
-      set own [expr {max($own, [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]])}]
-    }
-    expr {[tcl::mathfunc::max {*}[lmap sum $sums {expr {abs($sum) / $total}}]] + 0.1 * $own}
-  }
-  for {set round 0} {$round < 3} {incr round} {
-    foreach inst [dict keys $partitions] {
-      set entry [dict get $partitions $inst]
-      set best [lindex $entry 5]
-      set best_score 1e9
-      for {set index 0} {$index < [llength [lindex $entry 4]]} {incr index} {
-        dict set partitions $inst [lreplace $entry 5 5 $index]
-        set score [balance_score $partitions $total]
-        if {$score < $best_score - 1e-6} {
-          set best $index
-          set best_score $score
-        }
+  foreach inst [dict keys $partitions] {
+    set entry [dict get $partitions $inst]
+    set best 0
+    set best_cost 1e9
+    set index 0
+    foreach choice [lindex $entry 4] {
+      set cost [tcl::mathfunc::max {*}[lmap offset [lindex $choice 2] {expr {abs($offset)}}]]
+      if {$cost < $best_cost - 0.05} {
+        set best $index
+        set best_cost $cost
       }
-      dict set partitions $inst [lreplace $entry 5 5 $best]
+      incr index
     }
+    dict set partitions $inst [lreplace $entry 5 5 $best]
   }
 
   # Apply and report

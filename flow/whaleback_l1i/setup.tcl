@@ -43,12 +43,14 @@ set ::place_density 0.60
 set ::route_adjustment    {M2-M5 0.25 M6 0.10 M7 0.25}
 # Global route keeps setup in hand for the detailed route. The timing ECO
 # reads the wires as sign-off extracts them and agrees with it within a
-# picosecond, so it keeps only a little. The fetch inputs leave a window of
-# a few picoseconds between setup at the slow corner and hold at the fast.
+# picosecond. It keeps 5 ps of setup because flat timing reads the slices'
+# fetch inputs 2 to 4 ps worse than the partitions' timing views do, and
+# only 3 ps of hold, since those inputs leave a window of a few picoseconds
+# between setup at the slow corner and hold at the fast.
 set ::route_setup_margin  6
 set ::hold_margin         10
 set ::eco_hold_margin     3
-set ::eco_setup_floor     2
+set ::eco_setup_floor     5
 set ::eco_hold_buffers    {BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set ::eco_setup_hold_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
 
