@@ -14,12 +14,15 @@ only faults that it could show with a failing case. The plan was corrected for
 each finding, and the corrections are part of the interface specification and
 of the plan.
 
-DR-19 to DR-22 were found later, by working the corrected plan's late change,
-L1.5 installs and program table merging through the same kind of cases. DR-23
-was found by the retirement model. They were handled in the same way, and the
-interface specification follows them.
-
-2. Findings
+DR-19 to DR-22 were found later, by working the corrected plan's late change,                                    ``test=retire``: warps of H run and miss before
+L1.5 installs and program table merging through the same kind of cases. DR-23                                    their core acknowledges. Protocol models, cases
+was found by the retirement model. They were handled in the same way, and the                                    ``retire_arm_valid`` and ``slice_arm_valid``,
+interface specification follows them.                                                                            which arm from ``retire_valid`` and must fail a
+                                                                                                                 liveness property. The ECO patch's
+2. Findings                                                                                                      ``test=erratum`` keeps warps of H missing through
+                                                                                                                 the retirement: it passes on the patched RTL and
+                                                                                                                 hangs with the comparison armed at
+                                                                                                                 ``retire_valid``.
 ===========
 
 The findings are listed below with what covers each of them. A ``test=``
@@ -81,13 +84,16 @@ DR-7   Serious   All 16 AXI IDs are outstanding when ``rst_n``   The core reset 
                  is installed as another program's line.         AXI4 requires, and the asynchronous reset       16, because only 4 slices x 3 fill-buffer lines
                                                                  forces ``axi_arvalid`` low at the pin.          can be open. Every run checks that ``axi_arvalid``
                                                                                                                  is low while ``rst_n`` is low.
-DR-8   Serious   Slice 0 sends a miss of H before the            The comparison of the late change covers the    Planned: the ECO's bench cases, which land with
-                 retirement starts. The core acknowledges and    whole window in which such a fill can arrive,   the ECO (the protocol models document, section 8).
-                 the slice walks, and the line returns from the  from the start of the slice's walk (DR-19) to   Protocol models: the frozen slice must fail with
-                 L2 or an L1.5 hit after the walk but before     ``retire_free``. It is delivered as an ECO on   the erratum (``slice_frozen``, ``retire_frozen``),
-                 the entry is ``FREE``. The slice installs it,   the frozen slice, and the frozen design lists   and the design must hold with the late change
-                 and the reused handle hits the old code.        the case as an erratum.                         (``slice_eco``, ``retire_eco``). ``test=retire``
-                                                                                                                 reuses H only with the same program image.
+DR-8   Serious   Slice 0 sends a miss of H before the            The comparison of the late change covers the    Protocol models: the frozen slice must fail with
+                 retirement starts. The core acknowledges and    whole window in which such a fill can arrive,   the erratum (``slice_frozen``, ``retire_frozen``),
+                 the slice walks, and the line returns from the  from the start of the slice's walk (DR-19) to   and the design must hold with the late change
+                 L2 or an L1.5 hit after the walk but before     ``retire_free``. It is delivered as an ECO on   (``slice_eco``, ``retire_eco``). ``test=retire``
+                 the entry is ``FREE``. The slice installs it,   the frozen slice, and the frozen design lists   reuses H only with the same program image. The
+                 and the reused handle hits the old code.        the case as an erratum.                         ECO's bench case (``test=erratum``, in the ECO
+                                                                                                                 patch) reuses H with another image: it fails on
+                                                                                                                 the frozen RTL with the old program's chunk and
+                                                                                                                 passes on the patched RTL, which is not yet laid
+                                                                                                                 out.
 DR-9   Serious   The ring starts H and then K in consecutive     One retirement runs at a time. A second start   ``test=retire_busy``: two starts back to back (OK,
                  ring cycles. ``drain_req_handle`` carries one   is answered BUSY and leaves its entry           BUSY) and a third during the walk (BUSY), with
                  handle and ``drain_ack`` names none, so K is    unchanged.                                      each handle ending ``FREE``. Retirement model with

@@ -218,12 +218,24 @@ buffer placed in a 5 um strip along the block's edge.
 9. Power
 ========
 
-The block has one supply (``VDD``) and one ground (``VSS``). It is fed on M9
-from a bump grid of 50 um pitch for each rail, and each bump is modelled as the
-strap points under a 16 um pad. The static IR drop from the bumps to any cell
-stays within 3% of each rail (the plan, section 10). The drop of the chip's
-supply network up to the bumps is not part of this figure. The macros draw
-206 mW (estimate), and the logic power is not yet measured.
+The block has one supply (``VDD``) and one ground (``VSS``), whose pins are
+the M9 straps: 1.6 um wide, one strap of each rail every 25 um, running the
+full height of the die (VSS centres at x = 6.08 um + 25k, VDD at 8.68 um +
+25k). The IR-drop figures assume a bump grid of 50 um pitch for each rail,
+VDD bumps at (8.68 + 50i, 25 + 50j) um and VSS bumps offset by 25 um in both
+directions, each bump modelled as nine points 2 um apart along the strap
+under its 16 um pad (``flow/bumps.py`` writes them into the top's sign-off
+configuration). The drop of the chip's supply network up to the bumps is
+not part of these figures.
+
+The static IR-drop limit is 3% of each rail, 2.5% of it for the top
+(the plan, section 10). With this bump grid the top does not meet it: the
+latest run drops 4.66% on VDD and 3.67% on VSS at the slices' supply pins
+(``signoff/pending``). Fed over the whole M9 straps, as if every strap were
+a bump row, the same grid drops 2.18% and 2.25%. A chip that feeds the
+block from a denser bump grid sees less; the block's grid above M7 is to be
+strengthened. The workload draws 405 mW at TT, 72 mW in each slice and 23
+mW in the program table (the macros at the specification's figures).
 
 10. Hand-off views
 ==================

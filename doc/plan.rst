@@ -551,18 +551,18 @@ M9     vertical                                           straps fed from the bu
 The widths and pitches of the straps are listed below, with the reason for
 each. A strap pair holds one VDD and one VSS strap.
 
-=====  =============  ===============  ===============  ==================================================
-Layer  Width (um)     Pitch, partition Pitch, top       Reason
-=====  =============  ===============  ===============  ==================================================
-M5     0.120          1.08 um          2.16 um          At 2.16 um the slice's last row beside a data
-                                                        macro ran 2.5 um past its strap and dropped 0.51%
-M6     0.288          4.32 um          4.32 um          The partitions' supply pins
-M7     0.544          none             5.40 um          Carries each slice's current down to its M6 pins;
-                                                        at 10.8 um the slices' own power dropped 4.9% at
-                                                        the top (run 51)
-M8     1.600          none             10.0 um          At 25 um the same drop was 2.8% (run 52)
-M9     1.600          none             25.0 um          Fed from the bumps
-=====  =============  ===============  ===============  ==================================================
+=====  =============  ================  ===============  ==================================================
+Layer  Width (um)     Pitch, partition  Pitch, top       Reason
+=====  =============  ================  ===============  ==================================================
+M5     0.120          1.08 um           2.16 um          At 2.16 um the slice's last row beside a data
+                                                         macro ran 2.5 um past its strap and dropped 0.51%
+M6     0.288          4.32 um           4.32 um          The partitions' supply pins
+M7     0.544          none              5.40 um          Carries each slice's current down to its M6 pins;
+                                                         at 10.8 um the slices' own power dropped 4.9% at
+                                                         the top (run 51)
+M8     1.600          none              10.0 um          At 25 um the same drop was 2.8% (run 52)
+M9     1.600          none              25.0 um          Fed from the bumps
+=====  =============  ================  ===============  ==================================================
 
 The core straps stop 0.5 um above and below each memory of the top, so that
 they reach the first row beside it. At a 1 um keep-out, the VSS rail of the

@@ -1,6 +1,6 @@
-=======================================================
+========================================================
 Runs 55 to 57: top IR drop, timer correlation, flat mean
-=======================================================
+========================================================
 
 1. Result
 =========
