@@ -314,7 +314,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set level [level_of $name]
   set groups [list $level all]
   foreach pattern $port_patterns {
-    if {[string match $pattern $name]} {
+    if {[string match $pattern [string map {\\ {}} $name]]} {
       lappend groups "$level ports"
       break
     }
