@@ -215,11 +215,16 @@ $(foreach l,$(LEVELS),early-$(l)):
 SIGNOFF_THREADS ?= 4
 
 .PHONY: signoff $(foreach l,$(LEVELS),signoff-$(l))
-signoff: signoff-whaleback_l1i flat-timing metrics scan-shift reset-x l15-bound signoff-faults
+signoff: signoff-whaleback_l1i flat-timing signoff-metrics scan-shift reset-x l15-bound signoff-faults
 
-# The fault cases that need routed netlists run here rather than in CI.
-.PHONY: signoff-faults
-signoff-faults: signoff-whaleback_l1i flat-timing metrics
+# The metrics read the fetch rate from the top's sign-off bench, so they
+# wait for it. The fault cases that need routed netlists run here rather
+# than in CI.
+.PHONY: signoff-metrics signoff-faults
+signoff-metrics: signoff-whaleback_l1i flat-timing
+	$(MAKE) --no-print-directory metrics
+
+signoff-faults: signoff-whaleback_l1i flat-timing signoff-metrics
 	$(MAKE) --no-print-directory scan-shift-fault reset-x-fault flat-timing-fault metrics-fault
 
 $(foreach l,$(LEVELS),signoff-$(l)): signoff-%: $(BUILD)/%/final.gds
