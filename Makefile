@@ -53,6 +53,7 @@ include tools/tools.mk
 -include model/model.mk
 include flow/flat.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tb/gate/gate.mk
 include tb/probes/probes.mk
 
@@ -310,6 +311,7 @@ help:
 	@echo "make bench | early-LEVEL | equiv-fetch_slice | check-floorplan | ci | model"
 	@echo "make signoff | signoff-LEVEL | flat-timing | metrics | scan-shift | reset-x | l15-bound"
 	@echo "make handoff | handoff-frozen | handoff-eco | budgets"
+	@echo "make eco-source | eco-route-fetch_slice | eco-equiv-fetch_slice | eco-route-whaleback_l1i | eco-signoff"
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)/*)
