@@ -74,6 +74,7 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 55   whaleback_l1i  sign-off, slack      +6.7    0        -0.3     9         0    n/a         ``18_top_closure.rst``
 56   whaleback_l1i  sign-off, slack      +4.1    0        -0.3     9         0    n/a         ``18_top_closure.rst``
 57   whaleback_l1i  sign-off, slack, IR  +2.5    0        +0.7     9         0    4,989       ``18_top_closure.rst``
+60   fetch_slice    ECO, sign-off part   +6.4    0        +9.4     n/a       0    n/a         ``20_slice_eco.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
