@@ -215,26 +215,38 @@ $(foreach l,$(LEVELS),early-$(l)):
 # follow, for what the command does not measure.
 SIGNOFF_THREADS ?= 4
 
-.PHONY: signoff $(foreach l,$(LEVELS),signoff-$(l))
-signoff: signoff-whaleback_l1i flat-timing signoff-metrics scan-shift reset-x l15-bound signoff-faults
+# Every check runs even where an earlier one misses (make -k), and the run
+# fails at the end if any did. Each level's verdict is kept in a file, so a
+# later run signs off again only the levels whose inputs changed.
+.PHONY: signoff signoff-all signoff-verdicts $(foreach l,$(LEVELS),signoff-$(l))
+signoff:
+	$(MAKE) --no-print-directory -k signoff-all
+
+signoff-all: signoff-verdicts flat-timing signoff-metrics scan-shift reset-x l15-bound signoff-faults
 
 # The metrics read the fetch rate from the top's sign-off bench, so they
 # wait for it. The fault cases that need routed netlists run here rather
 # than in CI.
 .PHONY: signoff-metrics signoff-faults
-signoff-metrics: signoff-whaleback_l1i flat-timing
+signoff-metrics: $(BUILD)/signoff/whaleback_l1i.verdict $(METRICS_INPUTS)
 	$(MAKE) --no-print-directory metrics
 
-signoff-faults: signoff-whaleback_l1i flat-timing signoff-metrics
-	$(MAKE) --no-print-directory scan-shift-fault reset-x-fault flat-timing-fault metrics-fault
+signoff-faults: $(BUILD)/signoff/whaleback_l1i.verdict $(METRICS_INPUTS)
+	$(MAKE) --no-print-directory -k scan-shift-fault reset-x-fault flat-timing-fault metrics-fault
 
-$(foreach l,$(LEVELS),signoff-$(l)): signoff-%: $(BUILD)/%/final.gds
+$(BUILD)/signoff/%.verdict: $(BUILD)/%/final.gds signoff/%.toml signoff/%.limits.toml signoff/pending
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*.full \
-	  > $(BUILD)/signoff/$*.full.log 2>&1; status=$$?; tail -25 $(BUILD)/signoff/$*.full.log; exit $$status
+	  > $(BUILD)/signoff/$*.full.log 2>&1; tail -25 $(BUILD)/signoff/$*.full.log
+	grep -h '^SIGNOFF ' $(BUILD)/signoff/$*.full.log > $@
 
-signoff-whaleback_l1i: signoff-fetch_slice signoff-program_table
-signoff-program_table: signoff-fetch_slice
+$(BUILD)/signoff/program_table.verdict: $(BUILD)/signoff/fetch_slice.verdict
+$(BUILD)/signoff/whaleback_l1i.verdict: $(BUILD)/signoff/fetch_slice.verdict $(BUILD)/signoff/program_table.verdict
+
+$(foreach l,$(LEVELS),signoff-$(l)): signoff-%: $(BUILD)/signoff/%.verdict
+	@cat $<; grep -q '^SIGNOFF PASS' $<
+
+signoff-verdicts: $(foreach l,$(LEVELS),signoff-$(l))
 
 # ----------------------------------------------------------------------------
 # Floorplan check
