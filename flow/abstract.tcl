@@ -58,8 +58,45 @@ if {![llength $arrivals]} {
 }
 
 write_timing_model -corner $corner -library_name ${::level}_$corner $views_dir/${::level}_$corner.lib
+# Sign-off's IR-drop check at the top draws a block's current at the centre
+# of each of its supply pin shapes. The partition draws it all along its M6
+# straps, so each strap is written as abutting pieces of at most 16 um.
+proc split_supply_pins {lef length} {
+  set channel [open $lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set supply ""
+  set pieces 0
+  set written {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line -> name]} {
+      set supply $name
+    } elseif {$supply ne "" && [regexp "^\\s*END $supply\\s*\$" $line]} {
+      set supply ""
+    }
+    if {$supply ne "" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1] \
+        && $x1 - $x0 > $length} {
+      set count [expr {int(ceil(($x1 - $x0) / $length))}]
+      set step [expr {($x1 - $x0) / $count}]
+      for {set index 0} {$index < $count} {incr index} {
+        set left  [expr {$index == 0 ? $x0 : round(1000 * ($x0 + $index * $step)) / 1000.0}]
+        set right [expr {$index == $count - 1 ? $x1 : round(1000 * ($x0 + ($index + 1) * $step)) / 1000.0}]
+        lappend written [format "%sRECT  %s %s %s %s ;" $indent $left $y0 $right $y1]
+      }
+      incr pieces $count
+      continue
+    }
+    lappend written $line
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $written "\n"]
+  close $channel
+  return $pieces
+}
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$::level.lef
+  puts "views: supply pins written as [split_supply_pins $views_dir/$::level.lef 16.0] pieces"
 }
 
 if {[llength $::stage_faults]} {
