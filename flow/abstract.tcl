@@ -42,19 +42,29 @@ file mkdir $views_dir
 
 # Mean clock arrival at the registers, from the clock pin, for the top's
 # tree: memories and clock gates are no registers here, as in the budgets.
-set arrivals {}
+# It grows with the edge's slew at the pin (about 8 ps at 40 ps at SS), so
+# it is written for a range of slews.
+set registers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
   if {![string match fakeram* $master] && ![string match ICG* $master]} {
-    lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    lappend registers $pin
   }
 }
-if {![llength $arrivals]} {
+if {![llength $registers]} {
   fault "no register clock arrival could be read"
 } else {
   set channel [open $views_dir/${::level}_$corner.arrival w]
-  puts $channel [format "clk %.2f %d" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+  foreach slew {0 10 20 30 40 60 80} {
+    set_input_transition $slew [get_ports clk]
+    set arrivals [lmap pin $registers {
+      expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+    }]
+    puts $channel [format "clk %d %.2f %d" $slew [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+                     [llength $arrivals]]
+  }
   close $channel
+  set_input_transition 0 [get_ports clk]
 }
 
 write_timing_model -corner $corner -library_name ${::level}_$corner $views_dir/${::level}_$corner.lib

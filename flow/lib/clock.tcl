@@ -74,16 +74,43 @@ proc pin_arrival {pin corner} {
   expr {($early + $late) / 2}
 }
 
-# Mean arrival and count of a partition's registers from its clock pin
-proc block_registers {block corner} {
+# Mean arrival and count of a partition's registers from its clock pin, at
+# the slew that the edge has there, from the table that its views wrote
+proc block_registers {block corner {slew 0.0}} {
   set file build/$block/${block}_$corner.arrival
   if {![file exists $file]} {
     error "$file is missing"
   }
   set channel [open $file]
-  lassign [split [string trim [read $channel]]] clock mean count
+  set table {}
+  foreach line [split [string trim [read $channel]] "\n"] {
+    lassign $line clock at mean count
+    lappend table [list $at $mean]
+  }
   close $channel
-  return [list $mean $count]
+  set table [lsort -real -index 0 $table]
+  lassign [lindex $table 0] low low_mean
+  if {$slew <= $low || [llength $table] == 1} {
+    return [list $low_mean $count]
+  }
+  foreach entry [lrange $table 1 end] {
+    lassign $entry high high_mean
+    if {$slew <= $high} {
+      return [list [expr {$low_mean + ($high_mean - $low_mean) * ($slew - $low) / ($high - $low)}] $count]
+    }
+    lassign $entry low low_mean
+  }
+  return [list $low_mean $count]
+}
+
+proc pin_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -scenes $corner -digits 6 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> least greatest]} {
+    error "no rising slew at [get_full_name $pin] ($corner)"
+  }
+  return $greatest
 }
 
 proc undo_clock_buffer {buffer} {
@@ -106,8 +133,9 @@ proc add_clock_buffer {inst master location} {
 # Offset of a partition's register mean from the top's mean, at each corner
 proc block_offsets {inst corners top_means} {
   set block [get_property [get_cells $inst] ref_name]
+  set pin [get_pins $inst/clk]
   lmap corner $corners mean $top_means {
-    expr {[pin_arrival [get_pins $inst/clk] $corner] + [lindex [block_registers $block $corner] 0] - $mean}
+    expr {[pin_arrival $pin $corner] + [lindex [block_registers $block $corner [pin_slew $pin $corner]] 0] - $mean}
   }
 }
 
