@@ -229,13 +229,14 @@ configuration). The drop of the chip's supply network up to the bumps is
 not part of these figures.
 
 The static IR-drop limit is 3% of each rail, 2.5% of it for the top
-(the plan, section 10). With this bump grid the top does not meet it: the
-latest run drops 4.66% on VDD and 3.67% on VSS at the slices' supply pins
-(``signoff/pending``). Fed over the whole M9 straps, as if every strap were
-a bump row, the same grid drops 2.18% and 2.25%. A chip that feeds the
-block from a denser bump grid sees less; the block's grid above M7 is to be
-strengthened. The workload draws 405 mW at TT, 72 mW in each slice and 23
-mW in the program table (the macros at the specification's figures).
+(the plan, section 10). Sign-off's check at the top draws each partition's
+current at the centre of each of its supply pin shapes, so the partitions'
+LEF views give their M6 supply straps as abutting pieces of at most 16 um;
+a chip-level analysis that reads these views sees the same spread. With
+that, the top drops 0.69% on VDD and 0.72% on VSS from the bumps (run 64), and each
+partition adds its own (0.28% in a slice, 0.14% in the program table). The
+workload draws 405 mW at TT, 72 mW in each slice and 23 mW in the
+program table, with the macros at the specification's figures.
 
 10. Hand-off views
 ==================

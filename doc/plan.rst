@@ -618,28 +618,40 @@ ring side of their handshakes.
 
 Clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind ``wb_clock_gate``,
 with the test enable on ``scan_en``. Every tree is built with 30 ps of skew
-allowed. The arrival of the clock at the registers of each level, timed flat
-across the levels on the routed netlists of run 51 (``make flat-timing``),
-is listed below in ps, taken midway between early and late.
+allowed.
+
+The cores see the block as one, so the port budgets count from the mean
+arrival of every register of the block, the partitions' included, while the
+top's own constraints see only the top's registers. Each partition's clock
+pin has a leaf buffer of its own, and the top's timing ECO chooses its cell
+(with a second buffer in front where that helps), on the extracted wires,
+so that the partition's registers arrive at the top's mean at SS and FF.
+The arrival of the clock at the registers of each level, timed flat across
+the levels on the routed netlists of run 64 (``make flat-timing``), is
+listed below in ps, taken midway between early and late, without the
+memories and clock gates.
 
 ============  ================  ========  ===================  ===================
 Clock         Registers         Count     SS min, mean, max    FF min, mean, max
 ============  ================  ========  ===================  ===================
-``clk``       top               3,856     417, 435, 449        265, 279, 295
-``clk``       program table     2,985     417, 426, 432        266, 273, 282
-``clk``       slice 0           4,127     382, 420, 426        255, 267, 274
-``clk``       slice 1           4,127     385, 423, 429        264, 276, 283
-``clk``       slice 2           4,127     386, 424, 430        262, 274, 281
-``clk``       slice 3           4,127     388, 426, 432        265, 277, 284
-``clk``       all               23,349    382, 425, 449        255, 274, 295
-``ring_clk``  top               1,206     260, 267, 278        173, 181, 194
+``clk``       top               3,847     385, 399, 412        250, 267, 283
+``clk``       program table     2,981     390, 398, 404        257, 264, 272
+``clk``       slice 0           4,117     390, 397, 402        257, 264, 271
+``clk``       slice 1           4,117     391, 399, 404        261, 267, 274
+``clk``       slice 2           4,117     392, 400, 405        256, 263, 270
+``clk``       slice 3           4,117     393, 400, 405        265, 271, 278
+``clk``       all               23,296    385, 399, 412        250, 266, 283
+``ring_clk``  top               1,206     281, 290, 303        192, 201, 213
 ============  ================  ========  ===================  ===================
 
-Skew is 32 ps at the top's own registers, 15 ps in the program table and
-44 ps in each slice at SS, and 67 ps over all registers of ``clk``. The
-partitions' mean arrivals lie within 16 ps of the top's at SS and 12 ps at
-FF, so the top's tree balances the partitions' insertion delays to that
-extent. Sign-off reports skew and latency over one level's registers only.
+Skew is 27 ps at the top's own registers, 14 ps in the program table and
+13 ps in each slice at SS, and 27 ps over all registers of ``clk``. The
+mean of every register lies 0.3 ps after the top's at SS and 1.1 ps before
+it at FF. A partition's own registers arrive later when the edge at its
+clock pin is slower (by about 8 ps at 40 ps of slew in a slice at SS), so
+its views give that arrival for a range of slews, and the balance reads it
+at the slew of the pin. Sign-off reports skew and latency over one level's
+registers only.
 
 12. Scan
 ========
@@ -675,39 +687,39 @@ partition, and the flow reports the top's.
 
 The targets are listed below with the plan's estimate and the latest measured
 figure. A run number is that of the run table. The partitions' figures come
-from the clean rebuild of run 51 (commit ``39fdf8f``), the top's from run 53
-(commit ``76de256``), which rebuilt only the top against the same partition
+from the clean rebuild of run 58 (commit ``1440828``), the top's from run 64
+(commit ``8083064``), which rebuilt only the top against run 58's partition
 databases. Timing is sign-off's own unless marked.
 
 ===================================  ====================  =======================  ===================================  =================
 Target                               Limit                 Plan estimate            Measured                             Run
 ===================================  ====================  =======================  ===================================  =================
-Setup at SS with OCV, slice          0 ps at 0.888 ns      F2 at about 730 ps       +5.9 ps                              51
-Setup at SS with OCV, program table  0 ps at 0.888 ns                               +29.6 ps                             51
-Setup at SS with OCV, top            0 ps at 0.888 ns                               +8.5 ps                              53
-Hold at FF                           0 ps                                           +9.4 ps slice, +12.1 ps program      51, 53
-                                                                                    table, +1.1 ps top
-Flat timing of the block             0 ps at 0.888 ns                               +2.9 ps setup at SS, +5.2 ps hold    53
+Setup at SS with OCV, slice          0 ps at 0.888 ns      F2 at about 730 ps       +6.6 ps                              58
+Setup at SS with OCV, program table  0 ps at 0.888 ns                               +30.9 ps                             58
+Setup at SS with OCV, top            0 ps at 0.888 ns                               +3.6 ps                        64
+Hold at FF                           0 ps                                           +10.3 ps slice, +12.1 ps program     58, 64
+                                                                                    table, +7.6 ps top
+Flat timing of the block             0 ps at 0.888 ns                               +1.6 ps setup at SS, +5.6 ps hold    64
                                                                                     at FF, both modes (flat script)
 L1 hit, request pin to response pin  5 cycles              5 cycles                 5 cycles, longest serial hit         ``test=workload``
-L1.5 hit, miss port to first beat    8 cycles at most      7 cycles                 not measured at the pins
-Fetch rate per slice                 36 GB/s               36 GB/s                  36.04 GB/s                           51
-Utilization after the clock tree     54%, 2 points either  54% in the planned       53.2% slice, 53.4% program table     51
-                                     side                  outlines                 (56.5% and 55.3% routed)
-SLVT share                           25% at most                                    11.0% slice, 5.1% program table,     51, 53
-                                                                                    11.4% top, routed
-Static IR drop, each partition       0.5%                  about 0.35%              0.28% slice, 0.14% program table     51
-Static IR drop, top                  2.5%                  2.3 to 4.7% with single  2.18% VDD, **2.91% VSS**             53
-                                                           feeds
-Power, workload at TT                                      206 mW in the macros     72.2 mW slice, 23.5 mW program       51, 53
+L1.5 hit, miss port to first beat    8 cycles at most      7 cycles                 7 cycles (probe at the slice ports)  58
+Fetch rate per slice                 36 GB/s               36 GB/s                  36.04 GB/s                           58
+Utilization after the clock tree     54%, 2 points either  54% in the planned       53.2% slice, 53.4% program table                           58
+                                     side                  outlines                 (56.7% and 55.3% routed)
+SLVT share                           25% at most                                    11.0% slice, 5.1% program table,                           58, 64
+                                                                                    10.5% top, routed
+Static IR drop, each partition       0.5%                  about 0.35%              0.28% slice, 0.14% program table     58
+Static IR drop, top                  2.5%                  2.3 to 4.7% with single  0.69% on VDD and 0.72% on VSS                             64
+                                                           feeds                    (bump feed)
+Power, workload at TT                                      206 mW in the macros     72.3 mW slice, 23.5 mW program       58, 64
                                                                                     table, 405 mW in all
-Routing overflow and DRC             none                                           no router marker at any level;       51, 53
+Routing overflow and DRC             none                                           no router marker at any level;       58, 64
                                                                                     DRC clean on the sampled windows
-LVS                                  clean                                          clean at every level, metal traced   51, 53
+LVS                                  clean                                          clean at every level, metal traced                            58, 64
                                                                                     to the cells' pins (no LVS deck)
-ECO size                             2% of the slice's     a few tens of cells      no ECO made yet
+ECO size                             2% of the slice's     a few tens of cells      143 cells, 0.997% (run 51's slice)   60
                                      instances
-Scan chain lengths                                                                  section 12, every chain shifts       53
+Scan chain lengths                                                                  section 12, every chain shifts       64
 ===================================  ====================  =======================  ===================================  =================
 
 Every level meets the placed setup target of -44 ps (runs 14, 15 and 20). The
@@ -716,8 +728,8 @@ repairs (run 20).
 The slice's worst path after its clock tree is not F2 but the F0 skid path
 from ``fetch_req_valid``, which starts at the 650 ps input budget (run 14).
 The L1.5 hit is counted between the slices' internal miss and fill ports,
-which the bench does not see, so its 7 cycles are the pipeline's depth by
-design.
+which the sign-off bench may not see, by a probe of its own
+(``make l15-bound``).
 
 The cell counts of synthesis are listed below against the plan's estimates.
 The slice is counted four times in the total.

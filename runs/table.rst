@@ -74,7 +74,15 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 55   whaleback_l1i  sign-off, slack      +6.7    0        -0.3     9         0    n/a         ``18_top_closure.rst``
 56   whaleback_l1i  sign-off, slack      +4.1    0        -0.3     9         0    n/a         ``18_top_closure.rst``
 57   whaleback_l1i  sign-off, slack, IR  +2.5    0        +0.7     9         0    4,989       ``18_top_closure.rst``
+58   fetch_slice    sign-off             +6.6    0        +10.3    27        0    3,075       ``19_clean_rebuild.rst``
+58   program_table  sign-off             +30.9   0        +12.1    1         0    2,002       ``19_clean_rebuild.rst``
+58   whaleback_l1i  timing ECO, flat     +1.2    0        +5.2     97        0    5,089       ``19_clean_rebuild.rst``
+59   whaleback_l1i  sign-off, IR         n/a     n/a      n/a      n/a       n/a  4,989       ``19_clean_rebuild.rst``
 60   fetch_slice    ECO, sign-off part   +6.4    0        +9.4     n/a       0    n/a         ``20_slice_eco.rst``
+61   whaleback_l1i  sign-off, IR         n/a     n/a      n/a      n/a       n/a  4,989       ``19_clean_rebuild.rst``
+62   whaleback_l1i  sign-off, IR         n/a     n/a      n/a      n/a       n/a  4,989       ``19_clean_rebuild.rst``
+63   whaleback_l1i  sign-off             +5.8    0        +6.1     97        0    4,875       ``19_clean_rebuild.rst``
+64   whaleback_l1i  sign-off             +3.6    0        +7.6     97        0    4,871       ``19_clean_rebuild.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
@@ -90,7 +98,9 @@ Runs 46 to 50 give the router's figures after the timing ECO where sign-off
 ran no slack check. Run 51 rebuilt every level from an empty build folder;
 runs 52 to 57 rebuilt only the top against run 51's partitions. Run 54's
 overflow counts edges short of tracks, where it stopped. Runs 55 to 57 ran
-sign-off's slack check (and run 57 its power and IR checks) alone.
+sign-off's slack check (and run 57 its power and IR checks) alone. Runs 59,
+61 and 62 are IR checks of run 57's top with other grids or views; runs 63
+and 64 rebuilt the top against run 58's partitions.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own
 timing of the netlist without wires or repair; placement repairs it.
