@@ -1,44 +1,44 @@
 name,figure,value
 fetch_slice,bench_cycles,3389
 fetch_slice,bench_slice_fetch_gbps,36.04
-fetch_slice,cell_area_um2,3064.5
+fetch_slice,cell_area_um2,3075.34
 fetch_slice,core_area_um2,6505.71
 fetch_slice,die_area_um2,23419.2
 fetch_slice,excepted_endpoints,0
 fetch_slice,exceptions,2
-fetch_slice,hold_slack_ns,0.009442
+fetch_slice,hold_slack_ns,0.010347
 fetch_slice,period_ns,0.888
-fetch_slice,power_mw,72.2468
-fetch_slice,setup_slack_ns,0.005879
+fetch_slice,power_mw,72.2511
+fetch_slice,setup_slack_ns,0.006563
 fetch_slice,synth_cells,14301
 fetch_slice,timed_endpoints,20258
-fetch_slice,wire_length_um,278295
+fetch_slice,wire_length_um,278391
 program_table,bench_cycles,3389
 program_table,bench_slice_fetch_gbps,36.04
-program_table,cell_area_um2,2002.48
+program_table,cell_area_um2,2002.49
 program_table,core_area_um2,7769.1
 program_table,die_area_um2,8172.36
 program_table,excepted_endpoints,0
 program_table,exceptions,2
 program_table,hold_slack_ns,0.012144
 program_table,period_ns,0.888
-program_table,power_mw,23.4883
-program_table,setup_slack_ns,0.029562
+program_table,power_mw,23.4874
+program_table,setup_slack_ns,0.030873
 program_table,synth_cells,9145
 program_table,timed_endpoints,13280
-program_table,wire_length_um,116661
+program_table,wire_length_um,116485
 whaleback_l1i,bench_cycles,3389
 whaleback_l1i,bench_slice_fetch_gbps,36.04
-whaleback_l1i,cell_area_um2,4956.03
+whaleback_l1i,cell_area_um2,4871.29
 whaleback_l1i,core_area_um2,185348
 whaleback_l1i,die_area_um2,187492
 whaleback_l1i,excepted_endpoints,2276
 whaleback_l1i,exceptions,12
-whaleback_l1i,hold_slack_ns,0.001113
+whaleback_l1i,hold_slack_ns,0.007574
 whaleback_l1i,max_delays_ns,39.62
 whaleback_l1i,period_ns,0.888
-whaleback_l1i,power_mw,405.029
-whaleback_l1i,setup_slack_ns,0.008505
+whaleback_l1i,power_mw,404.832
+whaleback_l1i,setup_slack_ns,0.003586
 whaleback_l1i,synth_cells,16019
 whaleback_l1i,timed_endpoints,33532
-whaleback_l1i,wire_length_um,952543
+whaleback_l1i,wire_length_um,947569
