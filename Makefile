@@ -222,7 +222,7 @@ SIGNOFF_THREADS ?= 4
 signoff:
 	$(MAKE) --no-print-directory -k signoff-all
 
-signoff-all: signoff-verdicts flat-timing signoff-metrics scan-shift reset-x l15-bound signoff-faults
+signoff-all: signoff-verdicts flat-timing signoff-metrics scan-shift reset-x l15-bound signoff-faults eco-signoff
 
 # The metrics read the fetch rate from the top's sign-off bench, so they
 # wait for it. The fault cases that need routed netlists run here rather

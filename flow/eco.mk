@@ -9,6 +9,7 @@ ECO_TOP     := $(ECO)/whaleback_l1i
 ECO_THREADS ?= 4
 
 FROZEN_SLICE := $(BUILD)/fetch_slice
+FROZEN_TOP   := $(BUILD)/whaleback_l1i
 
 $(ECO)/%: THREADS = $(ECO_THREADS)
 
@@ -22,7 +23,7 @@ $(ECO)/%: THREADS = $(ECO_THREADS)
 ECO_COPY    := rtl tb model designs design.json
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 
-$(ECO_SRC)/patched: $(ECO_PATCHES) flow/eco.mk design.json $(wildcard rtl/*.sv designs/*.json model/*.py tb/*.sv tb/vectors/*)
+$(ECO_SRC)/patched: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv designs/*.json model/*.py tb/*.sv tb/vectors/*)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -a $(ECO_COPY) $(ECO_SRC)/
@@ -133,34 +134,26 @@ $(ECO_SLICE)/views.final: $(ECO_SLICE)/final.odb flow/abstract.tcl
 # ----------------------------------------------------------------------------
 # Top with the ECO slice
 # ----------------------------------------------------------------------------
-# The top is laid out again from its floorplan against the ECO slice's views
-# and the frozen program table. Its netlist holds the partitions as black
-# boxes, so the frozen one serves.
-ECO_TOP_STAGES := floorplan place clock groute routed final
+# The ECO leaves the slice's abstract as it was: the same pins, supply pins
+# and blockages. The frozen top's routed database then stands as it is, and
+# only its timing ECO runs again, against the ECO slice's timing views and
+# clock arrival, so that its placement and wires are kept. A slice abstract
+# that differs stops here, since the top would then need laying out again.
+# (Laying the top out again from its floorplan was tried, run 66: its clock
+# tree came out 80 ps later at the budgets' reference register, and setup
+# missed by 31 ps after repair at global route.)
+ECO_TOP_STAGES := routed final
 
 $(foreach s,$(ECO_TOP_STAGES),$(ECO_TOP)/$(s).odb): private BUILD := $(ECO_BUILD)
 
 $(ECO_TOP)/synth.v: $(BUILD)/whaleback_l1i/synth.v | $(ECO_BUILD)
 	cp $< $@
 
-$(ECO_TOP)/floorplan.odb: $(ECO_TOP)/synth.v $(ECO_SLICE)/views.final $(BUILD)/program_table/views.final \
-                          flow/whaleback_l1i/floorplan.tcl flow/whaleback_l1i/setup.tcl flow/eco_stage.tcl $(FLOW_LIB) \
-                          | $(ECO_BUILD)
-	$(call eco_stage,whaleback_l1i,flow/whaleback_l1i/floorplan.tcl,floorplan)
-
-$(ECO_TOP)/place.odb: $(ECO_TOP)/floorplan.odb flow/place.tcl $(FLOW_LIB)
-	$(call eco_stage,whaleback_l1i,flow/place.tcl,place)
-
-$(ECO_TOP)/clock.odb: $(ECO_TOP)/place.odb flow/whaleback_l1i/clock.tcl $(FLOW_LIB)
-	$(call eco_stage,whaleback_l1i,flow/whaleback_l1i/clock.tcl,clock)
-
-$(ECO_TOP)/groute.odb: $(ECO_TOP)/clock.odb flow/global_route.tcl $(FLOW_LIB)
-	$(call eco_stage,whaleback_l1i,flow/global_route.tcl,groute)
-	$(call route_overflow,$(ECO_TOP)/groute.log)
-
-$(ECO_TOP)/routed.odb: $(ECO_TOP)/groute.odb flow/route.tcl flow/extract.tcl $(FLOW_LIB)
-	$(call eco_stage,whaleback_l1i,flow/route.tcl,route)
-	$(call extract,whaleback_l1i,routed)
+$(ECO_TOP)/routed.odb: $(BUILD)/whaleback_l1i/routed.odb $(ECO_SLICE)/views.final $(BUILD)/program_table/views.final \
+                       | $(ECO_BUILD)
+	cmp $(FROZEN_SLICE)/fetch_slice.lef $(ECO_SLICE)/fetch_slice.lef
+	for f in odb def v spef; do cp $(FROZEN_TOP)/routed.$$f $(ECO_TOP)/routed.$$f.part && \
+	  mv $(ECO_TOP)/routed.$$f.part $(ECO_TOP)/routed.$$f || exit 1; done
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/routed.odb flow/timing_eco.tcl flow/extract.tcl flow/final_report.tcl $(FLOW_LIB)
 	$(call eco_stage,whaleback_l1i,flow/timing_eco.tcl,timing_eco)
@@ -180,15 +173,92 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def flow/stream.py $(ECO_SLICE)/final.gds
 eco-route-whaleback_l1i: $(ECO_TOP)/final.odb
 
 # ----------------------------------------------------------------------------
+# Exceptions of the ECO slice's [frozen] table
+# ----------------------------------------------------------------------------
+# The cells that the patch removes stand in the configuration's exception
+# list, written from the patch by flow/eco_frozen.py. Sign-off of the ECO
+# slice first checks that the committed list is the patch's.
+.PHONY: eco-frozen-list
+eco-frozen-list: $(ECO_SLICE)/final.odb flow/eco_frozen.py
+	python3 flow/eco_frozen.py --patch $(ECO_SLICE)/patch.tsv --config signoff/fetch_slice_eco.toml --write
+
+# ----------------------------------------------------------------------------
 # Sign-off of the ECO design
 # ----------------------------------------------------------------------------
-.PHONY: eco-signoff eco-signoff-fetch_slice eco-signoff-whaleback_l1i
-eco-signoff: eco-signoff-whaleback_l1i
+# The ECO configurations run with the release bars: nothing may be open, and
+# the main figures must lie within 2% of the committed runs/signoff.csv.
+# ECO_SIGNOFF_FLAGS=--record renews those figures instead.
+ECO_SIGNOFF_FLAGS ?= --release
 
-eco-signoff-fetch_slice: $(ECO_SLICE)/final.gds
-eco-signoff-whaleback_l1i: $(ECO_TOP)/final.gds eco-signoff-fetch_slice signoff-program_table
+.PHONY: eco-signoff eco-signoff-verdicts eco-signoff-fetch_slice eco-signoff-whaleback_l1i
+eco-signoff: eco-signoff-verdicts eco-equiv-fetch_slice eco-flat-timing eco-scan-shift eco-reset-x
 
-eco-signoff-fetch_slice eco-signoff-whaleback_l1i: eco-signoff-%:
+# One whole sign-off runs at a time, so the ECO's wait for the frozen top's.
+$(BUILD)/signoff/fetch_slice_eco.verdict: $(ECO_SLICE)/final.gds $(ECO_SLICE)/synth.v flow/eco_frozen.py \
+                                          signoff/fetch_slice_eco.toml signoff/fetch_slice.limits.toml signoff/pending \
+                                          | $(BUILD)/signoff/whaleback_l1i.verdict
+
+$(BUILD)/signoff/whaleback_l1i_eco.verdict: $(ECO_TOP)/final.gds signoff/whaleback_l1i_eco.toml \
+                                            signoff/whaleback_l1i.limits.toml signoff/pending \
+                                            $(BUILD)/signoff/fetch_slice_eco.verdict $(BUILD)/signoff/program_table.verdict
+
+$(BUILD)/signoff/fetch_slice_eco.verdict $(BUILD)/signoff/whaleback_l1i_eco.verdict: $(BUILD)/signoff/%.verdict:
+	$(if $(filter fetch_slice_eco,$*),python3 flow/eco_frozen.py --patch $(ECO_SLICE)/patch.tsv --config signoff/$*.toml)
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$*_eco.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*_eco.full \
-	  > $(BUILD)/signoff/$*_eco.full.log 2>&1; status=$$?; tail -25 $(BUILD)/signoff/$*_eco.full.log; exit $$status
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*.full \
+	  > $(BUILD)/signoff/$*.full.log 2>&1; tail -25 $(BUILD)/signoff/$*.full.log
+	grep -h '^SIGNOFF ' $(BUILD)/signoff/$*.full.log > $@
+
+eco-signoff-fetch_slice eco-signoff-whaleback_l1i: eco-signoff-%: $(BUILD)/signoff/%_eco.verdict
+	@cat $<; grep -q '^SIGNOFF PASS' $<
+
+eco-signoff-verdicts: eco-signoff-fetch_slice eco-signoff-whaleback_l1i
+
+# ----------------------------------------------------------------------------
+# Flat timing of the ECO design
+# ----------------------------------------------------------------------------
+# The flat sessions run from the ECO design's folder, whose build/ holds the
+# ECO slice, the frozen program table and the top laid out again.
+ECO_FLAT        := $(ECO_BUILD)/flat
+ECO_FLAT_INPUTS := $(foreach f,v spef,$(ECO_SLICE)/final.$(f) $(BUILD)/program_table/final.$(f) $(ECO_TOP)/final.$(f))
+
+$(ECO_FLAT)/%.tsv: THREADS = $(FLAT_THREADS)
+$(ECO_FLAT)/%.tsv: private BUILD := $(ECO_BUILD)
+$(ECO_FLAT)/%.tsv: $(ECO_FLAT_INPUTS) $(FLAT_SCRIPTS) flow/eco_stage.tcl | $(ECO_BUILD)
+	$(call eco_stage,flat,flow/flat_timing.tcl,$*,SESSION=$* MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)))
+
+.PHONY: eco-flat-timing
+eco-flat-timing: $(foreach s,$(FLAT_SESSIONS),$(ECO_FLAT)/$(s).tsv)
+	$(call flat_verdict,$(ECO_FLAT))
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state reset of the ECO netlists
+# ----------------------------------------------------------------------------
+# The slice's and the top's ECO netlists. The program table is unchanged, so
+# its own runs of the frozen design stand for it.
+# The cell models are the frozen design's (tb/gate/gate.mk, included later).
+ECO_GATE       := $(ECO)/gate
+ECO_GATE_CELLS := $(BUILD)/gate/cells
+eco_fetch_slice_NETLISTS   := $(ECO_SLICE)/final.v
+eco_whaleback_l1i_NETLISTS := $(ECO_TOP)/final.v $(ECO_SLICE)/final.v $(BUILD)/program_table/final.v
+
+.PHONY: eco-scan-shift eco-reset-x
+eco-scan-shift: eco-scan-shift-fetch_slice eco-scan-shift-whaleback_l1i
+eco-reset-x: eco-reset-x-fetch_slice eco-reset-x-whaleback_l1i
+
+define eco_gate_rule
+.PHONY: eco-scan-shift-$(1) eco-reset-x-$(1)
+eco-scan-shift-$(1): $(ECO_GATE_CELLS)/cells.v $(eco_$(1)_NETLISTS) tb/gate/scan_shift_tb.sv
+	python3 tb/gate/gate_files.py scan $(1) $(ECO_GATE)/$(1)/scan $(ECO_GATE_CELLS) $(eco_$(1)_NETLISTS) > /dev/null
+	@$$(call gate_simulate,$(ECO_GATE)/$(1)/scan/files.f,1,$(ECO_GATE)/$(1)/scan/sim.log); status=$$$$?; \
+	  grep -E '^(scan:|SCAN|ERROR)' $(ECO_GATE)/$(1)/scan/sim.log; \
+	  test $$$$status -eq 0 && grep -q '^SCAN PASS $(1):' $(ECO_GATE)/$(1)/scan/sim.log
+
+eco-reset-x-$(1): $(ECO_GATE_CELLS)/cells.v $(eco_$(1)_NETLISTS) tb/gate/reset_x_$(1)_tb.sv tb/gate/reset_checks.svh
+	python3 tb/gate/gate_files.py reset $(1) $(ECO_GATE)/$(1)/reset $(ECO_GATE_CELLS) $(eco_$(1)_NETLISTS)
+	@$$(call gate_simulate,$(ECO_GATE)/$(1)/reset/files.f,1,$(ECO_GATE)/$(1)/reset/sim.log); status=$$$$?; \
+	  grep -E '^(reset:|RESET|ERROR)' $(ECO_GATE)/$(1)/reset/sim.log; \
+	  test $$$$status -eq 0 && grep -q '^RESET PASS $(1):' $(ECO_GATE)/$(1)/reset/sim.log
+endef
+
+$(foreach l,fetch_slice whaleback_l1i,$(eval $(call eco_gate_rule,$(l))))

@@ -28,18 +28,23 @@ $(FLAT)/%.tsv: $(FLAT_INPUTS) $(FLAT_SCRIPTS)
 # Every session must leave a passing summary line, and all must have read
 # the same files, since a level can be rebuilt between two sessions.
 .PHONY: flat-timing flat-timing-fault
-flat-timing: $(foreach s,$(FLAT_SESSIONS),$(FLAT)/$(s).tsv)
+# $(call flat_verdict,FOLDER)
+define flat_verdict
 	@status=0; \
 	for session in $(FLAT_SESSIONS); do \
-	  line=$$(grep -h "^timing: flat $$session," $(FLAT)/$$session.log); \
+	  line=$$(grep -h "^timing: flat $$session," $(1)/$$session.log); \
 	  if [ -z "$$line" ]; then echo "flat-timing: $$session left no summary line"; status=1; continue; fi; \
 	  echo "$$line"; \
 	  case "$$line" in *", PASS") ;; *) status=1 ;; esac; \
 	done; \
-	stamps=$$(for session in $(FLAT_SESSIONS); do sed -n '/^File /,/^$$/p' $(FLAT)/$$session.rpt | md5sum; done | sort -u | wc -l); \
+	stamps=$$(for session in $(FLAT_SESSIONS); do sed -n '/^File /,/^$$/p' $(1)/$$session.rpt | md5sum; done | sort -u | wc -l); \
 	if [ $$stamps -ne 1 ]; then echo "flat-timing: the sessions timed different databases"; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
 	echo "flat-timing: PASS"
+endef
+
+flat-timing: $(foreach s,$(FLAT_SESSIONS),$(FLAT)/$(s).tsv)
+	$(call flat_verdict,$(FLAT))
 
 # Two bad inputs, each of which must stop the session for its own reason: a
 # slice instance whose SPEF is missing, and a program table SPEF cut after

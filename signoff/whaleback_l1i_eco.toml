@@ -16,7 +16,7 @@ gds   = "build/eco/whaleback_l1i/final.gds"
 [frozen]
 start  = "build/whaleback_l1i/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "The top is placed and routed again from its floorplan against the ECO slice's views, so its own cells, clock tree and wires are new. The floorplan places the four slice instances and the program table where the frozen top has them."
+reason = "The slice's abstract is unchanged by the ECO, so the top keeps the frozen design's routed database and runs only its timing ECO again, against the ECO slice's timing views and clock arrival. That round resizes, moves and adds repair buffers (about 1,100 resized, 280 moved and 14 added or removed against the frozen top's final database in run 67), so the top keeps its ports, pins, pin order and outline, and its cells, clock tree and wires are judged anew."
 
 # Without the block, the erratum's case must fail on the patched bench.
 [[fault]]
