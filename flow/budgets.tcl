@@ -91,7 +91,8 @@ close $channel
 set arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+  set master [get_property $cell ref_name]
+  if {[get_property $cell is_macro] || [string match fakeram* $master] || [string match ICG* $master]} {
     continue
   }
   foreach clock [get_property $pin clocks] {
