@@ -185,10 +185,10 @@ eco-frozen-list: $(ECO_SLICE)/final.odb flow/eco_frozen.py
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO design
 # ----------------------------------------------------------------------------
-# The ECO configurations run with the release bars: nothing may be open, and
-# the main figures must lie within 2% of the committed runs/signoff.csv.
-# ECO_SIGNOFF_FLAGS=--record renews those figures instead.
-ECO_SIGNOFF_FLAGS ?= --release
+# Like the frozen levels', the ECO levels' runs write their figures into
+# runs/signoff.csv (--record), which is committed; make release then judges
+# the ECO configurations against it.
+ECO_SIGNOFF_FLAGS ?= --record
 
 .PHONY: eco-signoff eco-signoff-verdicts eco-signoff-fetch_slice eco-signoff-whaleback_l1i
 eco-signoff: eco-signoff-verdicts eco-equiv-fetch_slice eco-flat-timing eco-scan-shift eco-reset-x
@@ -262,3 +262,26 @@ eco-reset-x-$(1): $(ECO_GATE_CELLS)/cells.v $(eco_$(1)_NETLISTS) tb/gate/reset_x
 endef
 
 $(foreach l,fetch_slice whaleback_l1i,$(eval $(call eco_gate_rule,$(l))))
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+# The release bars on the ECO configurations, one run at a time, the slice
+# first: nothing may be open, and the main figures must lie within 2% of
+# runs/signoff.csv. That file must be the committed one, so that a release
+# is judged against the record and not against the run that just wrote it.
+.PHONY: release
+release: $(BUILD)/signoff/whaleback_l1i_eco.release
+
+$(BUILD)/signoff/fetch_slice_eco.release: $(BUILD)/signoff/fetch_slice_eco.verdict runs/signoff.csv
+$(BUILD)/signoff/whaleback_l1i_eco.release: $(BUILD)/signoff/whaleback_l1i_eco.verdict runs/signoff.csv \
+                                            $(BUILD)/signoff/fetch_slice_eco.release
+
+$(BUILD)/signoff/fetch_slice_eco.release $(BUILD)/signoff/whaleback_l1i_eco.release: $(BUILD)/signoff/%.release:
+	git diff --quiet HEAD -- runs/signoff.csv || \
+	  { echo "release: runs/signoff.csv differs from the committed record"; git diff --stat HEAD -- runs/signoff.csv; exit 1; }
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/signoff/$*.rel \
+	  > $(BUILD)/signoff/$*.rel.log 2>&1; tail -25 $(BUILD)/signoff/$*.rel.log
+	grep -h '^SIGNOFF ' $(BUILD)/signoff/$*.rel.log > $@.part
+	grep -q '^SIGNOFF PASS' $@.part
+	mv $@.part $@

@@ -13,6 +13,21 @@ fetch_slice,setup_slack_ns,0.006563
 fetch_slice,synth_cells,14301
 fetch_slice,timed_endpoints,20258
 fetch_slice,wire_length_um,278391
+fetch_slice_eco,bench_cycles,3389
+fetch_slice_eco,bench_slice_fetch_gbps,36.04
+fetch_slice_eco,cell_area_um2,3076.41
+fetch_slice_eco,core_area_um2,6505.71
+fetch_slice_eco,die_area_um2,23419.2
+fetch_slice_eco,eco_changed_pct,0.996585
+fetch_slice_eco,excepted_endpoints,0
+fetch_slice_eco,exceptions,2
+fetch_slice_eco,hold_slack_ns,0.011021
+fetch_slice_eco,period_ns,0.888
+fetch_slice_eco,power_mw,72.254
+fetch_slice_eco,setup_slack_ns,0.006296
+fetch_slice_eco,synth_cells,14349
+fetch_slice_eco,timed_endpoints,20262
+fetch_slice_eco,wire_length_um,279065
 program_table,bench_cycles,3389
 program_table,bench_slice_fetch_gbps,36.04
 program_table,cell_area_um2,2002.49
