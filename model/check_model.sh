@@ -34,6 +34,10 @@ for setting in "$@"; do
 done
 
 # verifier
+if ! command -v rumur > /dev/null; then
+  printf '%-26s %-9s rumur is not installed (apt package rumur)\n' "$name" "FAIL"
+  exit 1
+fi
 rumur --quiet --threads "$threads" --deadlock-detection stuck \
   --output "$build/$name.c" "$source" || exit 1
 cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || exit 1

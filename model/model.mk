@@ -10,10 +10,11 @@ MODEL_CHECK   := MODEL_THREADS=$(MODEL_THREADS) sh model/check_model.sh $(MODEL_
 MODEL_RETIRE  := model/retire.m
 MODEL_SLICE   := model/slice_pipeline.m
 
-# shell function that counts the verdicts of check_model.sh
+# shell function that counts the verdicts of check_model.sh and returns
+# the run's own, so that a line after it prints only on a pass
 MODEL_COUNT   := passed=0; failed=0; \
-                 check() { if $(MODEL_CHECK) "$$@"; then passed=$$((passed + 1)); \
-                           else failed=$$((failed + 1)); fi; }
+                 check() { if $(MODEL_CHECK) "$$@"; then passed=$$((passed + 1)); return 0; \
+                           else failed=$$((failed + 1)); return 1; fi; }
 
 .PHONY: model model-cases
 
