@@ -215,6 +215,11 @@ $(foreach l,$(LEVELS),early-$(l)):
 # follow, for what the command does not measure.
 SIGNOFF_THREADS ?= 4
 
+# The top's whole run reads the design flat, which took most of the
+# machine's memory at four threads; the partitions' runs can take more.
+SIGNOFF_TOP_THREADS ?= $(SIGNOFF_THREADS)
+signoff_threads = $(if $(filter whaleback_l1i%,$(1)),$(SIGNOFF_TOP_THREADS),$(SIGNOFF_THREADS))
+
 # Every check runs even where an earlier one misses (make -k), and the run
 # fails at the end if any did. Each level's verdict is kept in a file, so a
 # later run signs off again only the levels whose inputs changed.
@@ -236,7 +241,7 @@ signoff-faults: $(BUILD)/signoff/whaleback_l1i.verdict $(METRICS_INPUTS)
 
 $(BUILD)/signoff/%.verdict: $(BUILD)/%/final.gds signoff/%.toml signoff/%.limits.toml signoff/pending
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/$*.full \
+	signoff run signoff/$*.toml -j $(call signoff_threads,$*) --record --out $(BUILD)/signoff/$*.full \
 	  > $(BUILD)/signoff/$*.full.log 2>&1; tail -25 $(BUILD)/signoff/$*.full.log
 	grep -h '^SIGNOFF ' $(BUILD)/signoff/$*.full.log > $@
 

@@ -185,34 +185,56 @@ eco-frozen-list: $(ECO_SLICE)/final.odb flow/eco_frozen.py
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO design
 # ----------------------------------------------------------------------------
-# Like the frozen levels', the ECO levels' runs write their figures into
-# runs/signoff.csv (--record), which is committed; make release then judges
-# the ECO configurations against it.
-ECO_SIGNOFF_FLAGS ?= --record
-
-.PHONY: eco-signoff eco-signoff-verdicts eco-signoff-fetch_slice eco-signoff-whaleback_l1i
+# make signoff judges the ECO configurations with the release bars
+# (--release): nothing may be open, and the main figures must lie within 2%
+# of runs/signoff.csv. That file must then be the committed one, so that the
+# ECO design is judged against the record and not against a run that just
+# wrote it; the frozen levels' runs ahead of it write their rows again
+# (--record), which leaves the file as it is while their figures hold.
+# After a change that moves the ECO design's figures, make eco-record renews
+# its rows (--record), and the file is committed before the next run.
+.PHONY: eco-signoff eco-signoff-verdicts eco-signoff-fetch_slice eco-signoff-whaleback_l1i release eco-record
 eco-signoff: eco-signoff-verdicts eco-equiv-fetch_slice eco-flat-timing eco-scan-shift eco-reset-x
+release: eco-signoff-verdicts
 
-# One whole sign-off runs at a time, so the ECO's wait for the frozen top's.
-$(BUILD)/signoff/fetch_slice_eco.verdict: $(ECO_SLICE)/final.gds $(ECO_SLICE)/synth.v flow/eco_frozen.py \
-                                          signoff/fetch_slice_eco.toml signoff/fetch_slice.limits.toml signoff/pending \
-                                          | $(BUILD)/signoff/whaleback_l1i.verdict
+ECO_SLICE_SIGNOFF_INPUTS := $(ECO_SLICE)/final.gds $(ECO_SLICE)/synth.v flow/eco_frozen.py \
+                            signoff/fetch_slice_eco.toml signoff/fetch_slice.limits.toml signoff/pending
+ECO_TOP_SIGNOFF_INPUTS   := $(ECO_TOP)/final.gds signoff/whaleback_l1i_eco.toml \
+                            signoff/whaleback_l1i.limits.toml signoff/pending $(BUILD)/signoff/program_table.verdict
 
-$(BUILD)/signoff/whaleback_l1i_eco.verdict: $(ECO_TOP)/final.gds signoff/whaleback_l1i_eco.toml \
-                                            signoff/whaleback_l1i.limits.toml signoff/pending \
-                                            $(BUILD)/signoff/fetch_slice_eco.verdict $(BUILD)/signoff/program_table.verdict
+# One whole sign-off runs at a time, so the ECO's wait for the frozen top's,
+# and the ECO top's for the ECO slice's.
+$(BUILD)/signoff/fetch_slice_eco.verdict:  $(ECO_SLICE_SIGNOFF_INPUTS) | $(BUILD)/signoff/whaleback_l1i.verdict
+$(BUILD)/signoff/whaleback_l1i_eco.verdict: $(ECO_TOP_SIGNOFF_INPUTS) $(BUILD)/signoff/fetch_slice_eco.verdict
+$(BUILD)/signoff/fetch_slice_eco.recorded:  $(ECO_SLICE_SIGNOFF_INPUTS) | $(BUILD)/signoff/whaleback_l1i.verdict
+$(BUILD)/signoff/whaleback_l1i_eco.recorded: $(ECO_TOP_SIGNOFF_INPUTS) $(BUILD)/signoff/fetch_slice_eco.recorded
+
+# $(call eco_signoff,CONFIGURATION,FLAGS,RUN): one whole sign-off of an ECO
+# configuration into build/signoff/CONFIGURATION.RUN
+define eco_signoff
+	$(if $(filter fetch_slice_eco,$(1)),python3 flow/eco_frozen.py --patch $(ECO_SLICE)/patch.tsv --config signoff/$(1).toml)
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(1).toml -j $(call signoff_threads,$(1)) $(2) --out $(BUILD)/signoff/$(1).$(3) \
+	  > $(BUILD)/signoff/$(1).$(3).log 2>&1; tail -25 $(BUILD)/signoff/$(1).$(3).log
+endef
 
 $(BUILD)/signoff/fetch_slice_eco.verdict $(BUILD)/signoff/whaleback_l1i_eco.verdict: $(BUILD)/signoff/%.verdict:
-	$(if $(filter fetch_slice_eco,$*),python3 flow/eco_frozen.py --patch $(ECO_SLICE)/patch.tsv --config signoff/$*.toml)
-	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*.full \
-	  > $(BUILD)/signoff/$*.full.log 2>&1; tail -25 $(BUILD)/signoff/$*.full.log
+	git diff --quiet HEAD -- runs/signoff.csv || \
+	  { echo "release: runs/signoff.csv differs from the committed record"; git diff --stat HEAD -- runs/signoff.csv; exit 1; }
+	$(call eco_signoff,$*,--release,full)
 	grep -h '^SIGNOFF ' $(BUILD)/signoff/$*.full.log > $@
+
+$(BUILD)/signoff/fetch_slice_eco.recorded $(BUILD)/signoff/whaleback_l1i_eco.recorded: $(BUILD)/signoff/%.recorded:
+	$(call eco_signoff,$*,--record,record)
+	grep -h '^SIGNOFF ' $(BUILD)/signoff/$*.record.log > $@
 
 eco-signoff-fetch_slice eco-signoff-whaleback_l1i: eco-signoff-%: $(BUILD)/signoff/%_eco.verdict
 	@cat $<; grep -q '^SIGNOFF PASS' $<
 
 eco-signoff-verdicts: eco-signoff-fetch_slice eco-signoff-whaleback_l1i
+
+eco-record: $(BUILD)/signoff/whaleback_l1i_eco.recorded
+	@cat $(BUILD)/signoff/fetch_slice_eco.recorded $<
 
 # ----------------------------------------------------------------------------
 # Flat timing of the ECO design
@@ -262,26 +284,3 @@ eco-reset-x-$(1): $(ECO_GATE_CELLS)/cells.v $(eco_$(1)_NETLISTS) tb/gate/reset_x
 endef
 
 $(foreach l,fetch_slice whaleback_l1i,$(eval $(call eco_gate_rule,$(l))))
-
-# ----------------------------------------------------------------------------
-# Release
-# ----------------------------------------------------------------------------
-# The release bars on the ECO configurations, one run at a time, the slice
-# first: nothing may be open, and the main figures must lie within 2% of
-# runs/signoff.csv. That file must be the committed one, so that a release
-# is judged against the record and not against the run that just wrote it.
-.PHONY: release
-release: $(BUILD)/signoff/whaleback_l1i_eco.release
-
-$(BUILD)/signoff/fetch_slice_eco.release: $(BUILD)/signoff/fetch_slice_eco.verdict runs/signoff.csv
-$(BUILD)/signoff/whaleback_l1i_eco.release: $(BUILD)/signoff/whaleback_l1i_eco.verdict runs/signoff.csv \
-                                            $(BUILD)/signoff/fetch_slice_eco.release
-
-$(BUILD)/signoff/fetch_slice_eco.release $(BUILD)/signoff/whaleback_l1i_eco.release: $(BUILD)/signoff/%.release:
-	git diff --quiet HEAD -- runs/signoff.csv || \
-	  { echo "release: runs/signoff.csv differs from the committed record"; git diff --stat HEAD -- runs/signoff.csv; exit 1; }
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/signoff/$*.rel \
-	  > $(BUILD)/signoff/$*.rel.log 2>&1; tail -25 $(BUILD)/signoff/$*.rel.log
-	grep -h '^SIGNOFF ' $(BUILD)/signoff/$*.rel.log > $@.part
-	grep -q '^SIGNOFF PASS' $@.part
-	mv $@.part $@
