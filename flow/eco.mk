@@ -146,8 +146,12 @@ ECO_TOP_STAGES := routed final
 
 $(foreach s,$(ECO_TOP_STAGES),$(ECO_TOP)/$(s).odb): private BUILD := $(ECO_BUILD)
 
+# The top's RTL is not changed by the ECO, so its synthesized netlist, which
+# sign-off reads for the cell count, equivalence and gate-level runs, is the
+# frozen top's. The ECO top's sign-off waits for the copy.
 $(ECO_TOP)/synth.v: $(BUILD)/whaleback_l1i/synth.v | $(ECO_BUILD)
-	cp $< $@
+	mkdir -p $(@D)
+	cp $< $@.part && mv $@.part $@
 
 $(ECO_TOP)/routed.odb: $(BUILD)/whaleback_l1i/routed.odb $(ECO_SLICE)/views.final $(BUILD)/program_table/views.final \
                        | $(ECO_BUILD)
@@ -199,7 +203,7 @@ release: eco-signoff-verdicts
 
 ECO_SLICE_SIGNOFF_INPUTS := $(ECO_SLICE)/final.gds $(ECO_SLICE)/synth.v flow/eco_frozen.py \
                             signoff/fetch_slice_eco.toml signoff/fetch_slice.limits.toml signoff/pending
-ECO_TOP_SIGNOFF_INPUTS   := $(ECO_TOP)/final.gds signoff/whaleback_l1i_eco.toml \
+ECO_TOP_SIGNOFF_INPUTS   := $(ECO_TOP)/final.gds $(ECO_TOP)/synth.v signoff/whaleback_l1i_eco.toml \
                             signoff/whaleback_l1i.limits.toml signoff/pending $(BUILD)/signoff/program_table.verdict
 
 # One whole sign-off runs at a time, so the ECO's wait for the frozen top's,
