@@ -49,6 +49,30 @@ Signal          Requirement
 ``scan_en``     Held low in functional operation.
 ==============  ================================================================================
 
+The insertion delays below are the mean clock arrival at the registers,
+each register's arrival taken midway between early and late, from the edge
+at the block's pin, with the input driving cell of the constraints in front
+of it. They are read by flat timing of the ECO design, which release 1.0
+delivers (``make eco-flat-timing``, runs 67 and 68), with extracted
+parasitics. Memories and clock gates are not counted as registers.
+
+=============  ========  =========  =============  ==========  ===========
+Clock          Corner    Registers  Earliest (ps)  Mean (ps)   Latest (ps)
+=============  ========  =========  =============  ==========  ===========
+``clk``        SS        23,300     385.0          398.8       411.6
+``clk``        TT        23,300     297.5          312.2       325.5
+``clk``        FF        23,300     249.6          266.0       283.1
+``ring_clk``   SS        1,206      280.5          289.9       302.5
+``ring_clk``   TT        1,206      224.0          231.4       243.9
+``ring_clk``   FF        1,206      191.6          200.6       212.9
+=============  ========  =========  =============  ==========  ===========
+
+The 23,300 ``clk`` registers are the top's 3,847, the program table's 2,981
+and 4,118 in each slice. At SS the top's own registers arrive at 398.6 ps on
+the mean, the program table's at 397.7 ps and each slice's at 397.2 to
+400.2 ps; the top's timing ECO chooses each partition's clock leaf buffer so
+that they meet the mean of the whole (run record 18).
+
 Each reset may be used alone, and the outcome of each is given in the interface
 specification, section 9. After ``rst_n`` is released, the block clears its
 tags and sets every program table entry to ``FREE``. Until this ends,
@@ -161,17 +185,26 @@ Fetches of H that are still in flight after a core's acknowledge are answered
 normally or with an error fill. A core reset ends any retirement, since all
 entries are ``FREE`` after it.
 
-6.3 Erratum and workaround
---------------------------
+6.3 Erratum and its fix
+-----------------------
 
-The frozen design has one known erratum (the interface specification, section
-8.1). A fetch of H that still waits in a slice after its core has acknowledged
-the drain, such as a fetch of a stopped warp, can have its line installed after
-the slice's walk. Once H holds another program, a fetch can hit that stale
-line and return the old program's instructions. The fix is a change to the
-fetch slice, delivered as an ECO.
+The frozen design has one known erratum (the interface specification,
+section 8.1). A fetch of H that still waits in a slice after its core has
+acknowledged the drain, such as a fetch of a stopped warp, can have its line
+installed after the slice's walk. Once H holds another program, a fetch can
+hit that stale line and return the old program's instructions.
 
-Until the ECO is in place, either of the following avoids the erratum.
+Release 1.0 delivers the ECO design, in which the fix is laid into the
+routed fetch slice (``eco/``, run record 21). Each slice compares a fill's
+handle with the retiring handle ahead of its tag write enables. The compare
+is armed when the slice's tag walk starts, after the core's ``drain_ack``,
+and stays armed until ``retire_free``. A fill of H that arrives while it is
+armed writes its tag row with the way invalid, so the line is not
+installed, but its data still answer the waiting fetch, so a warp that is
+still running cannot hang the retirement. Software needs no workaround with
+the ECO design.
+
+With the frozen design, either of the following avoids the erratum.
 
 * Reuse a handle only for the same program image, so that a stale line still
   holds the right instructions.
@@ -180,7 +213,7 @@ Until the ECO is in place, either of the following avoids the erratum.
   after the acknowledge. The protocol models check this workaround on the
   frozen slice (``make model-cases``, cases ``retire_ack_late`` and
   ``slice_ack_late``, the protocol models document, section 5.1), and no
-  bench run covers it yet.
+  bench run covers it.
 
 7. Scan
 =======
@@ -194,8 +227,26 @@ modes are timed, so capture runs in the functional mode with ``scan_en`` low.
 
 Each chain inverts the data at each stage, because the kit's scan flip-flop
 has only an inverted output. The chains are stitched in placement order when
-each level is placed, and the RTL drives ``scan_out`` low. The chain lengths
-and flip-flop order are delivered with the netlist and are not yet recorded.
+each level is placed, and the RTL drives ``scan_out`` low. The lengths below
+are counted from the routed netlists of the ECO design by the scan shift
+simulation (``make eco-scan-shift``, runs 67 and 68), which shifts a pattern through
+every chain. The ECO's one new register joins chain 0 of each slice; the
+frozen design's slice chains 0 are one flip-flop shorter.
+
+============  ============  ==============================  ==========
+Chains        Clock         Flip-flops                      Length
+============  ============  ==============================  ==========
+0, 2, 4, 6    ``clk``       chain 0 of slices 0 to 3        2,059
+1, 3, 5, 7    ``clk``       chain 1 of slices 0 to 3        2,059
+8             ``clk``       chain 0 of the program table    1,490
+9             ``clk``       chain 1 of the program table    1,491
+10            ``clk``       top                             1,277
+11, 12        ``clk``       top                             1,278
+13            ``ring_clk``  top, ring domain                1,168
+============  ============  ==============================  ==========
+
+The flip-flop order of each chain is that of the netlist's scan
+connections, which the hand-off netlist carries.
 
 8. Timing and electrical
 ========================
@@ -203,9 +254,14 @@ and flip-flop order are delivered with the netlist and are not yet recorded.
 The budgets at the block's pins are listed in the plan, section 9, and the
 constraints carry them (``constraints/whaleback_l1i_func.sdc`` and
 ``constraints/whaleback_l1i_shift.sdc``). The budgets count from the ``clk``
-edge as it reaches the block's registers, taken at the top's register nearest
-the mean arrival of the top's own registers, about 435 ps after the ``clk``
-pin at SS and 279 ps at FF (plan, section 11). An input budget is the time
+edge as it reaches the block's registers: the mean arrival of every register
+of the clock, the partitions' included, 398.8 ps after the ``clk`` pin at SS
+and 266.0 ps at FF (section 2). Each hand-off SDC names the register nearest
+that mean as the budgets' reference (section 10). Flat timing takes the
+register nearest that mean at each corner; the top's own sign-off, which
+sees the partitions only through their views, takes the register nearest
+the mean of the top's own registers, 0.4 ps later at SS and 1.0 ps later at
+FF (runs 67 and 68). An input budget is the time
 after that edge at which the chip delivers the signal, and an output budget
 is the time that the chip needs after that edge. The budgets hold at SS
 (0.63 V, 100 C) with OCV, and hold is also met at FF (0.77 V, 0 C).
@@ -233,10 +289,13 @@ The static IR-drop limit is 3% of each rail, 2.5% of it for the top
 current at the centre of each of its supply pin shapes, so the partitions'
 LEF views give their M6 supply straps as abutting pieces of at most 16 um;
 a chip-level analysis that reads these views sees the same spread. With
-that, the top drops 0.69% on VDD and 0.72% on VSS from the bumps (run 64), and each
-partition adds its own (0.28% in a slice, 0.14% in the program table). The
-workload draws 405 mW at TT, 72 mW in each slice and 23 mW in the
-program table, with the macros at the specification's figures.
+that, the frozen top drops 0.69% on VDD and 0.72% on VSS from the bumps
+(runs 64, 65 and 68), and the top of the ECO design drops 0.69% on VDD
+and 0.72% on VSS (run 69).
+Each partition adds its own (0.28% in a slice, 0.14% in the program
+table). The workload draws 405 mW at TT in the frozen design and 405 mW
+in the ECO design, 72 mW in each slice and 23 mW in the program table,
+with the macros at the specification's figures.
 
 10. Hand-off views
 ==================
@@ -293,10 +352,46 @@ block's SDC that the model does not carry, so the chip's own constraints
 must apply it.
 
 The ECO design takes the fetch slice and the top from the ECO's own build
-folder and hands over the frozen program table. Until the ECO design is
-routed, ``make handoff-eco`` and ``make handoff`` stop at its first missing
-database, which make names. The partitions' pin orders and budgets are
-generated files, described in the port budgets document, section 11.
+folder and hands over the frozen program table. Its top is the frozen top's
+routed database with its timing ECO run again against the ECO slice's views
+(run record 21), so its pins, outline and macro placement are the frozen
+top's. The partitions' pin orders and budgets are generated files, described
+in the port budgets document, section 11.
 
-Only the frozen views have been built, and none has yet been used in a
-chip-level flow.
+``make handoff`` built both designs' views from the databases of run 68:
+33 views of each design, eleven a level. The top's GDS equals, byte for
+byte, the one that the flow wrote into the design's build folder. Each
+corner's Liberty view is written in a session with that corner alone, so
+the fast view carries the fast clock-to-output. None of the views has been used in
+a chip-level flow.
+
+11. What was not checked
+========================
+
+The items below were not checked, or were checked only in part.
+
+* DRC runs on sign-off's sample of windows (385 of 1,922 at the top), not on
+  the whole layout. The kit has no LVS deck, so sign-off's LVS traces the
+  metal to the cells' pins.
+* Sign-off's DRC does not judge 16 rules that, by its own note, stock
+  blocks of the kit break too. In run 68 the top's sampled windows hold 445,926
+  markers in them, most in the via-enclosure rules ``V*.AUX.2`` (200,899 in
+  ``V7.M8.AUX.2``) and the rest in metal, gate and local-interconnect
+  spacing rules (``M1.S.2``, ``LIG.S.4-5``, ``M4.S.5``, ``M5.S.5``,
+  ``GATE.S.1`` and others). They were not reviewed one by one.
+* Every path through a memory macro rests on the macro's typical-only
+  timing view, with twice the cell derate; those figures are estimates.
+* The fakeram macros have no layout, so the GDS holds them as empty cells.
+* The IR-drop figures start at the bumps; the drop of the chip's grid and
+  package up to the bumps is the chip's. No dynamic drop or
+  electromigration analysis was run (the kit gives no current limits).
+* The cases of the verification plan, section 6, are not covered by the
+  top-level bench: the ECC write-back racing the ``FREE`` write (DR-4), 16
+  AXI IDs open at a core reset (DR-7; at most 12 can be open), and the
+  others listed there.
+* How long the ring answers IN_RESET after ``ring_rst_n`` is released was
+  not measured.
+* Scan capture has no timing mode of its own; it is timed by the functional
+  mode, and no ATPG pattern set was generated.
+* The workaround of section 6.3 for the frozen design is checked by the
+  protocol models only.

@@ -239,7 +239,10 @@ register beside the tag write-enable logic. The frozen slice holds no spare
 cells: the ECO places its new cells in the free rows beside that logic. The
 ECO may change at most 2% of the
 slice's instances, about 280 at the synthesized count of section 14, and the
-comparison needs a few tens of cells (estimate).
+comparison needs a few tens of cells (estimate). The ECO leaves the slice's
+abstract as it was, so the top of the ECO design keeps the frozen top's
+routed database and runs its timing ECO again against the ECO slice's timing
+views (run record 21).
 
 8. Floorplan
 ============
@@ -717,7 +720,7 @@ Routing overflow and DRC             none                                       
                                                                                     DRC clean on the sampled windows
 LVS                                  clean                                          clean at every level, metal traced                            58, 64
                                                                                     to the cells' pins (no LVS deck)
-ECO size                             2% of the slice's     a few tens of cells      143 cells, 0.997% (run 51's slice)   60
+ECO size                             2% of the slice's     a few tens of cells      143 cells, 0.997% (run 58's slice)   67, 68
                                      instances
 Scan chain lengths                                                                  section 12, every chain shifts       64
 ===================================  ====================  =======================  ===================================  =================

@@ -390,6 +390,10 @@ Level                All modules      Control logic    Bars
 ``program_table``    27 of 30         17 of 20         26 of 30, 14 of 20
 ===================  ===============  ===============  ====================
 
+On the patched RTL of the ECO slice (``fetch_slice_eco``, run 68 of run
+record 21) the same default draw caught 28 of 30 and 18 of 20, and the four
+survivors are the frozen slice's 17, 28, C91 and C110 below.
+
 The survivors that remain are listed below with the reason why no run at the
 ports catches them. The number is the mutant's number in the check's report,
 and C marks the control draw.

@@ -57,3 +57,18 @@ whaleback_l1i,setup_slack_ns,0.003586
 whaleback_l1i,synth_cells,16019
 whaleback_l1i,timed_endpoints,33532
 whaleback_l1i,wire_length_um,947569
+whaleback_l1i_eco,bench_cycles,3389
+whaleback_l1i_eco,bench_slice_fetch_gbps,36.04
+whaleback_l1i_eco,cell_area_um2,4873.61
+whaleback_l1i_eco,core_area_um2,185348
+whaleback_l1i_eco,die_area_um2,187492
+whaleback_l1i_eco,excepted_endpoints,2276
+whaleback_l1i_eco,exceptions,12
+whaleback_l1i_eco,hold_slack_ns,0.007801
+whaleback_l1i_eco,max_delays_ns,39.62
+whaleback_l1i_eco,period_ns,0.888
+whaleback_l1i_eco,power_mw,404.857
+whaleback_l1i_eco,setup_slack_ns,0.003339
+whaleback_l1i_eco,synth_cells,16019
+whaleback_l1i_eco,timed_endpoints,33540
+whaleback_l1i_eco,wire_length_um,947576

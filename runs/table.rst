@@ -83,6 +83,17 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 62   whaleback_l1i  sign-off, IR         n/a     n/a      n/a      n/a       n/a  4,989       ``19_clean_rebuild.rst``
 63   whaleback_l1i  sign-off             +5.8    0        +6.1     97        0    4,875       ``19_clean_rebuild.rst``
 64   whaleback_l1i  sign-off             +3.6    0        +7.6     97        0    4,871       ``19_clean_rebuild.rst``
+65   fetch_slice    sign-off             +6.6    0        +10.3    27        0    3,075       ``21_eco_release.rst``
+65   program_table  sign-off             +30.9   0        +12.1    1         0    2,002       ``21_eco_release.rst``
+65   whaleback_l1i  sign-off             +3.6    0        +7.6     97        0    4,871       ``21_eco_release.rst``
+66   whaleback_l1i  ECO, global route    -31.3   -3,916   +11.4    n/a       n/a  n/a         ``21_eco_release.rst``
+67   fetch_slice    ECO, sign-off        +6.3    0        +11.0    n/a       0    3,076       ``21_eco_release.rst``
+68   fetch_slice    sign-off             +6.6    0        +10.3    27        0    3,075       ``21_eco_release.rst``
+68   program_table  sign-off             +30.9   0        +12.1    1         0    2,002       ``21_eco_release.rst``
+68   whaleback_l1i  sign-off             +3.6    0        +7.6     97        0    4,871       ``21_eco_release.rst``
+68   fetch_slice    ECO, sign-off        +6.3    0        +11.0    n/a       0    3,076       ``21_eco_release.rst``
+68   whaleback_l1i  ECO, sign-off        +3.3    0        +7.8     n/a       0    4,874       ``21_eco_release.rst``
+69   whaleback_l1i  ECO, sign-off        +3.3    0        +7.8     n/a       0    4,874       ``21_eco_release.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
@@ -100,7 +111,16 @@ runs 52 to 57 rebuilt only the top against run 51's partitions. Run 54's
 overflow counts edges short of tracks, where it stopped. Runs 55 to 57 ran
 sign-off's slack check (and run 57 its power and IR checks) alone. Runs 59,
 61 and 62 are IR checks of run 57's top with other grids or views; runs 63
-and 64 rebuilt the top against run 58's partitions.
+and 64 rebuilt the top against run 58's partitions. Run 65 rebuilt every
+level from a fresh clone and repeated runs 58 and 64 bit for bit, so its
+overflow is theirs. Runs 66 and 67 carry the stale-fill ECO: run 66 laid
+the top out again (stopped at global route), and run 67's top is the
+frozen routed top with its timing ECO run again. Run 68 rebuilt both designs
+from a fresh clone; its frozen levels record the same sign-off figures as
+runs 58, 64 and 65, whose overflow they carry here, and its ECO slice repeats
+run 67's. Run 68's
+ECO top sign-off failed because three checks could not run (its
+synthesized netlist was missing); run 69 ran it again after the fix.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own
 timing of the netlist without wires or repair; placement repairs it.

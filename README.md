@@ -11,18 +11,28 @@ times) and `program_table`, and 53 SRAM macros.
 
 ![The routed top level: four slices north and south, the program table at the west end of the middle band, the L1.5 macros around the center](doc/images/whaleback_l1i_route.png)
 
-The picture is the top's routed database of run 64 (`make pictures-routed`).
-Run 58 rebuilt every level from a fresh clone in an empty build folder by
-`make signoff` (commits `1440828` and `7768c0e`, `runs/19_clean_rebuild.rst`).
-The fetch slice and the program table give SIGNOFF PASS there. Two fixes
-followed, each proven on run 58's databases: the partitions' views write
-their supply pins in pieces, so that the top's IR-drop check draws each
-partition's current along its pins (run 63), and the top's clock balance
-reads each partition's register arrival at the slew of its clock pin (run
-64). Run 64 rebuilt the top at commit `8083064` from run 58's partitions and
-ran the rest of `make signoff` on it: the top gives SIGNOFF PASS (29 checks
-passed), and flat timing passes in both modes at SS, TT and FF. No single `make signoff` from a fresh clone has yet
-run at the final commit, so the design is **not yet signed off**.
+The picture is the top's routed database of run 64, which run 65 repeated
+bit for bit (`make pictures-routed`). Run 68 is `make signoff` from a fresh clone of
+commit `b647616` in an empty build folder, stopped once after the frozen
+top's sign-off and resumed in the same folder with more sign-off cores
+(`runs/21_eco_release.rst`). It rebuilt every level of the frozen design to GDS, laid the stale-fill fix of
+the interface specification, section 8.1, into the routed slice as an ECO
+(`eco/`), and signed off both designs: SIGNOFF PASS at `fetch_slice`,
+`program_table`, `whaleback_l1i` and the ECO slice, with flat timing of
+both designs, the metrics, the scan shift and reset simulations, the L1.5
+hit bound and the fault cases passing. The top with the ECO slices failed
+there, because three checks could not read its synthesized netlist, which
+no make rule asked for; commit `5de4426` fixes the rule, and run 69 ran
+that sign-off again in the same folder: SIGNOFF PASS. The frozen design's one known
+miss is the stale-fill erratum, which its RTL carries on purpose; the ECO
+design fixes it.
+
+Release 1.0 is to be the ECO design. Its release bars (`signoff run
+--release`) have not run yet. From commit `274a3ea` on, `make signoff`
+applies them to the ECO configurations against the committed
+`runs/signoff.csv`, which now holds the ECO top's rows of run 69. The
+release is recorded only once that `make signoff` has passed, from a
+fresh clone at the release commit.
 
 ## Targets and results
 
@@ -33,28 +43,30 @@ sign-off's own, on extracted parasitics at the slow corner (SS, 0.63 V,
 fast corner. Every path through a memory macro rests on its typical-only
 view, so those figures are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Frozen design (run 68) | ECO design (runs 68 and 69) |
 |---|---|---|---|
-| Setup WNS at SS, slice / table / top | 0 ps at 0.888 ns | +6.6 / +30.9 / +3.6 ps | 58, 58, 64 |
-| Hold WNS at FF, slice / table / top | 0 ps | +10.3 / +12.1 / +7.6 ps | 58, 58, 64 |
-| Flat timing across the levels against the mean of every register, both modes (`make flat-timing`) | 0 ps | setup +1.6 ps at SS, hold +5.6 ps at FF (run 58: setup -3.5 ps) | 64 |
-| Fetch rate per slice | 36.0 GB/s | 36.04 GB/s | bench `test=workload`, 58 |
-| L1 hit, request pin to response pin | 5 cycles | 5 cycles | bench `test=workload` |
-| L1.5 hit, slice miss port to first fill beat, no contention | 8 cycles | 7 cycles (`make l15-bound`, 37 misses timed) | 58 |
-| Cells after synthesis, slice / table / top's own | 20,000 / 18,000 / 14,000 (estimates) | 14,301 / 9,145 / 16,019 | 58 |
-| Utilization, slice / table | 54% (the plan judges it after the clock tree, 2 points either side) | 53.2% / 53.4% after the clock tree (56.7% / 55.3% routed) | 58 (`make metrics`) |
-| SLVT share, slice / table / top | 25% at most | 11.0% / 5.1% / 10.5% (10.3% of the whole design) | 58, 64 (`make metrics`) |
-| Static IR drop, slice / table | 0.5% | 0.28% / 0.14% | 58 |
-| Static IR drop, top, from the 50 um bump grid | 2.5% | VDD 0.69%, VSS 0.72% | 64 |
-| Power, workload at TT, slice / table / whole | | 72.3 / 23.5 / 405 mW | 58, 64 |
-| Router markers | 0 | 0 at every level | 58, 64 |
-| DRC, sampled windows | no marker | no marker at any level, on sign-off's sample of windows (385 of 1922 at the top) | 58, 64 |
-| LVS | clean | clean at every level; the kit has no LVS deck, so sign-off traces the metal to the cells' pins | 58, 64 |
-| Coverage, lines and branches | 90% | slice 99.6% / 99.5%, table 98.5% / 97.3%, top 98.9% / 98.0% | 58, 64 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | slice 28 / 18, table 27 / 17, top 27 / 18 (of 30 and 20) | 58, 64 |
-| Scan shift, 14 chains, and four-state reset | pass | pass at every level | 64 |
-| Stale-fill ECO, cells changed | 2% of the slice | 143 cells, 0.997% (on run 51's slice) | 60 |
-| Sign-off | SIGNOFF PASS at every level | slice PASS, table PASS, top SIGNOFF PASS | 58, 64 |
+| Setup WNS at SS, slice / table / top | 0 ps at 0.888 ns | +6.6 / +30.9 / +3.6 ps | +6.3 / +30.9 / +3.3 ps |
+| Hold WNS at FF, slice / table / top | 0 ps | +10.3 / +12.1 / +7.6 ps | +11.0 / +12.1 / +7.8 ps |
+| Flat timing across the levels against the mean of every register, both modes | 0 ps | setup +1.6 ps at SS, hold +5.6 ps at FF | setup +1.7 ps at SS, hold +5.8 ps at FF |
+| Fetch rate per slice | 36.0 GB/s | 36.04 GB/s (bench `test=workload`) | 36.04 GB/s |
+| L1 hit, request pin to response pin | 5 cycles | 5 cycles (bench `test=workload`) | 5 cycles |
+| L1.5 hit, slice miss port to first fill beat, no contention | 8 cycles | 7 cycles (`make l15-bound`, 37 hits timed) | not measured on the patched RTL |
+| Cells after synthesis, slice / table / top's own | 20,000 / 18,000 / 14,000 (estimates) | 14,301 / 9,145 / 16,019 | 14,349 / 9,145 / 16,019 |
+| Utilization, slice / table | 54% (the plan judges it after the clock tree, 2 points either side) | 53.2% / 53.4% after the clock tree (56.7% / 55.3% routed) | the ECO adds 76 cells and removes 67 in the routed slice |
+| SLVT share, slice / table / top | 25% at most | 11.0% / 5.1% / 10.5% (10.3% of the whole design, `make metrics`) | not counted |
+| Static IR drop, slice / table | 0.5% | 0.28% / 0.14% | 0.28% / 0.14% |
+| Static IR drop, top, from the 50 um bump grid | 2.5% | VDD 0.69%, VSS 0.72% | VDD 0.69%, VSS 0.72% |
+| Power, workload at TT, slice / table / whole | | 72.3 / 23.5 / 405 mW | 72.3 / 23.5 / 405 mW |
+| Router markers | 0 | 0 at every level | 0 at every level |
+| DRC, sampled windows | no marker | no marker at any level, on sign-off's sample of windows (385 of 1922 at the top) | no marker, on sign-off's sample |
+| LVS | clean | clean at every level; the kit has no LVS deck, so sign-off traces the metal to the cells' pins | clean, the same way |
+| Coverage, lines and branches | 90% | slice 99.6% / 99.5%, table 98.5% / 97.3%, top 98.9% / 98.0% | slice 99.6% / 99.5%, top 98.9% / 98.0% |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | slice 28 / 18, table 27 / 17, top 27 / 18 (of 30 and 20) | slice 28 / 18, top 27 / 17 |
+| Scan shift, 14 chains, and four-state reset | pass | pass at every level | pass (`make eco-scan-shift eco-reset-x`) |
+| Equivalence of the routed slice to its RTL | proven | proven by sign-off | proven by sign-off and by the equivalence checker against the patched RTL |
+| Stale-fill ECO, cells changed | 2% of the slice | | 76 added, 67 removed, 0 resized: 0.997% |
+| Sign-off | SIGNOFF PASS at every level | PASS at all three levels | slice PASS, top SIGNOFF PASS (run 69) |
+| Release bars (`make release`) | SIGNOFF PASS | not asked of the frozen design | not run yet |
 
 `FILL_LINES` is 3, the largest allowed value, because the three levels total
 about 82,000 cells at synthesis against the 112,000 that the statement of
@@ -72,19 +84,27 @@ commit `6461d9e`). The outlines below are frozen with it (the plan, section
 | `program_table` | 88.830 x 92.000 um | (1.080, 1.080) to (87.750, 90.720) um |
 | `whaleback_l1i` | 612.360 x 306.180 um (0.187 mm2) | (1.080, 1.080) to (611.280, 304.830) um |
 
-## Open items
+## What is signed off, and what is open
 
-`signoff/pending` holds no row. What is still open:
+`signoff/pending` holds no row.
 
-- The whole of `make signoff` has not run from a fresh clone at the final
-  commit: run 58 built every level and signed off the partitions at
-  `1440828`, and runs 63 and 64 rebuilt only the top, against run 58's
-  partitions, after the two fixes above (`runs/19_clean_rebuild.rst`).
-- The stale-fill erratum of the interface specification (section 8.1) is in
-  the frozen RTL on purpose. Its fix is laid into run 51's slice as an ECO
-  (`eco/`, `make eco-route-fetch_slice`, run 60) and passes the part of
-  sign-off that was run on it; the top with the ECO slices, the ECO's whole
-  sign-off and the hand-off of the ECO design are not done.
+- Signed off: the frozen design, at commit `b647616` (run 68) and before it
+  at `7f92daf` (run 65), each one `make signoff` from a fresh clone: SIGNOFF
+  PASS at every level and every project check passing.
+- The ECO design: SIGNOFF PASS at the slice and flat timing passing in run
+  68; SIGNOFF PASS at the top in run 69, after the fix of `5de4426`, in run 68's
+  folder. No single `make signoff` has yet passed all five configurations.
+- Open: release 1.0. The release bars (`signoff run --release`) have not
+  run on the ECO configurations. Since commit `274a3ea` `make signoff` runs
+  them; its run from a fresh clone at the release commit is still to come.
+- The frozen design's known miss: the stale-fill erratum (interface
+  specification, section 8.1; its bench case fails on the frozen RTL, as the
+  ECO configuration's fault shows). The ECO design fixes it.
+- Checked in part only: DRC runs on sign-off's sample of windows and does
+  not judge 16 rules that, by its note, stock blocks break too (445,926
+  markers at the top in run 68, not reviewed one by one); the kit has no
+  LVS deck; every path through a memory rests on its typical-only view.
+  The integration notes, section 11, list what the chip must still check.
 
 ## Repository
 
@@ -112,7 +132,7 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | Every level from the RTL to GDS, the whole sign-off of each level in turn, flat timing, metrics, scan shift and reset simulations, the L1.5 hit bound and the fault cases; it keeps going past a miss and fails at the end |
+| `make signoff` | Every level from the RTL to GDS, the whole sign-off of each level in turn, flat timing, metrics, scan shift and reset simulations, the L1.5 hit bound and the fault cases, then the same for the ECO design, whose two sign-offs apply the release bars; it keeps going past a miss and fails at the end. `SIGNOFF_THREADS` sets the cores of a whole sign-off, `SIGNOFF_TOP_THREADS` those of the top's (up to 18 GB on twelve cores) |
 | `make ci` | The checks of every landing, as CI runs them (`.ci/run`) |
 | `make synth-LEVEL`, `place-LEVEL`, `clock-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `gds-LEVEL` | One stage of one level (`fetch_slice`, `program_table`, `whaleback_l1i`); `route-LEVEL` ends with the timing ECO |
 | `make signoff-LEVEL` | The whole sign-off of one level, with `--record` |
@@ -124,7 +144,10 @@ a link to a cache folder.
 | `make check-floorplan` | Floorplan and scan targets of the partitions |
 | `make l15-bound` | The L1.5 hit bound, measured at the slices' miss and fill ports |
 | `make handoff`, `make budgets` | Hand-off views of every level; the generated partition budgets and pin orders in `doc/generated/` |
-| `make eco-source`, `eco-route-fetch_slice`, `eco-equiv-fetch_slice`, `eco-signoff` | The stale-fill ECO: patched copy, layout stage on the frozen slice, equivalence, sign-off |
+| `make eco-source`, `eco-route-fetch_slice`, `eco-route-whaleback_l1i`, `eco-equiv-fetch_slice` | The stale-fill ECO: patched copy, the ECO stage on the frozen slice, the top's timing ECO against the ECO slice, the equivalence check |
+| `make eco-signoff` | The ECO design's sign-off at the slice and the top with the release bars, against the committed `runs/signoff.csv`; flat timing, scan shift and reset (part of `make signoff`) |
+| `make eco-frozen-list` | Writes the ECO slice's `[frozen]` exceptions from the patch into its configuration |
+| `make release`, `make eco-record` | The ECO configurations' sign-offs with the release bars alone; the same with `--record`, to renew their rows of `runs/signoff.csv` after a change |
 | `make model`, `make model-cases` | The protocol models, outside CI |
 | `make pictures`, `make pictures-routed` | The layout pictures in `doc/images/` |
 
