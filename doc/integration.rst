@@ -53,7 +53,7 @@ The insertion delays below are the mean clock arrival at the registers,
 each register's arrival taken midway between early and late, from the edge
 at the block's pin, with the input driving cell of the constraints in front
 of it. They are read by flat timing of the ECO design, which release 1.0
-delivers (``make eco-flat-timing``, runs 67 and 68), with extracted
+delivers (``make eco-flat-timing``, runs 67, 68 and 70), with extracted
 parasitics. Memories and clock gates are not counted as registers.
 
 =============  ========  =========  =============  ==========  ===========
@@ -290,8 +290,8 @@ current at the centre of each of its supply pin shapes, so the partitions'
 LEF views give their M6 supply straps as abutting pieces of at most 16 um;
 a chip-level analysis that reads these views sees the same spread. With
 that, the frozen top drops 0.69% on VDD and 0.72% on VSS from the bumps
-(runs 64, 65 and 68), and the top of the ECO design drops 0.69% on VDD
-and 0.72% on VSS (run 69).
+(runs 64, 65, 68 and 70), and the top of the ECO design drops 0.69% on VDD
+and 0.72% on VSS (runs 69 and 70).
 Each partition adds its own (0.28% in a slice, 0.14% in the program
 table). The workload draws 405 mW at TT in the frozen design and 405 mW
 in the ECO design, 72 mW in each slice and 23 mW in the program table,
@@ -358,7 +358,8 @@ routed database with its timing ECO run again against the ECO slice's views
 top's. The partitions' pin orders and budgets are generated files, described
 in the port budgets document, section 11.
 
-``make handoff`` built both designs' views from the databases of run 68:
+``make handoff`` built both designs' views from the databases of runs 68
+and 70 (release 1.0):
 33 views of each design, eleven a level. The top's GDS equals, byte for
 byte, the one that the flow wrote into the design's build folder. Each
 corner's Liberty view is written in a session with that corner alone, so
@@ -374,7 +375,7 @@ The items below were not checked, or were checked only in part.
   the whole layout. The kit has no LVS deck, so sign-off's LVS traces the
   metal to the cells' pins.
 * Sign-off's DRC does not judge 16 rules that, by its own note, stock
-  blocks of the kit break too. In run 68 the top's sampled windows hold 445,926
+  blocks of the kit break too. In runs 68 and 70 the top's sampled windows hold 445,926
   markers in them, most in the via-enclosure rules ``V*.AUX.2`` (200,899 in
   ``V7.M8.AUX.2``) and the rest in metal, gate and local-interconnect
   spacing rules (``M1.S.2``, ``LIG.S.4-5``, ``M4.S.5``, ``M5.S.5``,

@@ -394,6 +394,12 @@ On the patched RTL of the ECO slice (``fetch_slice_eco``, run 68 of run
 record 21) the same default draw caught 28 of 30 and 18 of 20, and the four
 survivors are the frozen slice's 17, 28, C91 and C110 below.
 
+On the top with the ECO slices (``whaleback_l1i_eco``, runs 69 and 70) the
+draw caught 27 of 30 and 17 of 20. Its survivors are the frozen top's 0, 13,
+21, C100 and C111, and C107, a site that the frozen top's draw did not
+pick. The reason for C107 was found by reading the patched RTL; no run
+was made for it.
+
 The survivors that remain are listed below with the reason why no run at the
 ports catches them. The number is the mutant's number in the check's report,
 and C marks the control draw.
@@ -424,6 +430,16 @@ Level              Num.   Change                                          Reason
 \                  C111   Slice 3's ring node hands commands to its       The core side of the node then answers
                           unit during initialization                      IN_RESET itself, so only the time of the
                                                                           answer changes.
+\                  C107   Slice 0's stale-fill block armed by the walk    The walk itself still starts only after
+                          request alone, without waiting for an idle      every pending install, so only the block is
+                          sequencer with no installable line (ECO top     armed early, from the drained report. An
+                          only)                                           install of the handle in those cycles needs
+                                                                          a fetch still open after the core's
+                                                                          acknowledge, which then ends with the old
+                                                                          chunk or an error fill, as sections 5 and
+                                                                          8.1 of the interface specification allow.
+                                                                          In the frozen slice the change is
+                                                                          equivalent, since the block is new.
 ``fetch_slice``    17     Bit 7 of the miss queue's round-robin sum       With entry 7 and a lower entry both above
                           stuck at 1                                      the last grant, both are granted, and
                                                                           entry 7 replays with the other's error

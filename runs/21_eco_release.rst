@@ -158,7 +158,7 @@ Scan chain 0 / 1               2,058 / 2,059       2,059 / 2,059
 * Equivalence: sign-off's ``equiv`` and ``rtl`` checks pass on the ECO
   netlist against the patched RTL, and the equivalence checker reports
   EQUIVALENT (``make eco-equiv-fetch_slice``).
-* Bench: the ECO configuration's bench runs the twelve runs of the frozen
+* Bench: the ECO configuration's bench runs the eleven runs of the frozen
   bench and ``test=erratum``, 15 of 15 items passed on the patched RTL, and
   the gate-level runs of the ECO netlist (``gatesim``, 24 items) pass. The
   ``[[fault]]`` that takes the block out of the patch makes

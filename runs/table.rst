@@ -94,6 +94,11 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 68   fetch_slice    ECO, sign-off        +6.3    0        +11.0    n/a       0    3,076       ``21_eco_release.rst``
 68   whaleback_l1i  ECO, sign-off        +3.3    0        +7.8     n/a       0    4,874       ``21_eco_release.rst``
 69   whaleback_l1i  ECO, sign-off        +3.3    0        +7.8     n/a       0    4,874       ``21_eco_release.rst``
+70   fetch_slice    sign-off             +6.6    0        +10.3    27        0    3,075       ``22_release.rst``
+70   program_table  sign-off             +30.9   0        +12.1    1         0    2,002       ``22_release.rst``
+70   whaleback_l1i  sign-off             +3.6    0        +7.6     97        0    4,871       ``22_release.rst``
+70   fetch_slice    ECO, release         +6.3    0        +11.0    n/a       0    3,076       ``22_release.rst``
+70   whaleback_l1i  ECO, release         +3.3    0        +7.8     n/a       0    4,874       ``22_release.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
@@ -120,7 +125,10 @@ from a fresh clone; its frozen levels record the same sign-off figures as
 runs 58, 64 and 65, whose overflow they carry here, and its ECO slice repeats
 run 67's. Run 68's
 ECO top sign-off failed because three checks could not run (its
-synthesized netlist was missing); run 69 ran it again after the fix.
+synthesized netlist was missing); run 69 ran it again after the fix. Run 70
+is release 1.0: ``make signoff`` from a fresh clone, whose DEF and GDS equal
+run 68's at every level of both designs, with the ECO configurations under
+the release bars.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own
 timing of the netlist without wires or repair; placement repairs it.

@@ -11,28 +11,21 @@ times) and `program_table`, and 53 SRAM macros.
 
 ![The routed top level: four slices north and south, the program table at the west end of the middle band, the L1.5 macros around the center](doc/images/whaleback_l1i_route.png)
 
-The picture is the top's routed database of run 64, which run 65 repeated
-bit for bit (`make pictures-routed`). Run 68 is `make signoff` from a fresh clone of
-commit `b647616` in an empty build folder, stopped once after the frozen
-top's sign-off and resumed in the same folder with more sign-off cores
-(`runs/21_eco_release.rst`). It rebuilt every level of the frozen design to GDS, laid the stale-fill fix of
-the interface specification, section 8.1, into the routed slice as an ECO
-(`eco/`), and signed off both designs: SIGNOFF PASS at `fetch_slice`,
-`program_table`, `whaleback_l1i` and the ECO slice, with flat timing of
-both designs, the metrics, the scan shift and reset simulations, the L1.5
-hit bound and the fault cases passing. The top with the ECO slices failed
-there, because three checks could not read its synthesized netlist, which
-no make rule asked for; commit `5de4426` fixes the rule, and run 69 ran
-that sign-off again in the same folder: SIGNOFF PASS. The frozen design's one known
-miss is the stale-fill erratum, which its RTL carries on purpose; the ECO
-design fixes it.
+The picture is the top's routed database of run 70 (`make
+pictures-routed`), which renders byte for byte as run 64's.
 
-Release 1.0 is to be the ECO design. Its release bars (`signoff run
---release`) have not run yet. From commit `274a3ea` on, `make signoff`
-applies them to the ECO configurations against the committed
-`runs/signoff.csv`, which now holds the ECO top's rows of run 69. The
-release is recorded only once that `make signoff` has passed, from a
-fresh clone at the release commit.
+Release 1.0 is the ECO design of commit `dd85b6a` (`doc/release-1.0.rst`).
+Run 70 is `make signoff` from a fresh clone of that commit in an empty
+build folder (`runs/22_release.rst`). In one call it rebuilt every level of
+the frozen design to GDS, laid the stale-fill fix of the interface
+specification, section 8.1, into the routed slice as an ECO (`eco/`), and
+signed off both designs: SIGNOFF PASS at `fetch_slice`, `program_table` and
+`whaleback_l1i`, and at the ECO slice and the top with the ECO slices under
+the release bars (`signoff run --release`), with flat timing of both
+designs, the metrics, the scan shift and reset simulations, the L1.5 hit
+bound and the fault cases passing. The frozen design's one known miss is the
+stale-fill erratum, which its RTL carries on purpose; the ECO design fixes
+it.
 
 ## Targets and results
 
@@ -43,7 +36,7 @@ sign-off's own, on extracted parasitics at the slow corner (SS, 0.63 V,
 fast corner. Every path through a memory macro rests on its typical-only
 view, so those figures are estimates.
 
-| Target | Limit | Frozen design (run 68) | ECO design (runs 68 and 69) |
+| Target | Limit | Frozen design (run 70) | ECO design, release 1.0 (run 70) |
 |---|---|---|---|
 | Setup WNS at SS, slice / table / top | 0 ps at 0.888 ns | +6.6 / +30.9 / +3.6 ps | +6.3 / +30.9 / +3.3 ps |
 | Hold WNS at FF, slice / table / top | 0 ps | +10.3 / +12.1 / +7.6 ps | +11.0 / +12.1 / +7.8 ps |
@@ -65,8 +58,8 @@ view, so those figures are estimates.
 | Scan shift, 14 chains, and four-state reset | pass | pass at every level | pass (`make eco-scan-shift eco-reset-x`) |
 | Equivalence of the routed slice to its RTL | proven | proven by sign-off | proven by sign-off and by the equivalence checker against the patched RTL |
 | Stale-fill ECO, cells changed | 2% of the slice | | 76 added, 67 removed, 0 resized: 0.997% |
-| Sign-off | SIGNOFF PASS at every level | PASS at all three levels | slice PASS, top SIGNOFF PASS (run 69) |
-| Release bars (`make release`) | SIGNOFF PASS | not asked of the frozen design | not run yet |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at all three levels | SIGNOFF PASS at the slice and SIGNOFF PASS at the top |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | not asked of the frozen design | pass at the slice and the top |
 
 `FILL_LINES` is 3, the largest allowed value, because the three levels total
 about 82,000 cells at synthesis against the 112,000 that the statement of
@@ -88,23 +81,21 @@ commit `6461d9e`). The outlines below are frozen with it (the plan, section
 
 `signoff/pending` holds no row.
 
-- Signed off: the frozen design, at commit `b647616` (run 68) and before it
-  at `7f92daf` (run 65), each one `make signoff` from a fresh clone: SIGNOFF
-  PASS at every level and every project check passing.
-- The ECO design: SIGNOFF PASS at the slice and flat timing passing in run
-  68; SIGNOFF PASS at the top in run 69, after the fix of `5de4426`, in run 68's
-  folder. No single `make signoff` has yet passed all five configurations.
-- Open: release 1.0. The release bars (`signoff run --release`) have not
-  run on the ECO configurations. Since commit `274a3ea` `make signoff` runs
-  them; its run from a fresh clone at the release commit is still to come.
+- Signed off: release 1.0, the ECO design of commit `dd85b6a`, and the
+  frozen design of the same commit, by one `make signoff` from a fresh
+  clone (run 70): SIGNOFF PASS at every level of both designs, the ECO
+  configurations under the release bars, and every project check passing.
+  The frozen design gave the same figures in runs 65 and 68.
 - The frozen design's known miss: the stale-fill erratum (interface
-  specification, section 8.1; its bench case fails on the frozen RTL, as the
+  specification, section 8.1; its bench run fails on the frozen RTL, as the
   ECO configuration's fault shows). The ECO design fixes it.
 - Checked in part only: DRC runs on sign-off's sample of windows and does
   not judge 16 rules that, by its note, stock blocks break too (445,926
-  markers at the top in run 68, not reviewed one by one); the kit has no
+  markers at the top in runs 68 and 70, not reviewed one by one); the kit has no
   LVS deck; every path through a memory rests on its typical-only view.
   The integration notes, section 11, list what the chip must still check.
+- Open: the slice's mutants 17 and 28 survive the bench of both designs,
+  and the cases of the verification plan, section 6, are not run.
 
 ## Repository
 
