@@ -198,7 +198,7 @@ eco-frozen-list: $(ECO_SLICE)/final.odb flow/eco_frozen.py
 # After a change that moves the ECO design's figures, make eco-record renews
 # its rows (--record), and the file is committed before the next run.
 .PHONY: eco-signoff eco-signoff-verdicts eco-signoff-fetch_slice eco-signoff-whaleback_l1i release eco-record
-eco-signoff: eco-signoff-verdicts eco-equiv-fetch_slice eco-flat-timing eco-scan-shift eco-reset-x
+eco-signoff: eco-signoff-verdicts eco-equiv-fetch_slice eco-flat-timing eco-scan-shift eco-reset-x eco-l15-bound
 release: eco-signoff-verdicts
 
 ECO_SLICE_SIGNOFF_INPUTS := $(ECO_SLICE)/final.gds $(ECO_SLICE)/synth.v flow/eco_frozen.py \

@@ -43,7 +43,7 @@ view, so those figures are estimates.
 | Flat timing across the levels against the mean of every register, both modes | 0 ps | setup +1.6 ps at SS, hold +5.6 ps at FF | setup +1.7 ps at SS, hold +5.8 ps at FF |
 | Fetch rate per slice | 36.0 GB/s | 36.04 GB/s (bench `test=workload`) | 36.04 GB/s |
 | L1 hit, request pin to response pin | 5 cycles | 5 cycles (bench `test=workload`) | 5 cycles |
-| L1.5 hit, slice miss port to first fill beat, no contention | 8 cycles | 7 cycles (`make l15-bound`, 37 hits timed) | not measured on the patched RTL |
+| L1.5 hit, slice miss port to first fill beat, no contention | 8 cycles | 7 cycles (`make l15-bound`, 37 hits timed) | 7 cycles on the patched RTL (`make eco-l15-bound`, 37 hits timed, after the release) |
 | Cells after synthesis, slice / table / top's own | 20,000 / 18,000 / 14,000 (estimates) | 14,301 / 9,145 / 16,019 | 14,349 / 9,145 / 16,019 |
 | Utilization, slice / table | 54% (the plan judges it after the clock tree, 2 points either side) | 53.2% / 53.4% after the clock tree (56.7% / 55.3% routed) | the ECO adds 76 cells and removes 67 in the routed slice |
 | SLVT share, slice / table / top | 25% at most | 11.0% / 5.1% / 10.5% (10.3% of the whole design, `make metrics`) | not counted |
@@ -133,7 +133,7 @@ a link to a cache folder.
 | `make bench` | `signoff run --only lock,design,bench` at each level |
 | `make early-LEVEL` | `signoff run --early` on the placed database |
 | `make check-floorplan` | Floorplan and scan targets of the partitions |
-| `make l15-bound` | The L1.5 hit bound, measured at the slices' miss and fill ports |
+| `make l15-bound`, `make eco-l15-bound` | The L1.5 hit bound, measured at the slices' miss and fill ports, on the frozen and on the patched RTL |
 | `make handoff`, `make budgets` | Hand-off views of every level; the generated partition budgets and pin orders in `doc/generated/` |
 | `make eco-source`, `eco-route-fetch_slice`, `eco-route-whaleback_l1i`, `eco-equiv-fetch_slice` | The stale-fill ECO: patched copy, the ECO stage on the frozen slice, the top's timing ECO against the ECO slice, the equivalence check |
 | `make eco-signoff` | The ECO design's sign-off at the slice and the top with the release bars, against the committed `runs/signoff.csv`; flat timing, scan shift and reset (part of `make signoff`) |
