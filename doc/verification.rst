@@ -236,6 +236,13 @@ Run                             Content                                         
 ``+test=mixed +seed=1``, ``2``  Random fetches on all ports with stalls, FREE handles,        DR-5
                                 lengths and an error line, a retirement of one handle
                                 with auto acknowledges, and reuse of the handle.
+``+test=error_retry``           In every slice, two reads held by the fabric and a fetch      DR-13
+                                beyond the length fill the three fill-buffer lines, and a
+                                miss on the other bank waits for a line. The error fill
+                                frees a line in the cycle in which its waiter is ready,
+                                so both are offered for replay together. The waiter must
+                                get the error and the waiting miss its own chunk. Four
+                                rounds sweep the waiting miss over four cycles.
 ==============================  ============================================================  ==============
 
 The workload fails when a slice averages fewer than 1.998 responses a cycle
@@ -246,6 +253,32 @@ In the mixed run, the reads of the retired entry and of the retirement status
 are answered before the entry is written for reuse. A read answered BUSY is
 sent again behind the commands already queued, so without this wait it could
 read the rewritten entry.
+
+Each round of the ``error_retry`` run opens with a single miss on bank 0 in
+every slice. The miss queue offers replays round-robin from above the last
+replayed entry, and this miss makes that entry the lowest one, so the error
+waiter and the waiting miss both stand above it. Each round also gives
+exactly five fill-buffer allocations and one error response in every slice,
+which the run checks through the slice counters.
+
+The sign-off bench takes at most twelve runs. The frozen slice's
+configuration runs the eleven runs above that all three levels share, and
+``error_retry``. The ECO patch adds the ``erratum`` run to every level and
+drops ``error_retry`` from the slice's list, so each ECO list holds the
+eleven shared runs and ``erratum``. The ``erratum`` run therefore also
+carries the four ``error_retry`` rounds, and has three parts:
+
+* The rounds of ``error_retry``, straight after the opening. The first 301
+  records of ``erratum`` are those of ``error_retry`` without its end record,
+  so the slices meet the rounds in the same state as in their own run.
+* Warps of a handle keep missing while it retires, so fills of the handle
+  arrive between ``retire_valid`` and each slice's walk and must install.
+* The stale fill of DR-8 (section 6). Slice 0 holds a read of a handle open
+  while the handle retires and its walk passes the line's set, and the handle
+  is then reused with another program, whose first fetch must miss and
+  return the new program's chunk.
+
+The erratum's handles and lines are apart from those of the rounds.
 
 3.1 Arbitration, full fill buffers and replacement
 --------------------------------------------------
@@ -325,7 +358,9 @@ The results below are for the RTL of commit ``6461d9e``, built with Verilator
 at 0.888 ns. The eleven runs take about 4 s together after a build of about
 3 minutes (the sign-off command measured 3.96 s to 4.57 s at the three
 levels). They pass from all-zero and all-ones register state, from random
-register state (seeds 2 to 5) and in the four-state simulator.
+register state (seeds 2 to 5) and in the four-state simulator. The
+``error_retry`` run, added later on the same RTL, passes under the same
+conditions.
 
 ==========================  ===========  ======  ===============================================
 Run                         Core cycles  Result  Figures
@@ -343,7 +378,14 @@ Run                         Core cycles  Result  Figures
 ``+test=ring``              6,823        pass    174 BUSY answers
 ``+test=mixed +seed=1``     4,848        pass
 ``+test=mixed +seed=2``     4,890        pass
+``+test=error_retry``       2,482        pass    16 error responses and 80 fill-buffer lines,
+                                                 every waiting miss served with data
 ==========================  ===========  ======  ===============================================
+
+In the ECO configurations the ``erratum`` run, with the ``error_retry``
+rounds ahead of the erratum's cases, took 5,531 core cycles and passed on the
+patched RTL. That figure is from a scratch run of the ECO slice's bench
+(section 4.2), not from a sign-off.
 
 4.1 Coverage
 ------------
@@ -386,13 +428,47 @@ program table.
 Level                All modules      Control logic    Bars
 ===================  ===============  ===============  ====================
 ``whaleback_l1i``    27 of 30         18 of 20         26 of 30, 14 of 20
-``fetch_slice``      28 of 30         18 of 20         26 of 30, 14 of 20
+``fetch_slice``      29 of 30         18 of 20         26 of 30, 14 of 20
 ``program_table``    27 of 30         17 of 20         26 of 30, 14 of 20
 ===================  ===============  ===============  ====================
 
-On the patched RTL of the ECO slice (``fetch_slice_eco``, run 68 of run
-record 21) the same default draw caught 28 of 30 and 18 of 20, and the four
-survivors are the frozen slice's 17, 28, C91 and C110 below.
+The slice's row is from a scratch run with ``--only
+lock,design,bench,mutants``, in which the lock check had nothing to compare,
+and not from a whole sign-off. It includes the ``error_retry`` run, which
+catches mutant 17 (bit 7 of the miss queue's round-robin sum stuck at 1).
+Without that run the slice caught 28 of 30. On the patched RTL of the ECO
+slice (``fetch_slice_eco``, run 68 of run record 21) the same default draw
+caught 28 of 30 and 18 of 20, and mutant 17 survived, because the ECO's list
+then held no ``error_retry`` rounds.
+
+Since the ``erratum`` run carries those rounds, the scratch runs below were
+made in a working copy, each with ``-j 2`` and its own output folder. The
+mutation of mutant 17 was planted with ``tests/cases/replay_grant_stuck.patch``
+in a scratch copy of the patched RTL. None of these runs is a sign-off result.
+
+=========================  ============================  ==========================================
+Configuration              Checks                        Result
+=========================  ============================  ==========================================
+``fetch_slice_eco``        ``design,bench``              Pass. Design 14 of 14 items, bench 15 of 15
+                                                         items with the twelve runs.
+``fetch_slice_eco``        ``design,bench,mutants``      Pass. 29 of 30 and 18 of 20 caught, mutant
+                                                         17 by ``test=erratum``. The survivors are
+                                                         28, C91 and C110 below.
+``fetch_slice_eco``        ``faults``                    Pass. Without the stale-fill block,
+                                                         ``test=erratum`` fails at cycle 5,310 in
+                                                         its reuse phase, where the reused handle
+                                                         returns the old program's chunk.
+``fetch_slice_eco``,       ``bench``                     Fails as it must, 14 of 15 items.
+mutation planted                                         ``test=erratum`` fails at cycle 1,621 in
+                                                         the rounds, where port 7 gets an error in
+                                                         place of its chunk, the same failure as
+                                                         the frozen slice's ``error_retry`` run.
+``fetch_slice``            ``design,bench``              Pass. Design 14 of 14 items, bench 15 of 15
+                                                         items with the twelve runs.
+=========================  ============================  ==========================================
+
+The ECO top's configuration runs the same ``erratum`` vectors, but its bench
+was not run in the working copy.
 
 On the top with the ECO slices (``whaleback_l1i_eco``, runs 69 and 70) the
 draw caught 27 of 30 and 17 of 20. Its survivors are the frozen top's 0, 13,
@@ -440,15 +516,12 @@ Level              Num.   Change                                          Reason
                                                                           8.1 of the interface specification allow.
                                                                           In the frozen slice the change is
                                                                           equivalent, since the block is new.
-``fetch_slice``    17     Bit 7 of the miss queue's round-robin sum       With entry 7 and a lower entry both above
-                          stuck at 1                                      the last grant, both are granted, and
-                                                                          entry 7 replays with the other's error
-                                                                          flag. This shows only in the case of
-                                                                          section 5 that no run arranges.
-\                  28     The miss queue's credit bank held at one        With one credit left, only one bank takes
+``fetch_slice``    28     The miss queue's credit bank held at one        With one credit left, only one bank takes
                           value                                           new fetches. Only the wait of a fetch
-                                                                          under contention changes, which the
-                                                                          specification does not bound.
+                                                                          under contention changes. Section 4.2
+                                                                          of the interface specification counts a
+                                                                          nearly full miss queue as contention and
+                                                                          bounds no wait under it.
 \                  C91    The walk's end reported without the quiet       As mutant 21 of the top.
                           cycles (condition inverted)
 \                  C110   The fill buffer's miss request kept through     Only a miss waiting at the miss port in

@@ -1580,8 +1580,70 @@ def run_mixed():
     return s
 
 
+# ----------------------------------------------------------------------------
+# Run: error fill that frees the last fill-buffer line
+# ----------------------------------------------------------------------------
+def run_error_retry():
+    s = Scenario("error_retry", "an error fill frees the last fill-buffer line for a waiting miss")
+    s.opening()
+    handle, length = 0x1B4, 64
+    s.write_entries([(handle, shared_base(31), length, wb.VALID)])
+    for core in range(wb.CORES):
+        s.counter_mark(2 + core, 3, 2 * core)
+        s.counter_mark(2 + core, 4, 2 * core + 1)
+    s.ring_wait()
+
+    s.phase("error frees line")
+    # In every slice, two reads held by the fabric and one fetch beyond the
+    # length fill the three fill-buffer lines, and a fourth miss on the other
+    # bank waits for a free line. The error fill frees a line in the cycle in
+    # which its waiter becomes ready, so both fetches are offered for replay
+    # together. The waiter must get the error and the fourth miss its own
+    # chunk. The fourth miss is swept over four cycles.
+    rounds = 4
+    for number in range(rounds):
+        lines = {core: [16 * number + 4 * core + k for k in range(4)] for core in range(wb.CORES)}
+
+        # A single miss on bank 0 comes first, so that the miss queue's last
+        # replay is its lowest entry and both later fetches stand above it in
+        # the round-robin order.
+        s.axi_mode(latency=(4, 4))
+        s.axi_mark()
+        for core in range(wb.CORES):
+            s.stream(4 * core, [(handle, lines[core][0] << 2)])
+        s.wait_idle()
+
+        s.axi_mode(HOLD)
+        s.mark()
+        fetches = {}
+        for core in range(wb.CORES):
+            error_offset = (length + 4 * number + core) << 2
+            assert s.model.outcome(handle, error_offset).kind == wb.ERROR
+            fetches[core] = [(lines[core][1] << 2, 0), (lines[core][2] << 2, 1),
+                             (error_offset, 4), ((lines[core][3] << 2) | 1, 4 + number)]
+        for port_in_core in range(4):
+            for core in range(wb.CORES):
+                offset, delay = fetches[core][port_in_core]
+                s.fetch_at(4 * core + port_in_core, handle, offset, delay=delay)
+        s.wait_idle(300, ports=[4 * core + 2 for core in range(wb.CORES)])
+        s.axi_mode(latency=(4, 4))
+        s.wait_idle()
+        for core in range(wb.CORES):
+            for line in lines[core]:
+                s.axi_expect(s.physical(handle, line << 2), 1)
+        s.axi_expect_total(4 * wb.CORES)
+
+    for core in range(wb.CORES):
+        s.counter_delta(2 + core, 3, 2 * core, 5 * rounds)
+        s.counter_delta(2 + core, 4, 2 * core + 1, rounds)
+    s.ring_wait()
+    s.end()
+    return s
+
+
 RUNS = [run_workload, run_miss, run_install_race, run_errors, run_retire,
-        run_retire_busy, run_core_reset, run_ring_reset, run_ring, run_mixed]
+        run_retire_busy, run_core_reset, run_ring_reset, run_ring, run_mixed,
+        run_error_retry]
 
 
 def main():

@@ -95,6 +95,15 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# With the miss queue granting entry 7 together with a lower entry, the
+# error_retry case must fail.
+[[fault]]
+patch = "tests/cases/replay_grant_stuck.patch"
+fails = "bench:run/test=error_retry"
+
+# ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 [[allow]]
