@@ -328,7 +328,7 @@ help:
 	@echo "make bench | early-LEVEL | equiv-fetch_slice | check-floorplan | ci | model"
 	@echo "make signoff | signoff-LEVEL | flat-timing | metrics | scan-shift | reset-x | l15-bound"
 	@echo "make handoff | handoff-frozen | handoff-eco | budgets"
-	@echo "make eco-source | eco-route-fetch_slice | eco-equiv-fetch_slice | eco-route-whaleback_l1i | eco-signoff"
+	@echo "make eco-source | eco-route-fetch_slice | eco-equiv-fetch_slice | eco-route-whaleback_l1i | eco-signoff | eco-l15-bound"
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)/*)

@@ -70,7 +70,9 @@ and ``make model`` passed its two models of the ECO design.
   metal to the cells' pins.
 * Every path through a memory macro rests on its typical-only view, so
   those figures are estimates.
-* Mutants 17 and 28 of the slice survive the bench of both designs. Mutant
-  17 can be caught by a bench run that this release does not hold.
+* Mutants 17 and 28 of the slice survive the bench of both designs, and
+  C107 the ECO top's. Mutant 17 is caught by the bench run ``error_retry``,
+  which was added after the release (run record 23). The verification plan,
+  section 4.2, gives the reasons for the others.
 * The cases of the verification plan, section 6, are not run by the bench.
 * The integration notes, section 11, list what the chip must still check.

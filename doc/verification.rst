@@ -384,8 +384,7 @@ Run                         Core cycles  Result  Figures
 
 In the ECO configurations the ``erratum`` run, with the ``error_retry``
 rounds ahead of the erratum's cases, took 5,531 core cycles and passed on the
-patched RTL. That figure is from a scratch run of the ECO slice's bench
-(section 4.2), not from a sign-off.
+patched RTL (the ECO slice's sign-off, run 71).
 
 4.1 Coverage
 ------------
@@ -432,47 +431,25 @@ Level                All modules      Control logic    Bars
 ``program_table``    27 of 30         17 of 20         26 of 30, 14 of 20
 ===================  ===============  ===============  ====================
 
-The slice's row is from a scratch run with ``--only
-lock,design,bench,mutants``, in which the lock check had nothing to compare,
-and not from a whole sign-off. It includes the ``error_retry`` run, which
-catches mutant 17 (bit 7 of the miss queue's round-robin sum stuck at 1).
-Without that run the slice caught 28 of 30. On the patched RTL of the ECO
-slice (``fetch_slice_eco``, run 68 of run record 21) the same default draw
-caught 28 of 30 and 18 of 20, and mutant 17 survived, because the ECO's list
-then held no ``error_retry`` rounds.
+The slice's row is from its whole sign-off in run 71 (run record 23),
+which includes the ``error_retry`` run; that run catches mutant 17 (bit 7
+of the miss queue's round-robin sum stuck at 1), and the slice's fault case
+``tests/cases/replay_grant_stuck.patch``, which plants the same change,
+makes it fail. Without that run the slice caught 28 of 30 (run 70).
 
-Since the ``erratum`` run carries those rounds, the scratch runs below were
-made in a working copy, each with ``-j 2`` and its own output folder. The
-mutation of mutant 17 was planted with ``tests/cases/replay_grant_stuck.patch``
-in a scratch copy of the patched RTL. None of these runs is a sign-off result.
+The ECO benches have no room for another run, so their ``erratum`` run
+carries the ``error_retry`` rounds (section 3). With it, the whole
+sign-offs of run 71 caught 29 of 30 and 18 of 20 in the ECO slice and
+27 of 30 and 17 of 20 at the top with the ECO slices. The ECO
+slice's survivors are the frozen slice's 28, C91 and C110 below. With the
+mutation planted in a scratch copy of the patched RTL, a bench-only run of
+the ECO slice's configuration failed as it must, in ``test=erratum`` at
+cycle 1,621, where port 7 gets an error in place of its chunk; that run is
+not a sign-off result.
 
-=========================  ============================  ==========================================
-Configuration              Checks                        Result
-=========================  ============================  ==========================================
-``fetch_slice_eco``        ``design,bench``              Pass. Design 14 of 14 items, bench 15 of 15
-                                                         items with the twelve runs.
-``fetch_slice_eco``        ``design,bench,mutants``      Pass. 29 of 30 and 18 of 20 caught, mutant
-                                                         17 by ``test=erratum``. The survivors are
-                                                         28, C91 and C110 below.
-``fetch_slice_eco``        ``faults``                    Pass. Without the stale-fill block,
-                                                         ``test=erratum`` fails at cycle 5,310 in
-                                                         its reuse phase, where the reused handle
-                                                         returns the old program's chunk.
-``fetch_slice_eco``,       ``bench``                     Fails as it must, 14 of 15 items.
-mutation planted                                         ``test=erratum`` fails at cycle 1,621 in
-                                                         the rounds, where port 7 gets an error in
-                                                         place of its chunk, the same failure as
-                                                         the frozen slice's ``error_retry`` run.
-``fetch_slice``            ``design,bench``              Pass. Design 14 of 14 items, bench 15 of 15
-                                                         items with the twelve runs.
-=========================  ============================  ==========================================
-
-The ECO top's configuration runs the same ``erratum`` vectors, but its bench
-was not run in the working copy.
-
-On the top with the ECO slices (``whaleback_l1i_eco``, runs 69 and 70) the
-draw caught 27 of 30 and 17 of 20. Its survivors are the frozen top's 0, 13,
-21, C100 and C111, and C107, a site that the frozen top's draw did not
+On the top with the ECO slices (``whaleback_l1i_eco``) the draw caught 27
+of 30 and 17 of 20 in runs 69 and 70. Its survivors are the frozen top's 0,
+13, 21, C100 and C111, and C107, a site that the frozen top's draw did not
 pick. The reason for C107 was found by reading the patched RTL; no run
 was made for it.
 

@@ -99,6 +99,9 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 70   whaleback_l1i  sign-off             +3.6    0        +7.6     97        0    4,871       ``22_release.rst``
 70   fetch_slice    ECO, release         +6.3    0        +11.0    n/a       0    3,076       ``22_release.rst``
 70   whaleback_l1i  ECO, release         +3.3    0        +7.8     n/a       0    4,874       ``22_release.rst``
+71   fetch_slice    sign-off             +6.6    0        +10.3    27        0    3,075       ``23_error_retry.rst``
+71   fetch_slice    ECO, release         +6.3    0        +11.0    n/a       0    3,076       ``23_error_retry.rst``
+71   whaleback_l1i  ECO, release         +3.3    0        +7.8     n/a       0    4,874       ``23_error_retry.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
@@ -128,7 +131,8 @@ ECO top sign-off failed because three checks could not run (its
 synthesized netlist was missing); run 69 ran it again after the fix. Run 70
 is release 1.0: ``make signoff`` from a fresh clone, whose DEF and GDS equal
 run 68's at every level of both designs, with the ECO configurations under
-the release bars.
+the release bars. Run 71 signed off again, on run 70's databases, the
+three configurations whose bench gained the ``error_retry`` rounds.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own
 timing of the netlist without wires or repair; placement repairs it.

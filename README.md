@@ -54,7 +54,7 @@ view, so those figures are estimates.
 | DRC, sampled windows | no marker | no marker at any level, on sign-off's sample of windows (385 of 1922 at the top) | no marker, on sign-off's sample |
 | LVS | clean | clean at every level; the kit has no LVS deck, so sign-off traces the metal to the cells' pins | clean, the same way |
 | Coverage, lines and branches | 90% | slice 99.6% / 99.5%, table 98.5% / 97.3%, top 98.9% / 98.0% | slice 99.6% / 99.5%, top 98.9% / 98.0% |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | slice 28 / 18, table 27 / 17, top 27 / 18 (of 30 and 20) | slice 28 / 18, top 27 / 17 |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | slice 28 / 18, table 27 / 17, top 27 / 18 (of 30 and 20); slice 29 / 18 with the `error_retry` run (run 71) | slice 28 / 18, top 27 / 17; slice 29 / 18, top 27 / 17 with the `error_retry` rounds (run 71) |
 | Scan shift, 14 chains, and four-state reset | pass | pass at every level | pass (`make eco-scan-shift eco-reset-x`) |
 | Equivalence of the routed slice to its RTL | proven | proven by sign-off | proven by sign-off and by the equivalence checker against the patched RTL |
 | Stale-fill ECO, cells changed | 2% of the slice | | 76 added, 67 removed, 0 resized: 0.997% |
@@ -94,8 +94,13 @@ commit `6461d9e`). The outlines below are frozen with it (the plan, section
   markers at the top in runs 68 and 70, not reviewed one by one); the kit has no
   LVS deck; every path through a memory rests on its typical-only view.
   The integration notes, section 11, list what the chip must still check.
-- Open: the slice's mutants 17 and 28 survive the bench of both designs,
-  and the cases of the verification plan, section 6, are not run.
+- After the release: the bench run `error_retry` (commit `62db266`)
+  catches the slice's mutant 17, which survived release 1.0's bench. Run
+  71 signed off again, in run 70's folder, the three configurations whose
+  bench it changed: SIGNOFF PASS at the frozen slice, and at the ECO slice and the ECO top under the release bars (`runs/23_error_retry.rst`).
+- Open: the slice's mutant 28 and the ECO top's C107 survive with the
+  reasons given in the verification plan, section 4.2, and the cases of
+  the verification plan, section 6, are not run.
 
 ## Repository
 
