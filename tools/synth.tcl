@@ -23,7 +23,10 @@ set rtl_options [list -top $top]
 foreach module $blackbox {
   lappend rtl_options -blackbox $module
 }
-read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
+# Values that the RTL leaves open (a read past the end of the fill-buffer
+# lines) are fixed as the text is read, so that a resynthesis of patched RTL
+# takes the same values and an ECO patch holds only what the patch changes.
+read_rtl {*}$rtl_options -undefined fixed {*}$::env(SYNTH_FILES)
 
 # Registers keep their names and are never merged or inverted, so that
 # sign-off's RTL check and the equivalence checker pair them one to one.
