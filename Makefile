@@ -83,7 +83,11 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/%/floorplan.tcl flow/%/setup.t
 $(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb flow/place.tcl $(FLOW_LIB)
 	$(call layout,$*,flow/place.tcl,place)
 
-$(BUILD)/%/clock.odb: $(BUILD)/%/place.odb flow/%/clock.tcl $(FLOW_LIB)
+# Spare cells join after placement, so that the tree clocks their registers.
+$(BUILD)/%/spares.odb: $(BUILD)/%/place.odb flow/spares.tcl flow/%/setup.tcl $(FLOW_LIB)
+	$(call layout,$*,flow/spares.tcl,spares)
+
+$(BUILD)/%/clock.odb: $(BUILD)/%/spares.odb flow/%/clock.tcl $(FLOW_LIB)
 	$(call layout,$*,flow/$*/clock.tcl,clock)
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/clock.odb flow/%/eco.tcl $(FLOW_LIB)
@@ -117,10 +121,11 @@ $(BUILD)/program_table/program_table.lef: $(BUILD)/program_table/clock.odb flow/
 	$(call layout,program_table,flow/abstract.tcl,abstract_typical,CORNER=typical)
 	$(call layout,program_table,flow/abstract.tcl,abstract_slow,CORNER=slow)
 
-.PHONY: $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) clock-$(l) eco-$(l) groute-$(l) route-$(l))
+.PHONY: $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) spares-$(l) clock-$(l) eco-$(l) groute-$(l) route-$(l))
 $(foreach l,$(LEVELS),$(eval synth-$(l): $(BUILD)/$(l)/synth.v))
 $(foreach l,$(LEVELS),$(eval floorplan-$(l): $(BUILD)/$(l)/floorplan.odb))
 $(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/place.odb))
+$(foreach l,$(LEVELS),$(eval spares-$(l): $(BUILD)/$(l)/spares.odb))
 $(foreach l,$(LEVELS),$(eval clock-$(l): $(BUILD)/$(l)/clock.odb))
 $(foreach l,$(LEVELS),$(eval eco-$(l): $(BUILD)/$(l)/eco.odb))
 $(foreach l,$(LEVELS),$(eval groute-$(l): $(BUILD)/$(l)/groute.odb))
@@ -128,7 +133,7 @@ $(foreach l,$(LEVELS),$(eval route-$(l): $(BUILD)/$(l)/final.odb))
 
 # Every stage's database is kept, so that a run restarts from the stage that
 # changed.
-.SECONDARY: $(foreach l,$(LEVELS),$(foreach s,floorplan place clock groute routed final,$(BUILD)/$(l)/$(s).odb) \
+.SECONDARY: $(foreach l,$(LEVELS),$(foreach s,floorplan place spares clock groute routed final,$(BUILD)/$(l)/$(s).odb) \
                                    $(foreach f,def v spef,$(BUILD)/$(l)/final.$(f)))
 
 # The routed views replace the clock-stage ones under the same names, which
@@ -256,16 +261,18 @@ signoff-verdicts: $(foreach l,$(LEVELS),signoff-$(l))
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan check-floorplan-fault $(foreach p,$(PARTITIONS),check-floorplan-$(p))
+.PHONY: check-floorplan check-floorplan-fault $(foreach l,$(LEVELS),check-floorplan-$(l))
 check-floorplan: $(foreach p,$(PARTITIONS),check-floorplan-$(p))
 
 # Utilization is judged after the clock tree and its repair, which add about
-# three points to a placed partition.
-$(foreach p,$(PARTITIONS),check-floorplan-$(p)): check-floorplan-%: $(BUILD)/%/clock.def
+# three points to a placed partition. The top is checked on its own target,
+# outside CI, since it needs the routed partitions.
+$(foreach l,$(LEVELS),check-floorplan-$(l)): check-floorplan-%: $(BUILD)/%/clock.def
 	python3 flow/check_floorplan.py $* $(BUILD)/$*/clock.def
 
-# The case is a cut-down placed slice with five planted faults. The check must
-# fail on it and name each of them.
+# The first case is a cut-down placed slice with five planted faults, the
+# second the slice's spare groups with five more. The check must fail on each
+# case and name every fault.
 check-floorplan-fault:
 	@mkdir -p $(BUILD)
 	@python3 flow/check_floorplan.py fetch_slice tests/cases/floorplan_bad.def > $(BUILD)/check_floorplan_fault.log; \
@@ -277,6 +284,15 @@ check-floorplan-fault:
 	  grep -q 'not swapped for scan flops' $(BUILD)/check_floorplan_fault.log && \
 	  grep -q 'of the cells are SLVT' $(BUILD)/check_floorplan_fault.log && \
 	  echo "check-floorplan-fault: the check refused the case as it should"
+	@python3 flow/check_floorplan.py fetch_slice tests/cases/spares_bad.def > $(BUILD)/check_spares_fault.log; \
+	  status=$$?; cat $(BUILD)/check_spares_fault.log; \
+	  test $$status -eq 1 && \
+	  grep -q 'spare group retire lacks 1 OR3x1_ASAP7_75t_[A-Z]*$$' $(BUILD)/check_spares_fault.log && \
+	  grep -q 'spare_miss_queue_05_NAND2x1 B on spare_tag_west_low' $(BUILD)/check_spares_fault.log && \
+	  grep -q 'from its mean place, spare_fill_buffer_14_XOR2x2 at' $(BUILD)/check_spares_fault.log && \
+	  grep -q 'spare group tag_east has 1 SLVT cell' $(BUILD)/check_spares_fault.log && \
+	  grep -q 'spare_retire_00_INVx1 Y driving 1 pin' $(BUILD)/check_spares_fault.log && \
+	  echo "check-floorplan-fault: the check refused the spare case as it should"
 
 # The stage gates must refuse a placed slice with a bad constraint file, a
 # turned macro and a cell off its supply.

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py : placed design against floorplan and scan targets
+# check_floorplan.py : placed design against floorplan, scan and spare targets
 # ============================================================================
 """Usage: check_floorplan.py LEVEL PLACED.def
 
 Exit 0 when every rule holds, 1 otherwise. The rules come from the plan's
-floorplan section and from the level's own settings in flow/LEVEL/setup.tcl.
+floorplan section and from the level's own settings in flow/LEVEL/setup.tcl,
+and the mix of a spare group from flow/lib/spares.tcl.
 """
 
 import os
@@ -31,27 +32,42 @@ PIN_SIDES = {
     "program_table": [(r"^axi_", "west"), (r".", "east")],
 }
 PARTITIONS = ("fetch_slice", "program_table")
+LEVELS = PARTITIONS + ("whaleback_l1i",)
+SPARE_REACH_UM = 10.0
+SPARE_QUERIES = {"registers", "macro_inputs", "ports", "spread"}
+FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-def lef_sizes():
+def lef_views():
     sizes = {}
+    pins = {}
     lef_dir = os.path.join(KIT, "lef")
     for name in os.listdir(lef_dir):
         if not name.endswith(".lef"):
             continue
-        macro = None
+        macro = pin = None
         with open(os.path.join(lef_dir, name)) as handle:
             for line in handle:
                 found = re.match(r"\s*MACRO\s+(\S+)", line)
                 if found:
-                    macro = found.group(1)
+                    macro, pin = found.group(1), None
+                    pins[macro] = {}
                 found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
                 if found and macro:
                     sizes[macro] = (float(found.group(1)), float(found.group(2)))
-    return sizes
+                found = re.match(r"\s*PIN\s+(\S+)", line)
+                if found and macro:
+                    pin = found.group(1)
+                    pins[macro][pin] = {"direction": "INPUT", "use": "SIGNAL"}
+                found = re.match(r"\s*(DIRECTION|USE)\s+(\S+)\s*;", line)
+                if found and macro and pin:
+                    pins[macro][pin][found.group(1).lower()] = found.group(2)
+                if re.match(r"\s*(OBS|END %s)\b" % re.escape(macro or "-"), line):
+                    pin = None
+    return sizes, pins
 
 
 def read_def(path):
@@ -95,6 +111,8 @@ def read_def(path):
                 current = found.group(1)
                 design["nets"][current] = []
             for inst, pin in re.findall(r"\( (\S+) (\S+) \)", line):
+                if inst == "*" or re.match(r"-?\d+$", inst):
+                    continue
                 design["nets"].setdefault(current, []).append((inst.replace("\\", ""), pin))
     for found in re.finditer(r"- PLACEMENT (?:\+ SOFT )?RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text):
         design["blockages"].append(tuple(int(v) for v in found.groups()))
@@ -121,12 +139,248 @@ def setting(level, name):
     return found.group(1) if found else None
 
 
+def tcl_words(body):
+    words, word, depth, escaped, braced = [], "", 0, False, False
+    for char in body:
+        if escaped:
+            word += char
+            escaped = False
+        elif char == "\\":
+            word += char
+            escaped = True
+        elif char == "{":
+            if depth == 0 and not word:
+                braced = True
+            else:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth < 0:
+                raise ValueError("a closing brace has no opening one")
+            if depth == 0 and braced:
+                words.append(word)
+                word, braced = "", False
+            else:
+                word += char
+        elif char.isspace() and depth == 0:
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += char
+    if depth or escaped:
+        raise ValueError("the braces do not close")
+    if word:
+        words.append(word)
+    return words
+
+
+def braced_setting(path, name):
+    with open(path) as handle:
+        text = handle.read()
+    found = re.search(r"^set ::%s\s+\{" % name, text, re.M)
+    if not found:
+        return None
+    depth = 0
+    escaped = False
+    for index in range(found.end() - 1, len(text)):
+        if escaped or text[index] == "\\":
+            escaped = not escaped
+            continue
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return text[found.end():index]
+    raise ValueError("the braces of ::%s in %s do not close" % (name, path))
+
+
+# Groups of the level and the mix of one group, as the spare stage reads them
+def spare_settings(level):
+    setup = os.path.join("flow", level, "setup.tcl")
+    library = os.path.join("flow", "lib", "spares.tcl")
+    body = braced_setting(setup, "spare_groups")
+    if body is None:
+        raise ValueError("%s holds no ::spare_groups list" % setup)
+    try:
+        words = tcl_words(body)
+    except ValueError as error:
+        raise ValueError("::spare_groups of %s cannot be read: %s" % (setup, error))
+    if not words or len(words) % 2:
+        raise ValueError("::spare_groups of %s is not a list of groups and queries" % setup)
+    groups = []
+    for name, query in zip(words[::2], words[1::2]):
+        kind = (tcl_words(query) or [""])[0]
+        if not re.match(r"^\w+$", name) or kind not in SPARE_QUERIES:
+            raise ValueError("::spare_groups of %s has a group %s with an unknown query %r" % (setup, name, kind))
+        groups.append((name, kind))
+
+    body = braced_setting(library, "spare_mix")
+    words = tcl_words(body) if body is not None else []
+    if not words or len(words) % 2 or not all(re.match(r"^\d+$", count) for count in words[1::2]):
+        raise ValueError("%s holds no ::spare_mix list of masters and counts" % library)
+    mix = {}
+    for master, count in zip(words[::2], words[1::2]):
+        mix[master] = mix.get(master, 0) + int(count)
+
+    with open(library) as handle:
+        found = re.search(r"^set ::spare_tie\s+(\S+)", handle.read(), re.M)
+    if not found:
+        raise ValueError("%s holds no ::spare_tie master" % library)
+    return groups, mix, found.group(1)
+
+
+def counted(number, noun):
+    return "%d %s%s" % (number, noun, "" if number == 1 else "s")
+
+
+def listed(items, shown=3):
+    if len(items) <= shown:
+        return ", ".join(items)
+    return "%s and %s" % (", ".join(items[:shown]), counted(len(items) - shown, "other master"))
+
+
+def spare_rules(level, design, sizes, pins):
+    faults = []
+    try:
+        groups, mix, tie_master = spare_settings(level)
+    except ValueError as error:
+        return ["spare cells not judged: %s" % error], {}
+    dbu = design["dbu"]
+    masters = {c[0]: c[1] for c in design["components"]}
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+
+    def direction(inst, pin):
+        view = pins.get(masters.get(inst), {}).get(pin)
+        if view is None:
+            return "UNKNOWN"
+        return view["direction"] if view["use"] not in ("POWER", "GROUND") else "SUPPLY"
+
+    # Membership by name
+    members = {}
+    strays = []
+    for component in design["components"]:
+        name = component[0]
+        if not name.startswith("spare_"):
+            continue
+        found = re.match(r"^spare_(\w+?)_(?:\d+_[A-Za-z0-9]+|tie)$", name)
+        if found:
+            members.setdefault(found.group(1), []).append(component)
+        else:
+            strays.append(component)
+    named = [name for name, kind in groups if kind != "spread"]
+    spreads = [name for name, kind in groups if kind == "spread"]
+    known = set(named)
+    for prefix in spreads:
+        found = sorted(g for g in members if re.match(r"^%s\d+$" % prefix, g))
+        known.update(found)
+        if not found:
+            faults.append("no spread spare group (%s1, %s2, ...) is placed" % (prefix, prefix))
+    for name in named:
+        if name not in members:
+            faults.append("spare group %s is not placed" % name)
+    strays += [c for group, cells in members.items() if group not in known for c in cells]
+    if strays:
+        faults.append("no spare group of the level holds %s named spare_, such as %s (%s)"
+                      % (counted(len(strays), "cell"), strays[0][0], strays[0][1]))
+    placed = sorted(group for group in members if group in known)
+
+    wanted = dict(mix)
+    wanted[tie_master] = wanted.get(tie_master, 0) + 1
+    for group in placed:
+        cells = members[group]
+
+        # Mix
+        held = {}
+        for cell in cells:
+            held[cell[1]] = held.get(cell[1], 0) + 1
+        lacking = ["%d %s" % (wanted[m] - held.get(m, 0), m) for m in sorted(wanted) if held.get(m, 0) < wanted[m]]
+        extra = ["%d %s" % (held[m] - wanted.get(m, 0), m) for m in sorted(held) if held[m] > wanted.get(m, 0)]
+        if lacking:
+            faults.append("spare group %s lacks %s" % (group, listed(lacking)))
+        if extra:
+            faults.append("spare group %s holds too many: %s" % (group, listed(extra)))
+        slvt = [cell[0] for cell in cells if cell[1].endswith("_SL")]
+        if slvt:
+            faults.append("spare group %s has %s, such as %s" % (group, counted(len(slvt), "SLVT cell"), slvt[0]))
+
+        # Region
+        centres = {}
+        for cell in cells:
+            if cell[1] in sizes:
+                box = footprint(cell, sizes, dbu)
+                centres[cell[0]] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            else:
+                centres[cell[0]] = (cell[2], cell[3])
+        mean_x = sum(x for x, _ in centres.values()) / len(centres)
+        mean_y = sum(y for _, y in centres.values()) / len(centres)
+        distances = sorted(((abs(x - mean_x) + abs(y - mean_y)) / dbu, name) for name, (x, y) in centres.items())
+        outside = [item for item in distances if item[0] > SPARE_REACH_UM + 1e-6]
+        if outside:
+            faults.append("spare group %s has %s over %.0f um from its mean place, %s at %.1f um"
+                          % (group, counted(len(outside), "cell"), SPARE_REACH_UM, outside[-1][1], outside[-1][0]))
+
+        # Tie net
+        tie = "spare_%s_tie" % group
+        low = net_of.get((tie, "L")) if masters.get(tie) == tie_master else None
+        if low is None:
+            faults.append("spare group %s has no tie net, since %s is no %s driving one from L"
+                          % (group, tie, tie_master))
+        else:
+            drivers = ["%s/%s" % (inst, pin) for inst, pin in design["nets"][low]
+                       if (inst, pin) != (tie, "L") and direction(inst, pin) not in ("INPUT", "SUPPLY")]
+            if drivers:
+                faults.append("tie net %s of spare group %s is also driven by %s" % (low, group, ", ".join(drivers)))
+
+        # Inputs, loads and the register's clock and scan enable
+        off = []
+        loaded = []
+        for name, master, _, _, _ in cells:
+            if name == tie:
+                continue
+            register = bool(FLOP.match(master))
+            for pin, view in sorted(pins.get(master, {}).items()):
+                net = net_of.get((name, pin))
+                if view["direction"] == "INPUT" and view["use"] not in ("POWER", "GROUND", "CLOCK") \
+                        and (not register or pin == "D"):
+                    if low is not None and net != low:
+                        off.append("%s %s on %s" % (name, pin, net or "no net"))
+                if view["direction"] == "OUTPUT" and not register and net is not None:
+                    loads = [c for c in design["nets"][net] if c != (name, pin)]
+                    if loads:
+                        loaded.append("%s %s driving %s on %s" % (name, pin, counted(len(loads), "pin"), net))
+            if not register:
+                continue
+            for pin in ("CLK", "SE"):
+                net = net_of.get((name, pin))
+                if net is None:
+                    faults.append("spare register %s has no net on %s" % (name, pin))
+                elif net == low:
+                    faults.append("spare register %s has %s on the tie net %s" % (name, pin, low))
+            clock = net_of.get((name, "CLK"))
+            if clock is not None and not any(inst != name and pin == "CLK" and FLOP.match(masters.get(inst, ""))
+                                             for inst, pin in design["nets"][clock]):
+                faults.append("spare register %s is clocked by %s, which clocks no other flop" % (name, clock))
+        if off:
+            faults.append("spare group %s has %s off its tie net %s, such as %s"
+                          % (group, counted(len(off), "input"), low, off[0]))
+        if loaded:
+            faults.append("spare group %s has %s with loads, such as %s"
+                          % (group, counted(len(loaded), "gate output"), loaded[0]))
+
+    figures = {"spare_cells": sum(len(members[group]) for group in placed) + len(strays),
+               "spare_groups": len(placed)}
+    return faults, figures
+
+
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
 def check(level, path):
     faults = []
-    sizes = lef_sizes()
+    sizes, pins = lef_views()
     design = read_def(path)
     dbu = design["dbu"]
     kinds = {name: ("block" if name.startswith(("fakeram", "fetch_slice", "program_table")) else "cell")
@@ -185,8 +439,8 @@ def check(level, path):
                           % (100 * utilization, 100 * (UTILIZATION - UTILIZATION_TOLERANCE),
                              100 * (UTILIZATION + UTILIZATION_TOLERANCE)))
 
-    # Threshold voltage mix
-    logic = [c for c in cells if not c[1].startswith("TAPCELL")]
+    # Threshold voltage mix, spare cells aside as the plan counts it
+    logic = [c for c in cells if not c[1].startswith("TAPCELL") and not c[0].startswith("spare_")]
     slvt = sum(1 for c in logic if c[1].endswith("_SL"))
     share = slvt / len(logic) if logic else 0.0
     figures["slvt_pct"] = round(100 * share, 1)
@@ -226,6 +480,11 @@ def check(level, path):
     if loose:
         faults.append("%d scan flops have an unconnected SI" % loose)
 
+    # Spare groups
+    spare_faults, spare_figures = spare_rules(level, design, sizes, pins)
+    faults += spare_faults
+    figures.update(spare_figures)
+
     return faults, figures
 
 
@@ -234,6 +493,9 @@ def main():
         print(__doc__.strip())
         return 2
     level, path = sys.argv[1], sys.argv[2]
+    if level not in LEVELS:
+        print("level %s is none of %s" % (level, ", ".join(LEVELS)))
+        return 2
     faults, figures = check(level, path)
     print("floorplan %s: %s" % (level, ", ".join("%s %s" % item for item in sorted(figures.items()))))
     for fault in faults:

@@ -31,9 +31,11 @@ NOT_LOGIC = ("TAPCELL", "FILLER", "DECAP", "fakeram") + PARTITIONS
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
+# Spare cells are counted apart from the logic, but they occupy sites, so
+# they stay in the utilization.
 def threshold_counts(path):
-    """Logic cells and SLVT cells of a placed DEF, by the floorplan check's rule."""
-    logic = slvt = 0
+    """Logic, SLVT and spare cells of a placed DEF."""
+    logic = slvt = spares = 0
     inside = False
     with open(path) as handle:
         for line in handle:
@@ -42,11 +44,15 @@ def threshold_counts(path):
             elif line.startswith("END COMPONENTS"):
                 break
             elif inside:
-                found = re.match(r"\s*- \S+ (\S+)", line)
-                if found and not found.group(1).startswith(NOT_LOGIC):
+                found = re.match(r"\s*- (\S+) (\S+)", line)
+                if not found or found.group(2).startswith(NOT_LOGIC):
+                    continue
+                if found.group(1).startswith("spare_"):
+                    spares += 1
+                else:
                     logic += 1
-                    slvt += found.group(1).endswith("_SL")
-    return logic, slvt
+                    slvt += found.group(2).endswith("_SL")
+    return logic, slvt, spares
 
 
 def instance_counts(top_def):
@@ -162,12 +168,13 @@ def main():
     high = 100 * (check_floorplan.UTILIZATION + check_floorplan.UTILIZATION_TOLERANCE)
     slvt_limit = 100 * check_floorplan.SLVT_SHARE
     rows = []
-    total_logic = total_slvt = 0
+    total_logic = total_slvt = total_spares = 0
     for level in LEVELS:
-        logic, slvt = counts[level]
+        logic, slvt, spares = counts[level]
         copies_here = 1 if level == "whaleback_l1i" else copies.get(level, 0)
         total_logic += copies_here * logic
         total_slvt += copies_here * slvt
+        total_spares += copies_here * spares
         share = 100.0 * slvt / logic if logic else 0.0
         if not logic:
             faults.append("%s has no logic cells" % defs[level])
@@ -192,20 +199,22 @@ def main():
             if value is not None and not low - 1e-9 <= value <= high + 1e-9:
                 faults.append("%s: utilization after the clock tree is %.1f%%, outside %.0f%% to %.0f%%"
                               % (level, value, low, high))
-        rows.append((level, copies_here, logic, slvt, "%.1f%%" % share, judged, routed))
+        rows.append((level, copies_here, logic, slvt, "%.1f%%" % share, spares, judged, routed))
     overall = 100.0 * total_slvt / total_logic if total_logic else 0.0
     if overall > slvt_limit:
         faults.append("the whole design has %.1f%% SLVT cells, over %.0f%%" % (overall, slvt_limit))
-    rows.append(("whole design", "", total_logic, total_slvt, "%.1f%%" % overall, "", ""))
+    rows.append(("whole design", "", total_logic, total_slvt, "%.1f%%" % overall, total_spares, "", ""))
 
     lines += heading("1. Utilization and threshold voltages")
     lines += paragraph("Utilization follows the plan's definition and must lie within %.0f%% to %.0f%%"
                        " for each partition after its clock tree. The routed figure, with the cells that"
                        " routing and the timing ECO added, is listed without a target. At most %.0f%% of the logic cells of each level and of the"
-                       " whole design may be SLVT. A partition counts once for each placed copy in the"
-                       " whole-design figure." % (low, high, slvt_limit))
-    lines += table(("Level", "Copies", "Logic cells", "SLVT cells", "SLVT share", "Utilization, clock",
-                    "Utilization, routed"), rows)
+                       " whole design may be SLVT. Spare cells (instances named spare_) are left out of"
+                       " the logic cells and the SLVT share and counted on their own, but they stay in"
+                       " the utilization because they occupy sites. A partition counts once for each"
+                       " placed copy in the whole-design figures." % (low, high, slvt_limit))
+    lines += table(("Level", "Copies", "Logic cells", "SLVT cells", "SLVT share", "Spare cells",
+                    "Utilization, clock", "Utilization, routed"), rows)
 
     # Clock arrival
     rows = []

@@ -49,6 +49,18 @@ set ::eco_setup_hold_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
 set ::route_repair_design 1
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Group, then the query that finds its place
+set ::spare_groups {
+  tag_west    {macro_inputs {g_bank\[0\].u_bank.u_tag.u_macro} w*}
+  tag_east    {macro_inputs {g_bank\[1\].u_bank.u_tag.u_macro} w*}
+  miss_queue  {registers u_miss_queue.*}
+  fill_buffer {ports fill_*}
+  retire      {registers u_retire.*}
+}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 set ::scan_chains {clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}}

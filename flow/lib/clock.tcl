@@ -7,7 +7,7 @@
 # arrival), and setup and hold are repaired with the fast corner loaded.
 proc clock_stage {max_skew hold_margin} {
   read_kit_libs $::macros $::blocks {slow fast}
-  load_stage place
+  load_stage spares
   read_constraints constraints/$::level.sdc
   set_kit_parasitics
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -49,13 +49,13 @@ proc scan_growth {} {
   return [expr {[count_masters DFFHQNx1*] * $extra * $::row_height}]
 }
 
-# Share of the standard cells, taps aside, that are SLVT.
+# Share of the standard cells, taps and spare cells aside, that are SLVT.
 proc slvt_share {} {
   set cells 0
   set slvt  0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     incr cells

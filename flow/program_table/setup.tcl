@@ -47,6 +47,16 @@ set ::eco_setup_hold_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
 set ::route_repair_design 1
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Group, then the query that finds its place
+set ::spare_groups {
+  merge_table {registers u_merge_table.*}
+  axi_master  {ports axi_*}
+  ecc         {registers u_table.*}
+}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 set ::scan_chains {clk {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}}

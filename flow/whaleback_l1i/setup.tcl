@@ -60,6 +60,23 @@ set ::eco_setup_hold_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
 set ::route_repair_design 0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Group, then the query that finds its place. The spread puts a group on
+# every 80 um grid point with top logic around it, port buffers aside.
+set ::spare_groups {
+  l15_pipeline {registers u_l15.u_pipeline.*}
+  miss_arbiter {registers u_miss_arbiter.*}
+  ring_node0   {registers u_ring_node0.*}
+  ring_node1   {registers u_ring_node1.*}
+  ring_node2   {registers u_ring_node2.*}
+  ring_node3   {registers u_ring_node3.*}
+  ring_node4   {registers u_ring_node4.*}
+  ring_node5   {registers u_ring_node5.*}
+  spread       {spread 80.0 25.0 80 8.0}
+}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 set ::scan_chains {clk      {scan_in[10] scan_in[11] scan_in[12]} {scan_out[10] scan_out[11] scan_out[12]}
