@@ -77,29 +77,30 @@ $(ECO_SLICE)/synth.v: $(ECO_SRC)/patched constraints/fetch_slice.sdc tools/synth
 eco-synth: $(ECO_SLICE)/synth.v
 
 # ----------------------------------------------------------------------------
-# Functional ECO of the routed slice
+# Metal-only ECO of the routed slice
 # ----------------------------------------------------------------------------
 # The patch is what the patched netlist changes, as cells and connections on
-# the frozen routed netlist. Where the RTL reads X (the line index of three
-# fill-buffer lines never holds 3), the two syntheses chose apart, so the tag
-# row's handle bits are copied with its valid bits. The ECO netlist then
-# equals the patched synthesis in every state. A patch that kept the frozen
-# handle bits agreed with it only below index 3, and the equivalence check
-# found no proof for that one.
+# the base routed netlist. Both syntheses fix the values that the RTL leaves
+# open in the same way, so the patch holds only the stale-fill block. Its
+# cells are then mapped onto the spare cells of the base, and the layout
+# stage changes only connections and wires.
 $(ECO_SLICE)/patch.tsv: $(FROZEN_SLICE)/final.v $(ECO_SLICE)/synth.v flow/eco_cones.py
 	python3 flow/eco_cones.py --frozen $(FROZEN_SLICE)/final.v --patched $(ECO_SLICE)/synth.v \
 	  --liberty $(SLOW_LIBS) $(foreach m,$(fetch_slice_MACROS),$(KIT_LIB_DIR)/$(m).lib) \
-	  --ignore 'scan_out.*' --out $@
+	  --ignore 'scan_out.*' --spares 'spare_.*' --out $@
+
+$(ECO_SLICE)/spare_patch.tsv: $(ECO_SLICE)/patch.tsv $(FROZEN_SLICE)/final.v $(FROZEN_SLICE)/final.def flow/eco_spares.py
+	python3 flow/eco_spares.py --patch $< --netlist $(FROZEN_SLICE)/final.v --def $(FROZEN_SLICE)/final.def --out $@
 
 $(ECO_SLICE)/final.odb: private BUILD := $(ECO_BUILD)
-$(ECO_SLICE)/final.odb: $(FROZEN_SLICE)/final.odb $(FROZEN_SLICE)/final.spef $(ECO_SLICE)/patch.tsv \
-                        flow/fetch_slice/functional_eco.tcl flow/fetch_slice/setup.tcl flow/extract.tcl \
+$(ECO_SLICE)/final.odb: $(FROZEN_SLICE)/final.odb $(FROZEN_SLICE)/final.spef $(ECO_SLICE)/spare_patch.tsv \
+                        flow/fetch_slice/metal_eco.tcl flow/fetch_slice/setup.tcl flow/extract.tcl \
                         flow/final_report.tcl flow/eco_stage.tcl $(FLOW_LIB) | $(ECO_BUILD)
-	$(call layout,fetch_slice,flow/fetch_slice/functional_eco.tcl,functional_eco, \
-	  ECO_FROM=$(FROZEN_SLICE) ECO_DIR=$(ECO_SLICE) ECO_PATCH=$(ECO_SLICE)/patch.tsv)
+	$(call layout,fetch_slice,flow/fetch_slice/metal_eco.tcl,metal_eco, \
+	  ECO_FROM=$(FROZEN_SLICE) ECO_DIR=$(ECO_SLICE) ECO_PATCH=$(ECO_SLICE)/spare_patch.tsv)
 	$(call extract,fetch_slice,final)
 	$(call eco_stage,fetch_slice,flow/final_report.tcl,final_report)
-	grep -h '^eco: .* changes in' $(ECO_SLICE)/functional_eco.log
+	grep -h '^eco: .*base layers kept' $(ECO_SLICE)/metal_eco.log
 
 .PHONY: eco-route-fetch_slice
 eco-route-fetch_slice: $(ECO_SLICE)/final.odb
@@ -134,35 +135,24 @@ $(ECO_SLICE)/views.final: $(ECO_SLICE)/final.odb flow/abstract.tcl
 # ----------------------------------------------------------------------------
 # Top with the ECO slice
 # ----------------------------------------------------------------------------
-# The ECO leaves the slice's abstract as it was: the same pins, supply pins
-# and blockages. The frozen top's routed database then stands as it is, and
-# only its timing ECO runs again, against the ECO slice's timing views and
-# clock arrival, so that its placement and wires are kept. A slice abstract
-# that differs stops here, since the top would then need laying out again.
-# (Laying the top out again from its floorplan was tried, run 66: its clock
-# tree came out 80 ps later at the budgets' reference register, and setup
-# missed by 31 ps after repair at global route.)
-ECO_TOP_STAGES := routed final
+# The ECO changes no pin, supply pin or blockage of the slice, so its
+# abstract is the base's, and the top keeps the base top's routed database
+# as it is: its base layers and its wires. A slice abstract that differs
+# stops here, since the top would then need laying out again.
+$(ECO_TOP)/final.odb: $(BUILD)/whaleback_l1i/final.odb $(ECO_SLICE)/views.final $(BUILD)/program_table/views.final \
+                      | $(ECO_BUILD)
+	cmp $(FROZEN_SLICE)/fetch_slice.lef $(ECO_SLICE)/fetch_slice.lef
+	for f in odb def v spef sdc; do cp $(FROZEN_TOP)/final.$$f $(ECO_TOP)/final.$$f.part && \
+	  mv $(ECO_TOP)/final.$$f.part $(ECO_TOP)/final.$$f || exit 1; done
 
-$(foreach s,$(ECO_TOP_STAGES),$(ECO_TOP)/$(s).odb): private BUILD := $(ECO_BUILD)
+$(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb ;
 
 # The top's RTL is not changed by the ECO, so its synthesized netlist, which
 # sign-off reads for the cell count, equivalence and gate-level runs, is the
-# frozen top's. The ECO top's sign-off waits for the copy.
+# base top's. The ECO top's sign-off waits for the copy.
 $(ECO_TOP)/synth.v: $(BUILD)/whaleback_l1i/synth.v | $(ECO_BUILD)
 	mkdir -p $(@D)
 	cp $< $@.part && mv $@.part $@
-
-$(ECO_TOP)/routed.odb: $(BUILD)/whaleback_l1i/routed.odb $(ECO_SLICE)/views.final $(BUILD)/program_table/views.final \
-                       | $(ECO_BUILD)
-	cmp $(FROZEN_SLICE)/fetch_slice.lef $(ECO_SLICE)/fetch_slice.lef
-	for f in odb def v spef; do cp $(FROZEN_TOP)/routed.$$f $(ECO_TOP)/routed.$$f.part && \
-	  mv $(ECO_TOP)/routed.$$f.part $(ECO_TOP)/routed.$$f || exit 1; done
-
-$(ECO_TOP)/final.odb: $(ECO_TOP)/routed.odb flow/timing_eco.tcl flow/extract.tcl flow/final_report.tcl $(FLOW_LIB)
-	$(call eco_stage,whaleback_l1i,flow/timing_eco.tcl,timing_eco)
-	$(call extract,whaleback_l1i,final)
-	$(call eco_stage,whaleback_l1i,flow/final_report.tcl,final_report)
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def flow/stream.py $(ECO_SLICE)/final.gds $(BUILD)/program_table/final.gds
 	klayout -zz -r flow/stream.py -rd platform=$(KIT) -rd define=$< -rd out=$@ \
@@ -171,20 +161,8 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def flow/stream.py $(ECO_SLICE)/final.gds
 	  > $(ECO_TOP)/stream.log 2>&1 || { tail -20 $(ECO_TOP)/stream.log; exit 1; }
 	grep '^stream' $(ECO_TOP)/stream.log
 
-.SECONDARY: $(foreach s,$(ECO_TOP_STAGES),$(ECO_TOP)/$(s).odb)
-
 .PHONY: eco-route-whaleback_l1i
 eco-route-whaleback_l1i: $(ECO_TOP)/final.odb
-
-# ----------------------------------------------------------------------------
-# Exceptions of the ECO slice's [frozen] table
-# ----------------------------------------------------------------------------
-# The cells that the patch removes stand in the configuration's exception
-# list, written from the patch by flow/eco_frozen.py. Sign-off of the ECO
-# slice first checks that the committed list is the patch's.
-.PHONY: eco-frozen-list
-eco-frozen-list: $(ECO_SLICE)/final.odb flow/eco_frozen.py
-	python3 flow/eco_frozen.py --patch $(ECO_SLICE)/patch.tsv --config signoff/fetch_slice_eco.toml --write
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO design
@@ -201,7 +179,7 @@ eco-frozen-list: $(ECO_SLICE)/final.odb flow/eco_frozen.py
 eco-signoff: eco-signoff-verdicts eco-equiv-fetch_slice eco-flat-timing eco-scan-shift eco-reset-x eco-l15-bound
 release: eco-signoff-verdicts
 
-ECO_SLICE_SIGNOFF_INPUTS := $(ECO_SLICE)/final.gds $(ECO_SLICE)/synth.v flow/eco_frozen.py \
+ECO_SLICE_SIGNOFF_INPUTS := $(ECO_SLICE)/final.gds $(ECO_SLICE)/synth.v \
                             signoff/fetch_slice_eco.toml signoff/fetch_slice.limits.toml signoff/pending
 ECO_TOP_SIGNOFF_INPUTS   := $(ECO_TOP)/final.gds $(ECO_TOP)/synth.v signoff/whaleback_l1i_eco.toml \
                             signoff/whaleback_l1i.limits.toml signoff/pending $(BUILD)/signoff/program_table.verdict
@@ -216,7 +194,6 @@ $(BUILD)/signoff/whaleback_l1i_eco.recorded: $(ECO_TOP_SIGNOFF_INPUTS) $(BUILD)/
 # $(call eco_signoff,CONFIGURATION,FLAGS,RUN): one whole sign-off of an ECO
 # configuration into build/signoff/CONFIGURATION.RUN
 define eco_signoff
-	$(if $(filter fetch_slice_eco,$(1)),python3 flow/eco_frozen.py --patch $(ECO_SLICE)/patch.tsv --config signoff/$(1).toml)
 	mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(1).toml -j $(call signoff_threads,$(1)) $(2) --out $(BUILD)/signoff/$(1).$(3) \
 	  > $(BUILD)/signoff/$(1).$(3).log 2>&1; tail -25 $(BUILD)/signoff/$(1).$(3).log

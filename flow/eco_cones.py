@@ -280,12 +280,13 @@ class Model:
     def constant(self, high):
         return numpy.full(self.words, numpy.uint64(0xFFFFFFFFFFFFFFFF) if high else numpy.uint64(0))
 
-    def endpoints(self, ignored):
-        """Register, macro and clock-gate inputs and output ports, by a shared key."""
+    def endpoints(self, ignored, spares=None):
+        """Register, macro and clock-gate inputs and output ports, by a shared key.
+        Spare cells are no endpoints: only the base layout has them."""
         found = {}
         for cell in self.netlist.cells.values():
             master = self.masters[cell.master]
-            if master.kind == "logic":
+            if master.kind == "logic" or (spares and re.fullmatch(spares, cell.name)):
                 continue
             for pin, bits in cell.pins.items():
                 if pin in master.outputs or pin in ("CLK", "clk", "SI", "SE"):
@@ -477,6 +478,7 @@ def main():
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--ignore", nargs="*", default=[], help="output ports that the layout rewires (regular expressions)")
+    parser.add_argument("--spares", default=None, help="names of the frozen netlist's spare cells (regular expression)")
     parser.add_argument("--words", type=int, default=1024, help="64-bit words of random stimulus")
     parser.add_argument("--rare", type=int, default=16, help="fewest ones or zeros that a reused net must show")
     parser.add_argument("--seed", type=int, default=1)
@@ -496,7 +498,7 @@ def main():
     patched = Model(patched_netlist, masters, stimulus, arguments.words)
 
     # Changed endpoints
-    frozen_ends = frozen.endpoints(arguments.ignore)
+    frozen_ends = frozen.endpoints(arguments.ignore, arguments.spares)
     patched_ends = patched.endpoints(arguments.ignore)
     for key in frozen_ends:
         if key not in patched_ends:

@@ -15,8 +15,8 @@ gds   = "build/eco/whaleback_l1i/final.gds"
 # ----------------------------------------------------------------------------
 [frozen]
 start  = "build/whaleback_l1i/final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "The slice's abstract is unchanged by the ECO, so the top keeps the frozen design's routed database and runs only its timing ECO again, against the ECO slice's timing views and clock arrival. That round resizes, moves and adds repair buffers (about 1,100 resized, 280 moved and 14 added or removed against the frozen top's final database in run 67), so the top keeps its ports, pins, pin order and outline, and its cells, clock tree and wires are judged anew."
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "The ECO changes only the slice's metal and leaves its abstract as it was, so the top keeps the base top's routed database unchanged."
 
 # Without the block, the erratum's case must fail on the patched bench.
 [[fault]]
