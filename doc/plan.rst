@@ -235,11 +235,12 @@ tag write enables. The comparison is armed from the start of the slice's walk,
 after ``drain_ack``, until ``retire_free``. It is delivered as a functional ECO
 on the frozen slice and keeps the outline, the pins and the macro placement of
 all four instances. The frozen slice already keeps the retiring handle in a
-register beside the tag write-enable logic. The frozen slice holds no spare
-cells: the ECO places its new cells in the free rows beside that logic. The
-ECO may change at most 2% of the
-slice's instances, about 280 at the synthesized count of section 14, and the
-comparison needs a few tens of cells (estimate). The ECO leaves the slice's
+register beside the tag write-enable logic. In release 1.0 the slice held no
+spare cells, and the ECO placed 76 new cells in the free rows beside that
+logic and removed 67. From release 1.1 the change is laid in metal alone onto
+the spare groups beside the tag write-enable logic, and needs 26 spare cells
+(section 15). The ECO may change at most 2% of the slice's instances, about
+280 at the synthesized count of section 14. The ECO leaves the slice's
 abstract as it was, so the top of the ECO design keeps the frozen top's
 routed database and runs its timing ECO again against the ECO slice's timing
 views (run record 21).
@@ -298,12 +299,13 @@ of 1 um. No cell-free channel between macros may be wider than 12 um.
 A slice is a single row of its ten macros. Bank 0's data macros stand at its
 west end and bank 1's at its east end, as two mirrored pairs each. The tag
 copy of each bank stands on the inner side of its data macros, facing the
-logic, with the tag write-enable logic beside it, where the ECO places its
-new cells in the free rows. The rest of the logic lies between the two tag copies. The outline is 92 um
-high, which holds a data macro's 84 um with its halos and a core margin of
-1.08 um (four rows) at each side. The strips over and under the data macros
-are thinner than the strap pitch can feed, so their rows are cut, and cells
-stand only in the span between the two banks' data macros.
+logic, with the tag write-enable logic and a group of spare cells beside it
+(section 15). The rest of the logic lies between the two tag copies. The
+outline is 92 um high, which holds a data macro's 84 um with its halos and
+a core margin of 1.08 um (four rows) at each side. The strips over and
+under the data macros are thinner than the strap pitch can feed, so their
+rows are cut, and cells stand only in the span between the two banks' data
+macros.
 
 Utilization is the standard-cell area, with taps and tie cells and without
 fill, over the rows left once the macros, their halos and the cut strips are
@@ -751,3 +753,263 @@ raised from 2 to 3 in run 12, the largest allowed value, which adds 755 cells
 to each slice. The total still reaches only 72% of the planned 112,000 cells,
 and no logic was added to close the gap. Each level stays far inside its
 sign-off cell limit.
+
+15. Spare cells
+===============
+
+From release 1.1 every level holds groups of spare cells in its logic, so
+that a later functional change can be laid in metal alone. The RTL stays
+frozen. The cells are added by a layout stage between placement and the
+clock tree, and the limits of release 1.0 apply unchanged.
+
+15.1 Mix
+--------
+
+Each group holds the same 29 cells, listed below. The gates are the kinds
+and drives that the stale-fill change maps onto (section 15.5), with a few
+common gates beside them for a change of another shape. All are LVT (the
+kit's names end in ``_ASAP7_75t_L``), because a late change lands on paths
+that closure left with little slack, and a cell in metal cannot be resized
+to a faster flavor afterwards. The tie cell is RVT.
+
+===========  =====  ==========================================================
+Cell         Count  Use
+===========  =====  ==========================================================
+``INVx1``    3      polarity, since the scan register has only an inverted
+                    output, and the inverters of the change
+``BUFx2``    2      hold repair, and drive on a long net
+``NAND2x1``  2      general logic
+``NOR2x1``   2      general logic
+``AND2x2``   1      general logic
+``AND3x1``   1      AND3 of the change
+``OR2x2``    1      OR2 of the change, and the second half of its OR5
+``OR3x1``    1      OR3 of the change
+``OR4x1``    1      OR4 of the change, and the first half of its OR5
+``XOR2x2``   4      handle comparison of the change
+``XNOR2x2``  1      a comparison of the other polarity
+``AO21x1``   1      general logic
+``AO22x1``   1      general logic
+``AO32x1``   2      AO32 of the change
+``AO221x1``  1      AO221 of the change
+``OA21x2``   1      OA21 of the change
+``AOI21x1``  1      general logic
+``OAI21x1``  1      general logic
+``SDFHx1``   1      a new register, on a scan chain
+``TIELOx1``  1      the group's tie cell
+Total        29
+===========  =====  ==========================================================
+
+15.2 Groups
+-----------
+
+Each group stands in the logic that a change there would join. The layout
+stage finds its place by a query on the placed design, as listed below.
+
+======================  =================  ===================================================
+Group                   Level              Place
+======================  =================  ===================================================
+``tag_west``            ``fetch_slice``    halfway between the write pins (``w*``) of bank
+                                           0's tag macro and the cells that drive them
+``tag_east``            ``fetch_slice``    the same for bank 1
+``miss_queue``          ``fetch_slice``    mean of the miss queue's registers
+``fill_buffer``         ``fetch_slice``    mean of the cells that the fill ports reach
+                                           through their port buffers
+``retire``              ``fetch_slice``    mean of the retirement block's registers
+``merge_table``         ``program_table``  mean of the merge table's registers
+``axi_master``          ``program_table``  mean of the cells behind the AXI ports' buffers
+``ecc``                 ``program_table``  mean of the table's registers, where the SEC-DED
+                                           decode sits
+``l15_pipeline``        ``whaleback_l1i``  mean of the L1.5 pipeline's registers
+``miss_arbiter``        ``whaleback_l1i``  mean of the miss arbiter's registers
+``ring_node0`` to 5     ``whaleback_l1i``  mean of each ring node's registers
+Spread                  ``whaleback_l1i``  the rest of the top's logic, on an 80 um grid
+======================  =================  ===================================================
+
+The tag groups stand in the tag write-enable logic, where the stale-fill
+change lands. The spread places a group at the mean of the top's cells
+around each point of an 80 um grid that has at least 80 of them within
+25 um in x and y. A point whose group would stand within 40 um (x plus y) of
+another group is skipped. Port buffers within 8 um of the core edge are not
+counted, to keep groups out of the edge strips.
+
+The groups of run 72, the first build with spares, are listed below. The
+place is the query's point in the level's coordinates. Each group is then
+legalized into the free sites around it with the other cells held where
+they stand, and the span is that of its cells afterwards.
+
+===============  =================  ===============  ===========
+Group            Level              Place (um)       Span (um)
+===============  =================  ===============  ===========
+``tag_west``     ``fetch_slice``    (112.96, 48.73)  3.40 x 2.70
+``tag_east``     ``fetch_slice``    (131.61, 48.73)  3.48 x 2.70
+``miss_queue``   ``fetch_slice``    (128.95, 62.39)  3.35 x 2.97
+``fill_buffer``  ``fetch_slice``    (126.71, 36.13)  3.32 x 3.51
+``retire``       ``fetch_slice``    (132.26, 13.84)  3.24 x 3.78
+``merge_table``  ``program_table``  (40.24, 35.01)   1.49 x 3.78
+``axi_master``   ``program_table``  (7.00, 47.10)    4.56 x 3.51
+``ecc``          ``program_table``  (48.36, 47.72)   3.54 x 6.48
+===============  =================  ===============  ===========
+
+The counts at each level are listed below, where n is the number of spread
+groups that the top's run places.
+
+=================  ======  ============  =========  ===========
+Level              Groups  Spare cells   Instances  In all
+=================  ======  ============  =========  ===========
+``fetch_slice``    5       145           4          580
+``program_table``  3       87            1          87
+``whaleback_l1i``  8 + n   29 x (8 + n)  1          232 + 29 n
+Total              31 + n                           899 + 29 n
+=================  ======  ============  =========  ===========
+
+15.3 Tie-off, clock and scan
+----------------------------
+
+Each gate input and the register's D are held low by the group's
+``TIELOx1``, the kit's tie cell. No input floats and no output switches.
+A change lifts the inputs that it uses off the tie net in metal. The gates,
+the tie cell and the tie net are marked so that no later repair sizes,
+buffers or splits them. Without that mark, the clock stage's repair of run
+72 moved 53 of each group's 69 inputs onto tie cells of their own (265 cells
+in the slice and 159 in the program table), which a change in metal could
+not use. The register is not marked, because the tree builder must be free
+to drive its clock pin.
+
+The register's clock pin joins ``clk`` itself, ahead of every clock gate,
+so that it loads its D in every cycle as a register of new logic must. The
+clock stage builds its tree afterwards with the register as a sink. The
+register takes the scan enable of the nearest scan flop on that ungated
+clock and is spliced into that flop's chain just ahead of it. Each spare
+register lengthens one chain by a flop, and the chain lengths of section 12
+are those of release 1.0. In run 72 the nearest scan flop was taken
+without regard to clock gates, and the registers of ``tag_west``,
+``merge_table`` and ``axi_master`` landed on gated leaves, where a new
+register would hold its value while the gate is shut. The stage was
+changed before the next build.
+
+15.4 Names and counts
+---------------------
+
+The name of each spare cell begins with ``spare_`` and names its group,
+as listed below.
+
+===============================  ==================================================
+Object                           Name
+===============================  ==================================================
+Gate or register                 ``spare_GROUP_NN_KIND`` (for example
+                                 ``spare_tag_east_27_SDFHx1``)
+Tie cell                         ``spare_GROUP_tie``
+Tie net                          ``spare_GROUP_low``
+Net from the register's output   ``spare_GROUP_NN_SDFHx1_scan``
+===============================  ==================================================
+
+NN runs from 00 to 27 in the order of the mix, and KIND is the cell without
+the kit's suffix.
+
+The spare cells count in the figures of sections 13 and 14 as listed below.
+
+=============  =====================  =============================================
+Figure         Spare cells            Reason
+=============  =====================  =============================================
+Utilization    counted                they occupy sites
+SLVT share     left out of the        none is SLVT, and they are not logic of the
+               logic-cell count       design
+Power          counted in sign-off's  the gates' inputs are static, and they draw
+               power                  leakage only. The register's clock pin
+                                      toggles with its leaf.
+Cell counts    not counted            they are added after synthesis
+=============  =====================  =============================================
+
+In run 72 the spares raised the slice's utilization after placement from
+51.0% to 51.3% and the program table's from 50.9% to 51.1%. The synthesized counts of section 14 do not contain
+them, and no figure presents them as function.
+
+15.5 Size
+---------
+
+The mix is sized from the stale-fill change of section 7, synthesized from
+the patched RTL and compared with the base netlist. The change adds 24
+gates and one register (the arm register ``install_armed``) and removes the
+4 old valid-bit gates. It changes 9 endpoints: the valid bit of each way in
+the tag write data (``wd_in[15]``, ``[31]``, ``[47]`` and ``[63]``, each one
+net to both tag macros) and the arm register's D. Its cells map onto the
+mix as listed below. The OR5 becomes an OR4 followed by an OR2, and the
+register takes an ``SDFHx1``.
+
+===========  ==================================  ====  ===========================
+Spare cell   Cells of the change on it           Used  Held by ``tag_west`` and
+                                                       ``tag_east``
+===========  ==================================  ====  ===========================
+``XOR2x2``   8 ``XOR2x2``                        8     8
+``INVx1``    4 ``INVx1``                         4     6
+``AO32x1``   4 ``AO32x1``                        4     4
+``AO221x1``  2 ``AO221x1``                       2     2
+``OR4x1``    ``OR4x1``, first half of ``OR5x1``  2     2
+``OR2x2``    ``OR2x2``, second half of           2     2
+             ``OR5x1``
+``OR3x1``    ``OR3x1``                           1     2
+``OA21x2``   ``OA21x2``                          1     2
+``AND3x1``   ``AND3x1``                          1     2
+``SDFHx1``   ``DFFHQNx1``                        1     2
+Total        24 gates and 1 register             26    56 gates and registers
+===========  ==================================  ====  ===========================
+
+The two tag groups therefore hold the whole change, with all of their
+``XOR2x2``, ``AO32x1``, ``AO221x1``, ``OR4x1`` and ``OR2x2`` used and 30
+cells left free. The ``miss_queue``, ``fill_buffer`` and ``retire`` groups
+together hold a second change of the same size. The 4 old gates stay
+placed, because a change in metal adds and removes no cell.
+
+The distances from the tag groups to the logic that the change joins are
+listed below. They are measured on run 72's placement from the centre of
+each group, in x plus y, and are estimates for the routed slice. A group's
+cells lie within 3 um of its centre. The retiring handle is held in
+``u_sequencer.retiring_handle`` and the line handles in
+``u_fill_buffer.line_handle``.
+
+==========================================  ==============  ==============
+Logic                                       ``tag_west``    ``tag_east``
+                                            (um)            (um)
+==========================================  ==============  ==============
+Write pins of its bank's tag macro, mean    5.3             15.1
+Valid-bit pins of that macro                5.1 to 9.7      15.0 to 19.6
+The 4 old valid-bit gates                   4.2 to 6.6      12.9 to 17.6
+Retiring handle, 10 registers               14.4 to 20.2    3.9 to 9.4
+Fill-buffer line handles, 30 registers      12.4 to 34.4    8.6 to 30.5
+==========================================  ==============  ==============
+
+The nearest spares for the valid-bit gates are in ``tag_west``, beside the
+old gates, and those for the comparison are in ``tag_east``, beside the
+retiring handle. The two groups stand 18.3 um apart. Each valid-bit net runs
+about 37 um from the west copy's pins to the east copy's. The old gates
+drive it with an x2 cell, or with an x1 cell and a ``BUFx2``. A new x1
+gate on it can take a ``BUFx2`` of its group for the same drive.
+
+The change is mapped onto the spares by three rules. Each cell of the
+change takes a free spare of its kind, first the nearest to the pins that
+it joins, and then moves and swaps between spares of one kind are kept
+while they shorten the wire that the change adds (the distance from each
+net's driver to each pin that the change puts on it). A base buffer in
+front of a changed endpoint stays in front of it, so the base's hold and
+drive repair is kept. An input port that only the change reads
+(``retire_free``, which the frozen slice leaves unread) takes a spare
+``BUFx2`` as its port buffer, since every port has its own buffer.
+
+From release 1.1 synthesis fixes each value that the RTL leaves open as it
+reads the text, rather than choosing it freely during optimization. The
+value that matters here is that of a fill-buffer line read at index 3. The
+line index has 2 bits, but ``FILL_LINES`` is 3. No line 3 exists and the
+index never holds 3, and either choice is equal to the RTL. With a free
+choice the base and the patched syntheses chose apart on that read, and
+the change had to copy the handle bits of the tag row too. The change
+under the two settings is listed below.
+
+======================================  ===========  ==================  =========
+Open values                             Gates added  Base gates removed  Endpoints
+======================================  ===========  ==================  =========
+Fixed as read (release 1.1)             24           4                   9
+Chosen freely (release 1.0)             74           54                  89
+======================================  ===========  ==================  =========
+
+With the free choice the change would need 74 gates, more than the 56 cells
+of the two tag groups.
