@@ -271,7 +271,7 @@ $(foreach l,$(LEVELS),check-floorplan-$(l)): check-floorplan-%: $(BUILD)/%/clock
 	python3 flow/check_floorplan.py $* $(BUILD)/$*/clock.def
 
 # The first case is a cut-down placed slice with five planted faults, the
-# second the slice's spare groups with five more. The check must fail on each
+# second the slice's spare groups with six more. The check must fail on each
 # case and name every fault.
 check-floorplan-fault:
 	@mkdir -p $(BUILD)
@@ -292,6 +292,7 @@ check-floorplan-fault:
 	  grep -q 'from its mean place, spare_fill_buffer_14_XOR2x2 at' $(BUILD)/check_spares_fault.log && \
 	  grep -q 'spare group tag_east has 1 SLVT cell' $(BUILD)/check_spares_fault.log && \
 	  grep -q 'spare_retire_00_INVx1 Y driving 1 pin' $(BUILD)/check_spares_fault.log && \
+	  grep -q 'spare register spare_tag_west_27_SDFHx1: clock net .* not by a buffer of the tree' $(BUILD)/check_spares_fault.log && \
 	  echo "check-floorplan-fault: the check refused the spare case as it should"
 
 # The stage gates must refuse a placed slice with a bad constraint file, a

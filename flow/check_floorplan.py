@@ -359,10 +359,14 @@ def spare_rules(level, design, sizes, pins):
                     faults.append("spare register %s has no net on %s" % (name, pin))
                 elif net == low:
                     faults.append("spare register %s has %s on the tie net %s" % (name, pin, low))
+            # The clock is traced back through the tree's buffers and
+            # inverters to the clock port, and no clock gate may stand on
+            # the way, since a gated register holds its value while shut.
             clock = net_of.get((name, "CLK"))
-            if clock is not None and not any(inst != name and pin == "CLK" and FLOP.match(masters.get(inst, ""))
-                                             for inst, pin in design["nets"][clock]):
-                faults.append("spare register %s is clocked by %s, which clocks no other flop" % (name, clock))
+            if clock is not None:
+                fault = clock_root_fault(design, masters, pins, net_of, clock)
+                if fault:
+                    faults.append("spare register %s: %s" % (name, fault))
         if off:
             faults.append("spare group %s has %s off its tie net %s, such as %s"
                           % (group, counted(len(off), "input"), low, off[0]))
@@ -378,6 +382,28 @@ def spare_rules(level, design, sizes, pins):
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
+def clock_root_fault(design, masters, pins, net_of, net):
+    """Why a clock net does not come straight from a port through buffers
+    and inverters, or None if it does."""
+    for _ in range(64):
+        connections = design["nets"].get(net, [])
+        if any(inst == "PIN" for inst, _ in connections):
+            return None
+        drivers = [(inst, pin) for inst, pin in connections
+                   if pins.get(masters.get(inst, ""), {}).get(pin, {}).get("direction") == "OUTPUT"]
+        if len(drivers) != 1:
+            return "clock net %s has %d drivers and no port" % (net, len(drivers))
+        inst, _ = drivers[0]
+        master = masters.get(inst, "")
+        if not re.match(r"(BUF|INV|CKINV|HB)", master):
+            return "clock net %s is driven by %s (%s), not by a buffer of the tree" % (net, inst, master)
+        inputs = [pin for pin, view in pins.get(master, {}).items() if view["direction"] == "INPUT"]
+        net = next((net_of[(inst, pin)] for pin in inputs if (inst, pin) in net_of), None)
+        if net is None:
+            return "the input of clock buffer %s is unconnected" % inst
+    return "clock net %s does not reach a port within 64 cells" % net
+
+
 def check(level, path):
     faults = []
     sizes, pins = lef_views()
