@@ -108,13 +108,19 @@ eco-route-fetch_slice: $(ECO_SLICE)/final.odb
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# The ECO netlist against the patched RTL, with the patched synthesis as hints
+# The ECO netlist against the patched RTL, with the patched synthesis as hints.
+# The proof pairs registers by name, so it reads a copy of the netlist in
+# which the spare register that the ECO uses takes the name of the register
+# that it stands for.
+$(ECO_SLICE)/final_named.v: $(ECO_SLICE)/final.odb $(ECO_SLICE)/spare_patch.tsv tools/hooks/name_spares.py
+	tools/hooks/name_spares.py $(ECO_SLICE)/final.v $(ECO_SLICE)/spare_patch.tsv $@
+
 .PHONY: eco-equiv-fetch_slice
 eco-equiv-fetch_slice: private BUILD := $(ECO)
 eco-equiv-fetch_slice: private THREADS = $(ECO_THREADS)
 eco-equiv-fetch_slice: private fetch_slice_FILES := $(ECO_SLICE_FILES)
-eco-equiv-fetch_slice: $(ECO_SLICE)/final.odb $(ECO_SLICE)/synth.v
-	$(call equivalence,fetch_slice,$(ECO_SLICE)/final.v)
+eco-equiv-fetch_slice: $(ECO_SLICE)/final_named.v $(ECO_SLICE)/synth.v
+	$(call equivalence,fetch_slice,$(ECO_SLICE)/final_named.v)
 
 # ----------------------------------------------------------------------------
 # Views of the ECO slice
