@@ -213,3 +213,66 @@ an entry uses the mask, so the ECC write-back that races the write of
 ``FREE`` at the end of a retirement (DR-4) stays uncovered at the top. The
 verification plan, section 5, lists it with the other cases that the top
 does not cover.
+
+5. Review of the spare cells
+============================
+
+The plan's section on spare cells (section 15) was reviewed before the
+metal-only change was judged, by a reviewer who had no part in it and who
+received only the statement of work, the plan and the interface
+specification. The review worked the stale-fill change through the spare mix
+of one slice: the cells that it needs, their distance from the tag macros'
+write pins, setup at SS and hold at FF with the spares where the plan puts
+them, the new register's clock and reset, and scan. Its findings are listed
+below with their handling. Runs are numbered as in the runs table.
+
+=====  ========  ==============================================  ==============================================  ==================================================
+ID     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  ==================================================
+DR-24  Serious   Release 1.1 changes the frozen flow (a spare    Base 1.1 is a new layout freeze of the same     Run 76: base 1.1 rebuilt at every level and
+                 stage, held spare cells, the synthesis setting  RTL. It is closed again and signed off at every signed off at each level before the ECO is
+                 for open values), and no base with spares had   level and flat before the change is laid into   judged. The ECO configurations start from base
+                 been signed off, so the change would land on a  it. Release 1.0's base and ECO stay buildable   1.1's routed databases.
+                 base with no measured figure.                   from their own commit.
+DR-25  Serious   The plan gave the arm register's clock and      Section 15.5 lists the register's D logic as    ``test=core_reset`` and ``test=erratum`` of the
+                 scan but not its reset. Without the reset on    the patched RTL's synthesis gives it: the       ECO bench on RTL and netlists, and the four-state
+                 D, a core reset during a walk leaves it armed,  synchronous reset, ``retire_free``, the walk's  reset run on the ECO netlists
+                 and every fill of the handle, written valid     start and the register's own output, mapped     (``make eco-reset-x``).
+                 again, is blocked without end.                  onto spare gates of the ``fill_buffer`` group.
+DR-26  Minor     Each group's tie net carries 69 inputs and no   None. Neither the kit's Liberty nor the SDC     Sign-off's electrical check at every level in run
+                 repair may split it. If sign-off held a         sets a fan-out limit, and the tie cell has no   76 (its note: "neither Liberty nor the SDC limits
+                 fan-out limit of 16, every group would fail.    capacitance limit. The split of run 72 was the  fanout").
+                                                                 router's own default, not a limit.
+DR-27  Minor     A new x1 gate alone on a valid-bit net, which   The mapping keeps every base buffer in front    ``eco_spares.py``'s count of kept buffers, and
+                 runs about 40 um to both tag copies, gives a    of a changed endpoint, so the valid-bit nets    sign-off's electrical and slack checks of the ECO
+                 slew of about 209 ps at the far copy against    keep the base's drive. The plan counts these    slice in run 76.
+                 the macro's 227 ps limit.                       buffers.
+DR-28  Minor     The new gates slow every path into the 8        The spares are LVT, the mapping shortens the    The ECO slice's slack at SS in runs 72 to 76
+                 valid-bit pins, and the plan gave no slack      wire that the change adds, and a split OR keeps (−76.6 ps to +2.5 ps in the flow's report) and
+                 there.                                          the latest input on its fastest pin.            sign-off's slack check in run 76.
+DR-29  Minor     Section 12 gives release 1.0's chain lengths.   Section 12 gives base 1.1's chains. The         ``make scan-shift`` and ``make eco-scan-shift``,
+                 Each spare register lengthens one chain, so     metal-only change leaves every chain as it is,  which trace every chain from the netlist, in run
+                 chains differ and a chain's polarity can flip.  with the used spare register one stage of it.   76.
+DR-30  Minor     The frozen slice leaves ``retire_free`` unread  None in the base: an unread port drives         Sign-off's electrical check of the ECO slice
+                 and without a port buffer, and the ECO's spare  nothing and needs no buffer. The change takes   (``port_buffers``) and its slack check on the
+                 buffer stands 14 to 49 um from the pin.         the ``retire`` group's ``BUFx2``, about 20 um   port's paths in run 76.
+                                                                 from the pin, and the port's 560 ps budget
+                                                                 holds its wire.
+DR-31  Minor     Section 15.5 placed the whole comparison in     Section 15.5 lists the spares that run 76's     The spare patch of run 76 and the ``eco:`` lines
+                 ``tag_east``, which holds only 4 of its 8       mapping takes, group by group.                  of its layout log.
+                 XORs, and misstated the groups' spacing.
+DR-32  Minor     Spare cells with no planned use sit against     None. The spares serve a change after           Section 15.4's counting rules, and the metrics
+                 the statement of work's rule that every cell    tape-out, which a base without them could not   table, which lists spare cells apart.
+                 serves the function.                            take in metal. No figure presents them as
+                                                                 function.
+=====  ========  ==============================================  ==============================================  ==================================================
+
+The review recomputed the following and found no fault: the mix totals and
+the counts at each level, the spares' share of utilization, the change's
+fit in the two tag groups by kind and the room for a second change in the
+other three groups, the valid-bit endpoints against the macro's pins,
+clearing the valid bit rather than holding the write enable, the
+register on the ungated clock, and the size of the change against the 2%
+limit. It estimated the new path at +175 ps of setup slack at SS. The
+routed slice gave less (section 15.5), because the base's line-handle
+select settles 164 ps later than the review assumed.

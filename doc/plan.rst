@@ -929,43 +929,71 @@ them, and no figure presents them as function.
 
 The mix is sized from the stale-fill change of section 7, synthesized from
 the patched RTL and compared with the base netlist. The change adds 24
-gates and one register (the arm register ``install_armed``) and removes the
+gates and one register (the arm register ``install_armed``) and frees the
 4 old valid-bit gates. It changes 9 endpoints: the valid bit of each way in
 the tag write data (``wd_in[15]``, ``[31]``, ``[47]`` and ``[63]``, each one
-net to both tag macros) and the arm register's D. Its cells map onto the
-mix as listed below. The OR5 becomes an OR4 followed by an OR2, and the
-register takes an ``SDFHx1``.
+net to both tag macros) and the arm register's D. That D is the
+register's synchronous reset, ``retire_free``, the start of the walk and
+the register's own output, as the synthesis of the patched RTL builds it
+(an ``OR3x1``, an ``OA21x2``, an ``AND3x1`` and inverters). The change also
+reads ``retire_free``, which the frozen slice leaves unread, so that port
+takes a spare ``BUFx2`` as its port buffer. Its cells map onto the mix as
+listed below. The OR5 becomes an OR4 and an OR2, and the register takes an
+``SDFHx1``.
 
-===========  ==================================  ====  ===========================
-Spare cell   Cells of the change on it           Used  Held by ``tag_west`` and
-                                                       ``tag_east``
-===========  ==================================  ====  ===========================
-``XOR2x2``   8 ``XOR2x2``                        8     8
-``INVx1``    4 ``INVx1``                         4     6
-``AO32x1``   4 ``AO32x1``                        4     4
-``AO221x1``  2 ``AO221x1``                       2     2
-``OR4x1``    ``OR4x1``, first half of ``OR5x1``  2     2
-``OR2x2``    ``OR2x2``, second half of           2     2
-             ``OR5x1``
-``OR3x1``    ``OR3x1``                           1     2
-``OA21x2``   ``OA21x2``                          1     2
-``AND3x1``   ``AND3x1``                          1     2
-``SDFHx1``   ``DFFHQNx1``                        1     2
-Total        24 gates and 1 register             26    56 gates and registers
-===========  ==================================  ====  ===========================
+===========  ==================================  ====  ============
+Spare cell   Cells of the change on it           Used  In one group
+===========  ==================================  ====  ============
+``XOR2x2``   8 ``XOR2x2``                        8     4
+``INVx1``    4 ``INVx1``                         4     3
+``AO32x1``   4 ``AO32x1``                        4     2
+``AO221x1``  2 ``AO221x1``                       2     1
+``OR4x1``    ``OR4x1``, and the OR5's ``B`` to   2     1
+             ``E``
+``OR2x2``    ``OR2x2``, and the OR5's ``A``      2     1
+             with the OR4's output
+``OR3x1``    ``OR3x1``                           1     1
+``OA21x2``   ``OA21x2``                          1     1
+``AND3x1``   ``AND3x1``                          1     1
+``BUFx2``    port buffer of ``retire_free``      1     2
+``SDFHx1``   ``DFFHQNx1``                        1     1
+Total        24 gates and 1 register             27    29
+===========  ==================================  ====  ============
 
-The two tag groups therefore hold the whole change, with all of their
-``XOR2x2``, ``AO32x1``, ``AO221x1``, ``OR4x1`` and ``OR2x2`` used and 30
-cells left free. The ``miss_queue``, ``fill_buffer`` and ``retire`` groups
-together hold a second change of the same size. The 4 old gates stay
-placed, because a change in metal adds and removes no cell.
+Pin ``A`` of the kit's wide OR is its fastest, and synthesis puts the
+latest input there, so that input goes to the OR2, one gate from the
+output. A base buffer in front of a changed endpoint stays in front of it,
+so the valid-bit nets keep the base's drive and hold repair (2 buffers in
+run 76). The change needs 27 spare cells against the 58 of two groups, so
+the five groups of a slice hold it with room for a second change of its
+size.
 
-The distances from the tag groups to the logic that the change joins are
-listed below. They are measured on run 72's placement from the centre of
-each group, in x plus y, and are estimates for the routed slice. A group's
-cells lie within 3 um of its centre. The retiring handle is held in
-``u_sequencer.retiring_handle`` and the line handles in
-``u_fill_buffer.line_handle``.
+The mapping takes a free spare of each kind nearest the pins that the cell
+joins, and then keeps moves and swaps between spares of one kind while they
+shorten the wire that the change adds, which is the distance from each
+net's driver to each pin that the change puts on it. The spares that it
+took in run 76 are listed below, by group.
+
+=================  ==================================================  =====
+Group              Cells of the change                                 Count
+=================  ==================================================  =====
+``tag_west``       2 valid-bit ``AO32x1``                              2
+``tag_east``       2 valid-bit ``AO32x1``, 4 ``XOR2x2``, ``AO221x1``,  10
+                   ``INVx1``, the OR5's ``OR4x1`` and ``OR2x2``
+``fill_buffer``    4 ``XOR2x2``, ``AO221x1``, ``OR4x1``, ``OR2x2``,    14
+                   the arm register and its D logic (``OR3x1``,
+                   ``OA21x2``, ``AND3x1``, 3 ``INVx1``)
+``retire``         port buffer of ``retire_free``                      1
+=================  ==================================================  =====
+
+The comparison sits beside the fill buffer's line-handle select and the
+retiring handle, and the valid-bit gates beside each tag copy's write pins.
+The ``retire`` group's buffer stands about 20 um from the ``retire_free``
+pin. Each valid-bit net runs about 37 um from the west copy's pins to the
+east copy's. The distances from the two tag groups to the logic that the
+change joins are listed below, measured on run 72's placement from the
+centre of each group, in x plus y. A group's cells lie within 3 um of its
+centre.
 
 ==========================================  ==============  ==============
 Logic                                       ``tag_west``    ``tag_east``
@@ -978,22 +1006,12 @@ Retiring handle, 10 registers               14.4 to 20.2    3.9 to 9.4
 Fill-buffer line handles, 30 registers      12.4 to 34.4    8.6 to 30.5
 ==========================================  ==============  ==============
 
-The nearest spares for the valid-bit gates are in ``tag_west``, beside the
-old gates, and those for the comparison are in ``tag_east``, beside the
-retiring handle. The two groups stand 18.3 um apart. Each valid-bit net runs
-about 37 um from the west copy's pins to the east copy's. The old gates
-drive it with an x2 cell, or with an x1 cell and a ``BUFx2``. A new x1
-gate on it can take a ``BUFx2`` of its group for the same drive.
-
-The change is mapped onto the spares by three rules. Each cell of the
-change takes a free spare of its kind, first the nearest to the pins that
-it joins, and then moves and swaps between spares of one kind are kept
-while they shorten the wire that the change adds (the distance from each
-net's driver to each pin that the change puts on it). A base buffer in
-front of a changed endpoint stays in front of it, so the base's hold and
-drive repair is kept. An input port that only the change reads
-(``retire_free``, which the frozen slice leaves unread) takes a spare
-``BUFx2`` as its port buffer, since every port has its own buffer.
+The slack of the new paths at the flow's extraction in run 76 is +29.8 ps
+of setup at SS into the valid-bit pins and +51.0 ps of hold at FF, and
++129.8 ps of setup and +8.0 ps of hold at the arm register's D. On the
+worst path at SS, the base's line-handle select settles 428 ps after the
+launch register's clock, and the comparison, the OR tree, the valid-bit
+gate and the kept buffer take another 333 ps.
 
 From release 1.1 synthesis fixes each value that the RTL leaves open as it
 reads the text, rather than choosing it freely during optimization. The
