@@ -42,6 +42,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 check_constraints
 check_supplies
+check_port_buffers
 report_stage_paths build/$::level/groute_paths.rpt
 report_corners "repaired"
 puts [format "area: %.0f um2 of standard cells, utilization %.1f%%, %.1f%% of cells SLVT" \

@@ -33,6 +33,17 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
+
+# Repair can rebuild a port's buffer into the logic behind it, so such a
+# port gets a buffer again, beside its pin.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach bterm [bare_ports] {
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name port_buffer -net_name port_buffer
+  puts "place: [$bterm getName] takes a port buffer again"
+}
 detailed_placement
 optimize_mirroring
 check_placement
@@ -44,6 +55,7 @@ estimate_parasitics -placement
 check_constraints
 check_macros
 check_supplies
+check_port_buffers
 
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 \
   > build/$::level/place_paths.rpt

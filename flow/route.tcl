@@ -46,6 +46,7 @@ if {[file exists $markers] && [file size $markers] > 0} {
 }
 check_macros
 check_supplies
+check_port_buffers
 
 # ----------------------------------------------------------------------------
 # Routed views

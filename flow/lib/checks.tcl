@@ -78,6 +78,35 @@ proc check_macros {} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Signal ports whose net meets anything but buffers or inverters. Clock
+# ports feed their tree instead, and a port held by a tie cell never
+# switches.
+proc bare_ports {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV|HB|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare $bterm
+        break
+      }
+    }
+  }
+  return $bare
+}
+
+proc check_port_buffers {} {
+  foreach bterm [bare_ports] {
+    fault "port [$bterm getName] meets logic with no buffer between"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
 proc check_supplies {} {

@@ -28,6 +28,7 @@ proc clock_stage {max_skew hold_margin} {
   check_constraints
   check_macros
   check_supplies
+  check_port_buffers
   report_clock_skew                          > build/$::level/clock_skew.rpt
   report_checks -path_delay max -group_path_count 20 -digits 1 > build/$::level/clock_paths.rpt
   report_checks -path_delay min -group_path_count 20 -digits 1 >> build/$::level/clock_paths.rpt
