@@ -40,10 +40,13 @@ set ::place_density 0.65
 # bank write buses run along the cell-free strips under the data macros on
 # M2 to M4, which need no reserve for pin access, so those layers keep 0.20.
 set ::route_adjustment    {M2-M4 0.20 M5 0.25 M6 0.10}
-set ::route_setup_margin  0
+# The fetch inputs use the slice's port budget to its last picoseconds, and
+# the top meets them again through its own port buffers, so repair after
+# global routing and the timing ECO aim above zero (run 77).
+set ::route_setup_margin  6
 set ::hold_margin         10
 set ::eco_hold_margin     10
-set ::eco_setup_floor     3
+set ::eco_setup_floor     8
 set ::eco_hold_buffers    {BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set ::eco_setup_hold_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
 set ::route_repair_design 1
