@@ -229,7 +229,7 @@ below with their handling. Runs are numbered as in the runs table.
 =====  ========  ==============================================  ==============================================  ==================================================
 ID     Severity  Failing case                                    Fix                                             Covered by
 =====  ========  ==============================================  ==============================================  ==================================================
-DR-24  Serious   Release 1.1 changes the frozen flow (a spare    Base 1.1 is a new layout freeze of the same     Run 76: base 1.1 rebuilt at every level and
+DR-24  Serious   Release 1.1 changes the frozen flow (a spare    Base 1.1 is a new layout freeze of the same     Run 77: base 1.1 rebuilt at every level and
                  stage, held spare cells, the synthesis setting  RTL. It is closed again and signed off at every signed off at each level before the ECO is
                  for open values), and no base with spares had   level and flat before the change is laid into   judged. The ECO configurations start from base
                  been signed off, so the change would land on a  it. Release 1.0's base and ECO stay buildable   1.1's routed databases.
@@ -240,25 +240,25 @@ DR-25  Serious   The plan gave the arm register's clock and      Section 15.5 li
                  and every fill of the handle, written valid     start and the register's own output, mapped     (``make eco-reset-x``).
                  again, is blocked without end.                  onto spare gates of the ``fill_buffer`` group.
 DR-26  Minor     Each group's tie net carries 69 inputs and no   None. Neither the kit's Liberty nor the SDC     Sign-off's electrical check at every level in run
-                 repair may split it. If sign-off held a         sets a fan-out limit, and the tie cell has no   76 (its note: "neither Liberty nor the SDC limits
+                 repair may split it. If sign-off held a         sets a fan-out limit, and the tie cell has no   77 (its note: "neither Liberty nor the SDC limits
                  fan-out limit of 16, every group would fail.    capacitance limit. The split of run 72 was the  fanout").
                                                                  router's own default, not a limit.
 DR-27  Minor     A new x1 gate alone on a valid-bit net, which   The mapping keeps every base buffer in front    ``eco_spares.py``'s count of kept buffers, and
                  runs about 40 um to both tag copies, gives a    of a changed endpoint, so the valid-bit nets    sign-off's electrical and slack checks of the ECO
-                 slew of about 209 ps at the far copy against    keep the base's drive. The plan counts these    slice in run 76.
+                 slew of about 209 ps at the far copy against    keep the base's drive. The plan counts these    slice in run 77.
                  the macro's 227 ps limit.                       buffers.
-DR-28  Minor     The new gates slow every path into the 8        The spares are LVT, the mapping shortens the    The ECO slice's slack at SS in runs 72 to 76
-                 valid-bit pins, and the plan gave no slack      wire that the change adds, and a split OR keeps (−76.6 ps to +2.5 ps in the flow's report) and
-                 there.                                          the latest input on its fastest pin.            sign-off's slack check in run 76.
+DR-28  Minor     The new gates slow every path into the 8        The spares are LVT, the mapping shortens the    The ECO slice's slack at SS in runs 72 to 77
+                 valid-bit pins, and the plan gave no slack      wire that the change adds, and a split OR keeps (−76.6 ps to +8.2 ps in the flow's report) and
+                 there.                                          the latest input on its fastest pin.            sign-off's slack check in run 77.
 DR-29  Minor     Section 12 gives release 1.0's chain lengths.   Section 12 gives base 1.1's chains. The         ``make scan-shift`` and ``make eco-scan-shift``,
                  Each spare register lengthens one chain, so     metal-only change leaves every chain as it is,  which trace every chain from the netlist, in run
-                 chains differ and a chain's polarity can flip.  with the used spare register one stage of it.   76.
+                 chains differ and a chain's polarity can flip.  with the used spare register one stage of it.   77.
 DR-30  Minor     The frozen slice leaves ``retire_free`` unread  None in the base: an unread port drives         Sign-off's electrical check of the ECO slice
                  and without a port buffer, and the ECO's spare  nothing and needs no buffer. The change takes   (``port_buffers``) and its slack check on the
-                 buffer stands 14 to 49 um from the pin.         the ``retire`` group's ``BUFx2``, about 20 um   port's paths in run 76.
+                 buffer stands 14 to 49 um from the pin.         the ``retire`` group's ``BUFx2``, about 20 um   port's paths in run 77.
                                                                  from the pin, and the port's 560 ps budget
                                                                  holds its wire.
-DR-31  Minor     Section 15.5 placed the whole comparison in     Section 15.5 lists the spares that run 76's     The spare patch of run 76 and the ``eco:`` lines
+DR-31  Minor     Section 15.5 placed the whole comparison in     Section 15.5 lists the spares that run 77's     The spare patch of run 77 and the ``eco:`` lines
                  ``tag_east``, which holds only 4 of its 8       mapping takes, group by group.                  of its layout log.
                  XORs, and misstated the groups' spacing.
 DR-32  Minor     Spare cells with no planned use sit against     None. The spares serve a change after           Section 15.4's counting rules, and the metrics

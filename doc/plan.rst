@@ -964,7 +964,7 @@ Pin ``A`` of the kit's wide OR is its fastest, and synthesis puts the
 latest input there, so that input goes to the OR2, one gate from the
 output. A base buffer in front of a changed endpoint stays in front of it,
 so the valid-bit nets keep the base's drive and hold repair (2 buffers in
-run 76). The change needs 27 spare cells against the 58 of two groups, so
+run 77). The change needs 27 spare cells against the 58 of two groups, so
 the five groups of a slice hold it with room for a second change of its
 size.
 
@@ -972,17 +972,18 @@ The mapping takes a free spare of each kind nearest the pins that the cell
 joins, and then keeps moves and swaps between spares of one kind while they
 shorten the wire that the change adds, which is the distance from each
 net's driver to each pin that the change puts on it. The spares that it
-took in run 76 are listed below, by group.
+took in run 77 are listed below, by group.
 
 =================  ==================================================  =====
 Group              Cells of the change                                 Count
 =================  ==================================================  =====
 ``tag_west``       2 valid-bit ``AO32x1``                              2
-``tag_east``       2 valid-bit ``AO32x1``, 4 ``XOR2x2``, ``AO221x1``,  10
-                   ``INVx1``, the OR5's ``OR4x1`` and ``OR2x2``
-``fill_buffer``    4 ``XOR2x2``, ``AO221x1``, ``OR4x1``, ``OR2x2``,    14
-                   the arm register and its D logic (``OR3x1``,
-                   ``OA21x2``, ``AND3x1``, 3 ``INVx1``)
+``tag_east``       2 valid-bit ``AO32x1``, 2 ``XOR2x2``, ``AO221x1``,  8
+                   ``INVx1``, ``OR4x1``, the OR5's ``OR2x2``
+``fill_buffer``    4 ``XOR2x2``, ``AO221x1``, ``OR2x2``, the arm       11
+                   register, ``OR3x1``, ``OA21x2``, 2 ``INVx1``
+``miss_queue``     2 ``XOR2x2``, the OR5's ``OR4x1``, ``AND3x1``,      5
+                   ``INVx1``
 ``retire``         port buffer of ``retire_free``                      1
 =================  ==================================================  =====
 
@@ -1006,12 +1007,12 @@ Retiring handle, 10 registers               14.4 to 20.2    3.9 to 9.4
 Fill-buffer line handles, 30 registers      12.4 to 34.4    8.6 to 30.5
 ==========================================  ==============  ==============
 
-The slack of the new paths at the flow's extraction in run 76 is +29.8 ps
-of setup at SS into the valid-bit pins and +51.0 ps of hold at FF, and
-+129.8 ps of setup and +8.0 ps of hold at the arm register's D. On the
-worst path at SS, the base's line-handle select settles 428 ps after the
+The slack of the new paths at the flow's extraction in run 77 is +34.1 ps
+of setup at SS into the valid-bit pins and +54.8 ps of hold at FF, and
++127.2 ps of setup and +9.0 ps of hold at the arm register's D. On the
+worst path at SS, the base's line-handle select settles 427 ps after the
 launch register's clock, and the comparison, the OR tree, the valid-bit
-gate and the kept buffer take another 333 ps.
+gate and the kept buffer take another 332 ps.
 
 From release 1.1 synthesis fixes each value that the RTL leaves open as it
 reads the text, rather than choosing it freely during optimization. The
