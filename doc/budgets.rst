@@ -328,7 +328,11 @@ Column         Meaning
 
 The frozen slice has 684 pins on its north edge and 412 on its south edge,
 all on M5, and the frozen program table 309 on its west edge and 423 on its
-east edge, all on M4, as section 2 plans them.
+east edge, all on M4, as section 2 plans them. From release 1.1 the tables
+are read from base 1.1's databases (run 77). The pins stand on the same
+edges and layers. The floorplan fixes the order of the slice's north-edge
+pins, but the placer orders its south-edge pins, so their order differs
+from release 1.0's. The program table's pin order is release 1.0's.
 
 11.2 Port budgets
 -----------------
@@ -376,3 +380,7 @@ Column            Meaning
 ``reference``     the register that the constraints name as the reference
 ``reference_ps``  arrival at that register
 ================  ===========================================================
+
+From release 1.1 the registers include the spare registers (the plan,
+section 15), five in a slice and three in the program table, since they are
+sinks of the clock tree.

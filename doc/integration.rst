@@ -195,7 +195,10 @@ installed after the slice's walk. Once H holds another program, a fetch can
 hit that stale line and return the old program's instructions.
 
 Release 1.0 delivers the ECO design, in which the fix is laid into the
-routed fetch slice (``eco/``, run record 21). Each slice compares a fill's
+routed fetch slice (``eco/``, run record 21). From release 1.1 the same
+fix is laid into base 1.1's slice in metal alone, onto the spare cells that
+the base holds beside the tag write-enable logic (run record 25), so the
+base's masks below the metal stay as they are. Each slice compares a fill's
 handle with the retiring handle ahead of its tag write enables. The compare
 is armed when the slice's tag walk starts, after the core's ``drain_ack``,
 and stays armed until ``retire_free``. A fill of H that arrives while it is
@@ -352,10 +355,11 @@ block's SDC that the model does not carry, so the chip's own constraints
 must apply it.
 
 The ECO design takes the fetch slice and the top from the ECO's own build
-folder and hands over the frozen program table. Its top is the frozen top's
-routed database with its timing ECO run again against the ECO slice's views
-(run record 21), so its pins, outline and macro placement are the frozen
-top's. The partitions' pin orders and budgets are generated files, described
+folder and hands over the base program table. From release 1.1 the ECO
+slice differs from the base slice in its metal alone, and its abstract is
+the base's, so the ECO design's top is base 1.1's routed top unchanged. In
+release 1.0 the ECO top was the frozen top's routed database with its timing
+ECO run again against the ECO slice's views (run record 21). The partitions' pin orders and budgets are generated files, described
 in the port budgets document, section 11.
 
 ``make handoff`` built both designs' views from the databases of runs 68
@@ -396,3 +400,24 @@ The items below were not checked, or were checked only in part.
   mode, and no ATPG pattern set was generated.
 * The workaround of section 6.3 for the frozen design is checked by the
   protocol models only.
+
+12. Spare cells
+===============
+
+From release 1.1 every level holds groups of spare cells for a change in
+metal after tape-out (the plan, section 15): five groups in each slice,
+three in the program table and 16 in the top's own logic, 29 cells each.
+Their names begin with ``spare_`` and name their group. Each group has 27
+LVT gates, one scan register and one tie cell, and every gate input and the
+register's D are held low by the tie cell. The register is clocked by the
+free-running core clock and is one stage of a scan chain, so the chains of
+section 7 hold it. The spare gates drive nothing.
+
+A chip-level change may use the top's groups in the same way as the
+stale-fill change uses the slice's (run record 25). It lifts the inputs
+that it needs off the group's tie net and routes the new nets, and a spare
+register keeps its clock and chain. The hand-off netlists carry the spare
+cells, and the equivalence of a netlist that uses a spare register is
+proved with the register named for the one that it stands for (the notes
+on the build's tools, section 4).
+
