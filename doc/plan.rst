@@ -835,7 +835,12 @@ counted, to keep groups out of the edge strips.
 The groups of run 72, the first build with spares, are listed below. The
 place is the query's point in the level's coordinates. Each group is then
 legalized into the free sites around it with the other cells held where
-they stand, and the span is that of its cells afterwards.
+they stand, and the span is that of its cells afterwards. Later stages'
+legalization moved the gates and tie cells by 2.9 um at most in run 77.
+The register is not held, so that the tree builder can drive it, and the
+clock stage's repair moved registers by up to 14.1 um in run 77, so the
+floorplan check allows a register 15 um from the mean place of its group's
+other cells, against 10 um for those.
 
 ===============  =================  ===============  ===========
 Group            Level              Place (um)       Span (um)

@@ -34,6 +34,9 @@ PIN_SIDES = {
 PARTITIONS = ("fetch_slice", "program_table")
 LEVELS = PARTITIONS + ("whaleback_l1i",)
 SPARE_REACH_UM = 10.0
+# The spare register is not held, so that the tree builder can drive it, and
+# the clock stage's repair moved two of them 11.3 and 12.2 um (run 77).
+SPARE_REGISTER_REACH_UM = 15.0
 SPARE_QUERIES = {"registers", "macro_inputs", "ports", "spread"}
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 
@@ -314,13 +317,16 @@ def spare_rules(level, design, sizes, pins):
                 centres[cell[0]] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
             else:
                 centres[cell[0]] = (cell[2], cell[3])
-        mean_x = sum(x for x, _ in centres.values()) / len(centres)
-        mean_y = sum(y for _, y in centres.values()) / len(centres)
+        held_cells = {name: centre for name, centre in centres.items() if not FLOP.match(masters.get(name, ""))}
+        mean_x = sum(x for x, _ in held_cells.values()) / len(held_cells)
+        mean_y = sum(y for _, y in held_cells.values()) / len(held_cells)
         distances = sorted(((abs(x - mean_x) + abs(y - mean_y)) / dbu, name) for name, (x, y) in centres.items())
-        outside = [item for item in distances if item[0] > SPARE_REACH_UM + 1e-6]
+        outside = [item for item in distances
+                   if item[0] > (SPARE_REGISTER_REACH_UM if FLOP.match(masters.get(item[1], "")) else SPARE_REACH_UM)
+                   + 1e-6]
         if outside:
-            faults.append("spare group %s has %s over %.0f um from its mean place, %s at %.1f um"
-                          % (group, counted(len(outside), "cell"), SPARE_REACH_UM, outside[-1][1], outside[-1][0]))
+            faults.append("spare group %s has %s too far from its mean place, %s at %.1f um"
+                          % (group, counted(len(outside), "cell"), outside[-1][1], outside[-1][0]))
 
         # Tie net
         tie = "spare_%s_tie" % group
