@@ -382,11 +382,25 @@ class Patch:
         compare, but a net that reads other leaves is then refused."""
         allowed = self.patched.support(patched_net)
         fitting = [net for net in nets if self.frozen.support(net) <= allowed]
+        # A net that feeds an output port's buffer is taken last: a new load
+        # there slows a port path, whose budget the partition's own timing
+        # judges with the top's wire and buffers left out.
+        fitting.sort(key=self.feeds_port)
         for net in fitting:
             driver = self.frozen.driver.get(net)
             if driver is None or not driver[0].master.startswith("BUF"):
                 return net
         return fitting[0] if fitting else None
+
+    def feeds_port(self, net):
+        outputs = set(self.frozen.netlist.outputs)
+        for cell, _, _ in self.frozen.loads.get(net, []):
+            if cell is None:
+                return True
+            master = self.frozen.masters[cell.master]
+            if any(bit in outputs for pin in master.outputs for bit in cell.pins.get(pin, [])):
+                return True
+        return False
 
     def match(self, net):
         words = self.patched.value(net)
