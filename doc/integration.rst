@@ -231,20 +231,21 @@ modes are timed, so capture runs in the functional mode with ``scan_en`` low.
 Each chain inverts the data at each stage, because the kit's scan flip-flop
 has only an inverted output. The chains are stitched in placement order when
 each level is placed, and the RTL drives ``scan_out`` low. The lengths below
-are counted from the routed netlists of the ECO design by the scan shift
-simulation (``make eco-scan-shift``, runs 67 and 68), which shifts a pattern through
-every chain. The ECO's one new register joins chain 0 of each slice; the
-frozen design's slice chains 0 are one flip-flop shorter.
+are counted from the routed netlists of base 1.1 by the scan shift
+simulation (``make scan-shift``, run 77), which shifts a pattern through
+every chain. Each spare register is one stage of a chain, and the ECO
+design's register is one of them, so the ECO design's chains are the
+base's.
 
 ============  ============  ==============================  ==========
 Chains        Clock         Flip-flops                      Length
 ============  ============  ==============================  ==========
-0, 2, 4, 6    ``clk``       chain 0 of slices 0 to 3        2,059
-1, 3, 5, 7    ``clk``       chain 1 of slices 0 to 3        2,059
-8             ``clk``       chain 0 of the program table    1,490
-9             ``clk``       chain 1 of the program table    1,491
-10            ``clk``       top                             1,277
-11, 12        ``clk``       top                             1,278
+0, 2, 4, 6    ``clk``       chain 0 of slices 0 to 3        2,062
+1, 3, 5, 7    ``clk``       chain 1 of slices 0 to 3        2,060
+8             ``clk``       chain 0 of the program table    1,492
+9             ``clk``       chain 1 of the program table    1,492
+10, 11        ``clk``       top                             1,284
+12            ``clk``       top                             1,281
 13            ``ring_clk``  top, ring domain                1,168
 ============  ============  ==============================  ==========
 

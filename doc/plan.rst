@@ -672,7 +672,10 @@ budgets of section 9. The chains hold 2,058 and 2,059 flops in each slice,
 1,490 and 1,491 in the program table, and 1,277, 1,278, 1,278 and 1,168 in
 the top's own logic, as counted from the routed netlists by the scan shift
 simulation (verification plan, section 5.1), which shifts a pattern through
-every chain at every level.
+every chain at every level. From release 1.1 each spare register is a stage
+of a chain (section 15.3), and base 1.1's chains of run 77 hold 2,062 and
+2,060 flops in each slice, 1,492 and 1,492 in the program table, and 1,284,
+1,284, 1,281 and 1,168 in the top's own logic.
 
 13. Utilization and threshold voltages
 ======================================

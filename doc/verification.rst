@@ -552,20 +552,25 @@ counted from the netlist on every run. The bench holds ``scan_en`` high with
 the resets released, shifts a walking one and then a pseudo-random pattern
 into every chain, and checks that each pattern leaves the chain after exactly
 the counted number of edges, with the counted polarity and no unknown bit.
-The chains found in the netlists of run 49 are listed below.
+The chains found in base 1.1's netlists of run 77 are listed below. Each
+spare register (the plan, section 15) is one stage of a chain, so a slice's
+two chains hold 5 flops more than release 1.0's (2,058 and 2,059), the
+program table's 3 more and the top's own 16 more. A chain inverts where its
+length is odd.
 
 =====================  ================================  ======================  =============
 Level                  Chains                            Lengths                 Inverting
 =====================  ================================  ======================  =============
-``fetch_slice``        0, 1                              2,058, 2,059            1
-``program_table``      0, 1                              1,490, 1,491            1
-``whaleback_l1i``      0 to 7, two through each slice    as the slice's          4
-``whaleback_l1i``      8, 9, through the program table   as the table's          1
-``whaleback_l1i``      10, 11, 12 on ``clk``             1,277, 1,278, 1,278     10
+``fetch_slice``        0, 1                              2,062, 2,060            none
+``program_table``      0, 1                              1,492, 1,492            none
+``whaleback_l1i``      0 to 7, two through each slice    as the slice's          none
+``whaleback_l1i``      8, 9, through the program table   as the table's          none
+``whaleback_l1i``      10, 11, 12 on ``clk``             1,284, 1,284, 1,281     12
 ``whaleback_l1i``      13 on ``ring_clk``                1,168                   none
 =====================  ================================  ======================  =============
 
-Every chain passed at every level. The check was seen to fail on three
+Every chain passed at every level, in base 1.1 and in its metal-only ECO
+design, whose chains are the base's. The check was seen to fail on three
 planted faults (``make scan-shift-fault``): a slice flop taken out of chain 1
 (the chain came out one edge short, with the other polarity), a flop of
 chain 0 whose scan enable was tied low, and the same in the top's ring chain.

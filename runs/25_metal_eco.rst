@@ -1,5 +1,5 @@
 =========================================================
-Runs 72 to 77: the stale-fill change in metal on spares
+Runs 72 to 78: the stale-fill change in metal on spares
 =========================================================
 
 1. Result
@@ -10,7 +10,7 @@ laid into the routed base-1.1 slice by changing connections and wires
 alone. It uses 27 spare cells, adds, removes, resizes and moves no cell,
 fill included, and frees the 4 old valid-bit gates as spares. Four mappings
 were tried, each on a routed base slice. The last meets setup and hold at
-the flow's extraction, and runs 76 and 77 repeat it on the rebuilt bases.
+the flow's extraction, and runs 76 to 78 repeat it on the rebuilt bases.
 
 =======  ===========================================  =========  ========  =========
 Run      Mapping                                      Setup SS   Hold FF   Spares
@@ -24,6 +24,9 @@ Run      Mapping                                      Setup SS   Hold FF   Spare
 75       OR5 split with synthesis's pin order         +2.5 ps    +6.0 ps   27
 76       as run 75, on run 76's base                  +1.4 ps    +8.0 ps   27
 77       as run 75, on run 77's base                  +8.2 ps    +9.0 ps   27
+78       as run 77, no new load on a net that feeds   +6.8 ps    +9.6 ps   27
+         an output port's buffer where an equal net
+         serves
 =======  ===========================================  =========  ========  =========
 
 Setup and hold are the whole slice's worst at the flow's extraction. In run
@@ -80,7 +83,37 @@ smallest slew and load), and
 synthesis puts the latest input there, so pin A now goes to the OR2. The
 worst path lost the OR4 stage and met setup by +2.5 ps.
 
-4. Equivalence
+4. Flat timing
+==============
+
+Flat timing of run 77's ECO design missed setup at SS by 7.5 ps on five
+``drain_req_handle`` outputs. The comparison read the retiring handle from
+the net that also drives the slice's ``drain_req_handle`` port buffer, and
+the added load and wire slowed that port path, whose 650 ps budget the
+slice's own timing judges without the top's three hold buffers. The patch
+now takes such a net last among equal nets (``flow/eco_cones.py``), and run
+78's patch reads other copies of the handle.
+
+Run 78's ECO design then missed by 4.5 ps on 87 fetch response outputs of
+``u_slice2``, a part of the design that the patch does not touch:
+
+::
+
+    timing: flat func_slow, setup -4.5 ps (tns -153.5 ps, 87 failing), hold 31.8 ps
+    reference: func_slow, clk  flat mean  u_slice0/u_plru.tree[262]$_SDFFE_PP0P_/CLK  422.5 ps
+
+The port budgets count from the register nearest the mean clock arrival.
+The ECO's rerouting moved that mean by 0.04 ps, and the register nearest
+it moved from slice 2 (base 1.1: ``u_slice2/u_miss_queue.entry_handle[62]``)
+to slice 0. Slice 2's output paths then share only the top's trunk with the
+reference and lose 6.7 ps of clock reconvergence credit. Base 1.1 passes
+flat timing (+2.2 ps) with its reference in slice 2, so its slice 2 outputs
+have the same small margin against a reference outside the slice. The
+top's timing ECO put three hold buffers (about 100 ps at SS) on each of
+these outputs, and removing them is no metal-only change. The miss stands
+in ``signoff/pending`` (``eco-flat-timing``).
+
+5. Equivalence
 ==============
 
 The equivalence checker first gave no answer on run 75's ECO netlist
@@ -88,9 +121,9 @@ The equivalence checker first gave no answer on run 75's ECO netlist
 ECO's register is a spare register that keeps its spare name in the
 layout, while the proof pairs registers by name. The proof now reads a copy
 in which that register takes the patched synthesis's name, and gives
-EQUIVALENT on the ECO netlists of runs 76 and 77.
+EQUIVALENT on the ECO netlists of runs 76 to 78.
 
-5. Not run
+6. Not run
 ==========
 
 * Sign-off of the ECO slice is in run record 26; this record gives the
