@@ -211,9 +211,11 @@ $(BUILD)/signoff/fetch_slice_eco.verdict $(BUILD)/signoff/whaleback_l1i_eco.verd
 	$(call eco_signoff,$*,--release,full)
 	grep -h '^SIGNOFF ' $(BUILD)/signoff/$*.full.log > $@
 
+# The record runs write into the same folder as the release runs, since the
+# ECO top's sign-off reads the ECO slice's report from there.
 $(BUILD)/signoff/fetch_slice_eco.recorded $(BUILD)/signoff/whaleback_l1i_eco.recorded: $(BUILD)/signoff/%.recorded:
-	$(call eco_signoff,$*,--record,record)
-	grep -h '^SIGNOFF ' $(BUILD)/signoff/$*.record.log > $@
+	$(call eco_signoff,$*,--record,full)
+	grep -h '^SIGNOFF ' $(BUILD)/signoff/$*.full.log > $@
 
 eco-signoff-fetch_slice eco-signoff-whaleback_l1i: eco-signoff-%: $(BUILD)/signoff/%_eco.verdict
 	@cat $<; grep -q '^SIGNOFF PASS' $<

@@ -13,10 +13,10 @@ gds   = "build/eco/whaleback_l1i/final.gds"
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-[frozen]
-start  = "build/whaleback_l1i/final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "The ECO changes only the slice's metal and leaves its abstract as it was, so the top keeps the base top's routed database unchanged."
+# The ECO changes only the slice's metal and leaves its abstract as it was,
+# so the top of the ECO design is base 1.1's final top, copied unchanged by
+# the ECO's make rule. It has no [frozen] table: sign-off refuses a start
+# that is the final layout itself.
 
 # Without the block, the erratum's case must fail on the patched bench.
 [[fault]]
