@@ -110,8 +110,11 @@ reference and lose 6.7 ps of clock reconvergence credit. Base 1.1 passes
 flat timing (+2.2 ps) with its reference in slice 2, so its slice 2 outputs
 have the same small margin against a reference outside the slice. The
 top's timing ECO put three hold buffers (about 100 ps at SS) on each of
-these outputs, and removing them is no metal-only change. The miss stands
-in ``signoff/pending`` (``eco-flat-timing``).
+these outputs, and removing them is no metal-only change. Run 79's ECO
+design, on the top with four drivers sized up for slew, misses by 5.0 ps
+with the reference in slice 0, and base 1.1 itself then misses by 12.8 ps
+with its reference in slice 3 (run record 26). Both misses stand in
+``signoff/pending`` (``flat-timing``, ``eco-flat-timing``).
 
 5. Equivalence
 ==============

@@ -102,6 +102,28 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 71   fetch_slice    sign-off             +6.6    0        +10.3    27        0    3,075       ``23_error_retry.rst``
 71   fetch_slice    ECO, release         +6.3    0        +11.0    n/a       0    3,076       ``23_error_retry.rst``
 71   whaleback_l1i  ECO, release         +3.3    0        +7.8     n/a       0    4,874       ``23_error_retry.rst``
+72   fetch_slice    final, flow          +3.4    0        +5.2     n/a       0    3,109       ``24_spare_cells.rst``
+72   program_table  final, flow          +15.4   0        +13.0    n/a       0    2,066       ``24_spare_cells.rst``
+72   fetch_slice    metal ECO, flow      -76.6   -516     +5.2     n/a       0    3,109       ``25_metal_eco.rst``
+73   fetch_slice    final, flow          +2.5    0        +12.6    n/a       0    3,129       ``24_spare_cells.rst``
+73   fetch_slice    metal ECO, flow      -38.5   -76      -7.2     n/a       0    3,129       ``25_metal_eco.rst``
+74   fetch_slice    metal ECO, flow      -7.1    -7       +5.0     n/a       0    3,129       ``25_metal_eco.rst``
+75   fetch_slice    metal ECO, flow      +2.5    0        +6.0     n/a       0    3,129       ``25_metal_eco.rst``
+75   whaleback_l1i  final, flow          +3.9    0        +5.5     n/a       0    5,032       ``24_spare_cells.rst``
+76   fetch_slice    final, flow          +1.4    0        +10.7    n/a       0    3,183       ``24_spare_cells.rst``
+76   program_table  final, flow          +7.5    0        +12.3    1         0    2,071       ``24_spare_cells.rst``
+76   whaleback_l1i  final, flow          +0.9    0        +0.3     n/a       0    5,123       ``24_spare_cells.rst``
+76   fetch_slice    metal ECO, flow      +1.4    0        +8.0     n/a       0    3,183       ``25_metal_eco.rst``
+77   fetch_slice    final, flow          +8.4    0        +13.0    52        0    3,169       ``24_spare_cells.rst``
+77   fetch_slice    sign-off             +7.6    0        +13.0    52        0    3,141       ``26_base11_signoff.rst``
+77   program_table  sign-off             +9.5    0        +13.0    1         0    2,032       ``26_base11_signoff.rst``
+77   whaleback_l1i  final, flow          +4.8    0        +6.6     53        0    5,351       ``26_base11_signoff.rst``
+77   fetch_slice    metal ECO, flow      +8.2    0        +9.0     n/a       0    3,169       ``25_metal_eco.rst``
+78   fetch_slice    metal ECO, flow      +6.8    0        +9.6     n/a       0    3,169       ``25_metal_eco.rst``
+79   whaleback_l1i  final, flow          +4.8    0        +6.6     53        0    5,351       ``26_base11_signoff.rst``
+79   whaleback_l1i  sign-off             +4.5    0        +6.2     53        0    5,137       ``26_base11_signoff.rst``
+79   fetch_slice    ECO, sign-off        +7.3    0        +9.5     n/a       0    3,141       ``26_base11_signoff.rst``
+79   whaleback_l1i  ECO, sign-off        +4.5    0        +6.2     n/a       0    5,137       ``26_base11_signoff.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
@@ -133,6 +155,13 @@ is release 1.0: ``make signoff`` from a fresh clone, whose DEF and GDS equal
 run 68's at every level of both designs, with the ECO configurations under
 the release bars. Run 71 signed off again, on run 70's databases, the
 three configurations whose bench gained the ``error_retry`` rounds.
+Runs 72 to 79 build base 1.1, with spare cells, in this checkout's build
+folder: "flow" rows give the flow's own slack at the open extractor's
+parasitics, and "metal ECO" rows the ECO slice's, at the same extraction.
+Overflow is given only where the global-route log was kept; later runs
+replaced the others. Run 79 ran only the top's timing ECO again, on run
+77's routed top, and every sign-off of base 1.1's partitions is run 77's.
+Run 80 times CI and builds no layout.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own
 timing of the netlist without wires or repair; placement repairs it.
