@@ -1,74 +1,74 @@
 name,figure,value
 fetch_slice,bench_cycles,3389
 fetch_slice,bench_slice_fetch_gbps,36.04
-fetch_slice,cell_area_um2,3075.34
+fetch_slice,cell_area_um2,3141.17
 fetch_slice,core_area_um2,6505.71
 fetch_slice,die_area_um2,23419.2
 fetch_slice,excepted_endpoints,0
 fetch_slice,exceptions,2
-fetch_slice,hold_slack_ns,0.010347
+fetch_slice,hold_slack_ns,0.013018
 fetch_slice,period_ns,0.888
-fetch_slice,power_mw,72.2511
-fetch_slice,setup_slack_ns,0.006563
-fetch_slice,synth_cells,14301
-fetch_slice,timed_endpoints,20258
-fetch_slice,wire_length_um,278391
+fetch_slice,power_mw,72.3115
+fetch_slice,setup_slack_ns,0.007592
+fetch_slice,synth_cells,14230
+fetch_slice,timed_endpoints,20268
+fetch_slice,wire_length_um,280692
 fetch_slice_eco,bench_cycles,3389
 fetch_slice_eco,bench_slice_fetch_gbps,36.04
-fetch_slice_eco,cell_area_um2,3076.41
+fetch_slice_eco,cell_area_um2,3141.17
 fetch_slice_eco,core_area_um2,6505.71
 fetch_slice_eco,die_area_um2,23419.2
-fetch_slice_eco,eco_changed_pct,0.996585
+fetch_slice_eco,eco_changed_pct,0
 fetch_slice_eco,excepted_endpoints,0
 fetch_slice_eco,exceptions,2
-fetch_slice_eco,hold_slack_ns,0.011021
+fetch_slice_eco,hold_slack_ns,0.009537
 fetch_slice_eco,period_ns,0.888
-fetch_slice_eco,power_mw,72.254
-fetch_slice_eco,setup_slack_ns,0.006296
-fetch_slice_eco,synth_cells,14349
-fetch_slice_eco,timed_endpoints,20262
-fetch_slice_eco,wire_length_um,279065
+fetch_slice_eco,power_mw,72.3123
+fetch_slice_eco,setup_slack_ns,0.007326
+fetch_slice_eco,synth_cells,14376
+fetch_slice_eco,timed_endpoints,20270
+fetch_slice_eco,wire_length_um,281412
 program_table,bench_cycles,3389
 program_table,bench_slice_fetch_gbps,36.04
-program_table,cell_area_um2,2002.49
+program_table,cell_area_um2,2032.28
 program_table,core_area_um2,7769.1
 program_table,die_area_um2,8172.36
 program_table,excepted_endpoints,0
 program_table,exceptions,2
-program_table,hold_slack_ns,0.012144
+program_table,hold_slack_ns,0.012992
 program_table,period_ns,0.888
-program_table,power_mw,23.4874
-program_table,setup_slack_ns,0.030873
+program_table,power_mw,23.4891
+program_table,setup_slack_ns,0.009462
 program_table,synth_cells,9145
-program_table,timed_endpoints,13280
-program_table,wire_length_um,116485
+program_table,timed_endpoints,13286
+program_table,wire_length_um,117843
 whaleback_l1i,bench_cycles,3389
 whaleback_l1i,bench_slice_fetch_gbps,36.04
-whaleback_l1i,cell_area_um2,4871.29
+whaleback_l1i,cell_area_um2,5136.99
 whaleback_l1i,core_area_um2,185348
 whaleback_l1i,die_area_um2,187492
 whaleback_l1i,excepted_endpoints,2276
 whaleback_l1i,exceptions,12
-whaleback_l1i,hold_slack_ns,0.007574
+whaleback_l1i,hold_slack_ns,0.006161
 whaleback_l1i,max_delays_ns,39.62
 whaleback_l1i,period_ns,0.888
-whaleback_l1i,power_mw,404.832
-whaleback_l1i,setup_slack_ns,0.003586
-whaleback_l1i,synth_cells,16019
-whaleback_l1i,timed_endpoints,33532
-whaleback_l1i,wire_length_um,947569
+whaleback_l1i,power_mw,405.417
+whaleback_l1i,setup_slack_ns,0.004501
+whaleback_l1i,synth_cells,16072
+whaleback_l1i,timed_endpoints,33564
+whaleback_l1i,wire_length_um,963482
 whaleback_l1i_eco,bench_cycles,3389
 whaleback_l1i_eco,bench_slice_fetch_gbps,36.04
-whaleback_l1i_eco,cell_area_um2,4873.61
+whaleback_l1i_eco,cell_area_um2,5136.99
 whaleback_l1i_eco,core_area_um2,185348
 whaleback_l1i_eco,die_area_um2,187492
 whaleback_l1i_eco,excepted_endpoints,2276
 whaleback_l1i_eco,exceptions,12
-whaleback_l1i_eco,hold_slack_ns,0.007801
+whaleback_l1i_eco,hold_slack_ns,0.006159
 whaleback_l1i_eco,max_delays_ns,39.62
 whaleback_l1i_eco,period_ns,0.888
-whaleback_l1i_eco,power_mw,404.857
-whaleback_l1i_eco,setup_slack_ns,0.003339
-whaleback_l1i_eco,synth_cells,16019
-whaleback_l1i_eco,timed_endpoints,33540
-whaleback_l1i_eco,wire_length_um,947576
+whaleback_l1i_eco,power_mw,405.421
+whaleback_l1i_eco,setup_slack_ns,0.00451
+whaleback_l1i_eco,synth_cells,16072
+whaleback_l1i_eco,timed_endpoints,33572
+whaleback_l1i_eco,wire_length_um,963482

@@ -11,21 +11,24 @@ times) and `program_table`, and 53 SRAM macros.
 
 ![The routed top level: four slices north and south, the program table at the west end of the middle band, the L1.5 macros around the center](doc/images/whaleback_l1i_route.png)
 
-The picture is the top's routed database of run 70 (`make
-pictures-routed`), which renders byte for byte as run 64's.
+The picture is the top's routed database of base 1.1 (run 79, `make
+pictures-routed`).
 
-Release 1.0 is the ECO design of commit `dd85b6a` (`doc/release-1.0.rst`).
-Run 70 is `make signoff` from a fresh clone of that commit in an empty
-build folder (`runs/22_release.rst`). In one call it rebuilt every level of
-the frozen design to GDS, laid the stale-fill fix of the interface
-specification, section 8.1, into the routed slice as an ECO (`eco/`), and
-signed off both designs: SIGNOFF PASS at `fetch_slice`, `program_table` and
-`whaleback_l1i`, and at the ECO slice and the top with the ECO slices under
-the release bars (`signoff run --release`), with flat timing of both
-designs, the metrics, the scan shift and reset simulations, the L1.5 hit
-bound and the fault cases passing. The frozen design's one known miss is the
-stale-fill erratum, which its RTL carries on purpose; the ECO design fixes
-it.
+Release 1.0 is the ECO design of commit `dd85b6a` (`doc/release-1.0.rst`,
+`runs/22_release.rst`). It rebuilds by `make signoff` in a fresh clone of
+that commit, which run 70 did in one call: SIGNOFF PASS at every level of the frozen design and of the ECO
+design, the ECO configurations under the release bars, and every project
+check passing.
+
+Base 1.1 is the same RTL laid out again with spare cells at every level
+(the plan, section 15), so that a later fix can be made in metal alone. On
+it the stale-fill fix of the interface specification, section 8.1 (`eco/`),
+is laid into the routed slice by connections and wires alone, on 27 spare
+cells, with no cell added, removed, resized or moved. Base 1.1 and its ECO
+design are signed off level by level in this checkout's runs 77 to 79
+(`runs/26_base11_signoff.rst`). Release 1.1 is not made yet: its `make
+signoff` from a fresh clone has not run, and flat timing misses by 12.8 ps
+in base 1.1 and by 5.0 ps in its ECO design (`signoff/pending`).
 
 ## Targets and results
 
@@ -36,30 +39,30 @@ sign-off's own, on extracted parasitics at the slow corner (SS, 0.63 V,
 fast corner. Every path through a memory macro rests on its typical-only
 view, so those figures are estimates.
 
-| Target | Limit | Frozen design (run 70) | ECO design, release 1.0 (run 70) |
-|---|---|---|---|
-| Setup WNS at SS, slice / table / top | 0 ps at 0.888 ns | +6.6 / +30.9 / +3.6 ps | +6.3 / +30.9 / +3.3 ps |
-| Hold WNS at FF, slice / table / top | 0 ps | +10.3 / +12.1 / +7.6 ps | +11.0 / +12.1 / +7.8 ps |
-| Flat timing across the levels against the mean of every register, both modes | 0 ps | setup +1.6 ps at SS, hold +5.6 ps at FF | setup +1.7 ps at SS, hold +5.8 ps at FF |
-| Fetch rate per slice | 36.0 GB/s | 36.04 GB/s (bench `test=workload`) | 36.04 GB/s |
-| L1 hit, request pin to response pin | 5 cycles | 5 cycles (bench `test=workload`) | 5 cycles |
-| L1.5 hit, slice miss port to first fill beat, no contention | 8 cycles | 7 cycles (`make l15-bound`, 37 hits timed) | 7 cycles on the patched RTL (`make eco-l15-bound`, 37 hits timed, after the release) |
-| Cells after synthesis, slice / table / top's own | 20,000 / 18,000 / 14,000 (estimates) | 14,301 / 9,145 / 16,019 | 14,349 / 9,145 / 16,019 |
-| Utilization, slice / table | 54% (the plan judges it after the clock tree, 2 points either side) | 53.2% / 53.4% after the clock tree (56.7% / 55.3% routed) | the ECO adds 76 cells and removes 67 in the routed slice |
-| SLVT share, slice / table / top | 25% at most | 11.0% / 5.1% / 10.5% (10.3% of the whole design, `make metrics`) | not counted |
-| Static IR drop, slice / table | 0.5% | 0.28% / 0.14% | 0.28% / 0.14% |
-| Static IR drop, top, from the 50 um bump grid | 2.5% | VDD 0.69%, VSS 0.72% | VDD 0.69%, VSS 0.72% |
-| Power, workload at TT, slice / table / whole | | 72.3 / 23.5 / 405 mW | 72.3 / 23.5 / 405 mW |
-| Router markers | 0 | 0 at every level | 0 at every level |
-| DRC, sampled windows | no marker | no marker at any level, on sign-off's sample of windows (385 of 1922 at the top) | no marker, on sign-off's sample |
-| LVS | clean | clean at every level; the kit has no LVS deck, so sign-off traces the metal to the cells' pins | clean, the same way |
-| Coverage, lines and branches | 90% | slice 99.6% / 99.5%, table 98.5% / 97.3%, top 98.9% / 98.0% | slice 99.6% / 99.5%, top 98.9% / 98.0% |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | slice 28 / 18, table 27 / 17, top 27 / 18 (of 30 and 20); slice 29 / 18 with the `error_retry` run (run 71) | slice 28 / 18, top 27 / 17; slice 29 / 18, top 27 / 17 with the `error_retry` rounds (run 71) |
-| Scan shift, 14 chains, and four-state reset | pass | pass at every level | pass (`make eco-scan-shift eco-reset-x`) |
-| Equivalence of the routed slice to its RTL | proven | proven by sign-off | proven by sign-off and by the equivalence checker against the patched RTL |
-| Stale-fill ECO, cells changed | 2% of the slice | | 76 added, 67 removed, 0 resized: 0.997% |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at all three levels | SIGNOFF PASS at the slice and SIGNOFF PASS at the top |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | not asked of the frozen design | pass at the slice and the top |
+| Target | Limit | Frozen design 1.0 (run 70) | ECO design 1.0 (run 70) | Base 1.1 (runs 77 to 79) | ECO design 1.1 (runs 78, 79) |
+|---|---|---|---|---|---|
+| Setup WNS at SS, slice / table / top | 0 ps at 0.888 ns | +6.6 / +30.9 / +3.6 ps | +6.3 / +30.9 / +3.3 ps | +7.6 / +9.5 / +4.5 ps | +7.3 / +9.5 / +4.5 ps |
+| Hold WNS at FF, slice / table / top | 0 ps | +10.3 / +12.1 / +7.6 ps | +11.0 / +12.1 / +7.8 ps | +13.0 / +13.0 / +6.2 ps | +9.5 / +13.0 / +6.2 ps |
+| Flat timing across the levels against the mean of every register, both modes | 0 ps | setup +1.6 ps at SS, hold +5.6 ps at FF | setup +1.7 ps at SS, hold +5.8 ps at FF | **miss**: setup -12.8 ps at SS (run 79; +2.2 ps in run 77, see `signoff/pending`), hold +4.4 ps at FF; the shift mode passes | **miss**: setup -5.0 ps at SS, hold +4.7 ps at FF (run 79); the shift mode passes |
+| Fetch rate per slice | 36.0 GB/s | 36.04 GB/s (bench `test=workload`) | 36.04 GB/s | 36.04 GB/s | 36.04 GB/s |
+| L1 hit, request pin to response pin | 5 cycles | 5 cycles (bench `test=workload`) | 5 cycles | 5 cycles | 5 cycles |
+| L1.5 hit, slice miss port to first fill beat, no contention | 8 cycles | 7 cycles (`make l15-bound`, 37 hits timed) | 7 cycles on the patched RTL (`make eco-l15-bound`, 37 hits timed, after the release) | 7 cycles (`make l15-bound`, run 77) | 7 cycles (`make eco-l15-bound`, run 77) |
+| Cells after synthesis, slice / table / top's own | 20,000 / 18,000 / 14,000 (estimates) | 14,301 / 9,145 / 16,019 | 14,349 / 9,145 / 16,019 | 14,230 / 9,145 / 16,072, and 145 / 87 / 464 spare cells | as base 1.1; 27 spare cells of the slice take the change |
+| Utilization, slice / table | 54% (the plan judges it after the clock tree, 2 points either side) | 53.2% / 53.4% after the clock tree (56.7% / 55.3% routed) | the ECO adds 76 cells and removes 67 in the routed slice | 54.4% / 54.0% after the clock tree (57.9% / 56.1% routed), spares included | as base 1.1: no cell changes |
+| SLVT share, slice / table / top | 25% at most | 11.0% / 5.1% / 10.5% (10.3% of the whole design, `make metrics`) | not counted | 8.7% / 3.9% / 14.1% (9.7% of the whole design, spares aside, `make metrics`) | as base 1.1 |
+| Static IR drop, slice / table | 0.5% | 0.28% / 0.14% | 0.28% / 0.14% | 0.36% / 0.14% | 0.36% / 0.14% |
+| Static IR drop, top, from the 50 um bump grid | 2.5% | VDD 0.69%, VSS 0.72% | VDD 0.69%, VSS 0.72% | 0.72% on the worse rail | 0.72% on the worse rail (run alone, see `runs/26_base11_signoff.rst`) |
+| Power, workload at TT, slice / table / whole | | 72.3 / 23.5 / 405 mW | 72.3 / 23.5 / 405 mW | 72.3 / 23.5 / 405 mW | 72.3 / 23.5 / 405 mW |
+| Router markers | 0 | 0 at every level | 0 at every level | 0 at every level | 0 at the ECO slice and the top |
+| DRC, sampled windows | no marker | no marker at any level, on sign-off's sample of windows (385 of 1922 at the top) | no marker, on sign-off's sample | no marker at any level, on sign-off's sample (52 of 260 windows in the slice, 36 of 90 in the table, 385 of 1,922 at the top) | no marker, on sign-off's sample |
+| LVS | clean | clean at every level; the kit has no LVS deck, so sign-off traces the metal to the cells' pins | clean, the same way | clean at every level, the same way | clean, the same way |
+| Coverage, lines and branches | 90% | slice 99.6% / 99.5%, table 98.5% / 97.3%, top 98.9% / 98.0% | slice 99.6% / 99.5%, top 98.9% / 98.0% | slice 99.6% / 99.5%, table 98.5% / 97.3%, top 98.9% / 98.0% | slice 99.6% / 99.5%, top 98.9% / 98.0% |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | slice 28 / 18, table 27 / 17, top 27 / 18 (of 30 and 20); slice 29 / 18 with the `error_retry` run (run 71) | slice 28 / 18, top 27 / 17; slice 29 / 18, top 27 / 17 with the `error_retry` rounds (run 71) | slice 29 / 18, table 27 / 17, top 27 / 18 | slice 29 / 18, top 27 / 17 |
+| Scan shift, 14 chains, and four-state reset | pass | pass at every level | pass (`make eco-scan-shift eco-reset-x`) | pass at every level (runs 77 and 79) | pass (`make eco-scan-shift eco-reset-x`, run 79) |
+| Equivalence of the routed slice to its RTL | proven | proven by sign-off | proven by sign-off and by the equivalence checker against the patched RTL | proven by sign-off | proven by sign-off and by the equivalence checker against the patched RTL |
+| Stale-fill ECO, cells changed | 2% of the slice | | 76 added, 67 removed, 0 resized: 0.997% |  | none: 27 spare cells take the change in metal; sign-off's `[frozen]` finds base layers, pins, outline and clock tree unchanged (0.0% against 2%) |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at all three levels | SIGNOFF PASS at the slice and SIGNOFF PASS at the top | SIGNOFF PASS at all three levels (runs 77 and 79) | SIGNOFF PASS at the ECO slice (30 checks); the ECO top passed 27 checks in its whole run and power, IR drop and levels in a run of their own, after four checks failed on errors of its configuration |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | not asked of the frozen design | pass at the slice and the top | not asked of the base | not run yet |
 
 `FILL_LINES` is 3, the largest allowed value, because the three levels total
 about 82,000 cells at synthesis against the 112,000 that the statement of
@@ -79,28 +82,35 @@ commit `6461d9e`). The outlines below are frozen with it (the plan, section
 
 ## What is signed off, and what is open
 
-`signoff/pending` holds no row.
+`signoff/pending` lists two rows, both of the project's flat timing check.
 
 - Signed off: release 1.0, the ECO design of commit `dd85b6a`, and the
   frozen design of the same commit, by one `make signoff` from a fresh
   clone (run 70): SIGNOFF PASS at every level of both designs, the ECO
   configurations under the release bars, and every project check passing.
-  The frozen design gave the same figures in runs 65 and 68.
-- The frozen design's known miss: the stale-fill erratum (interface
-  specification, section 8.1; its bench run fails on the frozen RTL, as the
-  ECO configuration's fault shows). The ECO design fixes it.
+  To rebuild it, clone that commit and run `make signoff` there, as run 70
+  did.
+- Base 1.1, level by level in this checkout (runs 77 and 79): SIGNOFF PASS
+  at `fetch_slice`, `program_table` and `whaleback_l1i`. Its metal-only ECO
+  design (runs 78 and 79): SIGNOFF PASS at the ECO slice (30 checks, with `[frozen]` finding no change to base layers, pins, pin order, outline or clock tree). The ECO top's whole run (run 79) passed 27 checks and failed four on errors of its configuration, since mended; power, IR drop and levels then passed in a run of their own, so the ECO top has no whole SIGNOFF PASS yet. Both ran with `--record`, not under the release bars.
+- Open in base 1.1 and its ECO design: flat timing in the functional mode
+  at SS misses by 12.8 ps in base 1.1 (run 79) and by 5.0 ps in the ECO
+  design, on the fetch response outputs of `u_slice2`. The port budgets
+  count from the register nearest the mean clock arrival, and these output
+  paths, with the top's three hold buffers on each, have no setup margin
+  against a reference register outside slice 2. Run 77's base passed
+  (+2.2 ps) only while that register lay in slice 2 (`runs/26_base11_signoff.rst`).
+- Not run for release 1.1: `make signoff` from a fresh clone, the release
+  bars on the ECO configurations, `make handoff`, `make model`, and DRC
+  with further seeds.
 - Checked in part only: DRC runs on sign-off's sample of windows and does
-  not judge 16 rules that, by its note, stock blocks break too (445,926
-  markers at the top in runs 68 and 70, not reviewed one by one); the kit has no
+  not judge 16 rules that, by its note, stock blocks break too (446,340
+  markers at base 1.1's top, not reviewed one by one); the kit has no
   LVS deck; every path through a memory rests on its typical-only view.
   The integration notes, section 11, list what the chip must still check.
-- After the release: the bench run `error_retry` (commit `62db266`)
-  catches the slice's mutant 17, which survived release 1.0's bench. Run
-  71 signed off again, in run 70's folder, the three configurations whose
-  bench it changed: SIGNOFF PASS at the frozen slice, and at the ECO slice and the ECO top under the release bars (`runs/23_error_retry.rst`).
-- Open: the slice's mutant 28 and the ECO top's C107 survive with the
-  reasons given in the verification plan, section 4.2, and the cases of
-  the verification plan, section 6, are not run.
+- The slice's mutant 28 and the ECO top's C107 survived release 1.0's
+  benches with the reasons given in the verification plan, section 4.2,
+  and the cases of the verification plan, section 6, are not run.
 
 ## Repository
 
@@ -110,13 +120,13 @@ commit `6461d9e`). The outlines below are frozen with it (the plan, section
 | `tb/` | Self-checking top-level testbench, its vectors and the macro models; `tb/gate/` holds the gate-level scan and reset benches |
 | `model/` | Python reference model, vector generator, Murphi protocol models |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | Floorplan, placement, clock, routing, timing ECO and view scripts, run by the router; flat timing and metrics |
+| `flow/` | Floorplan, placement, spare-cell, clock, routing, timing ECO, metal-only ECO and view scripts, run by the router; flat timing and metrics |
 | `designs/`, `design.json` | Design descriptions of the partitions and the top |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `doc/` | Interface specification, plan, budgets, review table, verification plan, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `eco/` | The stale-fill change as patches to a copy of the checkout |
+| `eco/` | The stale-fill change as patches to a copy of the checkout, laid in metal onto the slice's spare cells |
 
 ## Building and testing
 
@@ -130,19 +140,18 @@ a link to a cache folder.
 |---|---|
 | `make signoff` | Every level from the RTL to GDS, the whole sign-off of each level in turn, flat timing, metrics, scan shift and reset simulations, the L1.5 hit bound and the fault cases, then the same for the ECO design, whose two sign-offs apply the release bars; it keeps going past a miss and fails at the end. `SIGNOFF_THREADS` sets the cores of a whole sign-off, `SIGNOFF_TOP_THREADS` those of the top's (up to 18 GB on twelve cores) |
 | `make ci` | The checks of every landing, as CI runs them (`.ci/run`) |
-| `make synth-LEVEL`, `place-LEVEL`, `clock-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `gds-LEVEL` | One stage of one level (`fetch_slice`, `program_table`, `whaleback_l1i`); `route-LEVEL` ends with the timing ECO |
+| `make synth-LEVEL`, `place-LEVEL`, `spares-LEVEL`, `clock-LEVEL`, `groute-LEVEL`, `route-LEVEL`, `gds-LEVEL` | One stage of one level (`fetch_slice`, `program_table`, `whaleback_l1i`); `spares-LEVEL` inserts the spare cells; `route-LEVEL` ends with the timing ECO |
 | `make signoff-LEVEL` | The whole sign-off of one level, with `--record` |
 | `make flat-timing`, `make metrics` | Flat timing across the levels; utilization, SLVT share, clock arrival and fetch rate |
 | `make scan-shift`, `make reset-x` | Scan shift through every chain and the four-state reset, on the routed netlists |
 | `make views-PARTITION` | A partition's LEF and Liberty views from its routed database |
 | `make bench` | `signoff run --only lock,design,bench` at each level |
 | `make early-LEVEL` | `signoff run --early` on the placed database |
-| `make check-floorplan` | Floorplan and scan targets of the partitions |
+| `make check-floorplan`, `check-floorplan-LEVEL` | Floorplan, scan and spare-cell targets of the partitions (CI), or of one level, the top included |
 | `make l15-bound`, `make eco-l15-bound` | The L1.5 hit bound, measured at the slices' miss and fill ports, on the frozen and on the patched RTL |
 | `make handoff`, `make budgets` | Hand-off views of every level; the generated partition budgets and pin orders in `doc/generated/` |
-| `make eco-source`, `eco-route-fetch_slice`, `eco-route-whaleback_l1i`, `eco-equiv-fetch_slice` | The stale-fill ECO: patched copy, the ECO stage on the frozen slice, the top's timing ECO against the ECO slice, the equivalence check |
+| `make eco-source`, `eco-route-fetch_slice`, `eco-route-whaleback_l1i`, `eco-equiv-fetch_slice` | The stale-fill ECO: patched copy, the metal-only stage on the base slice's spare cells, the top of the ECO design (the base top), the equivalence check |
 | `make eco-signoff` | The ECO design's sign-off at the slice and the top with the release bars, against the committed `runs/signoff.csv`; flat timing, scan shift and reset (part of `make signoff`) |
-| `make eco-frozen-list` | Writes the ECO slice's `[frozen]` exceptions from the patch into its configuration |
 | `make release`, `make eco-record` | The ECO configurations' sign-offs with the release bars alone; the same with `--record`, to renew their rows of `runs/signoff.csv` after a change |
 | `make model`, `make model-cases` | The protocol models, outside CI |
 | `make pictures`, `make pictures-routed` | The layout pictures in `doc/images/` |
