@@ -175,10 +175,11 @@ eco-route-whaleback_l1i: $(ECO_TOP)/final.odb
 # ----------------------------------------------------------------------------
 # make signoff judges the ECO configurations with the release bars
 # (--release): nothing may be open, and the main figures must lie within 2%
-# of runs/signoff.csv. That file must then be the committed one, so that the
-# ECO design is judged against the record and not against a run that just
-# wrote it; the frozen levels' runs ahead of it write their rows again
-# (--record), which leaves the file as it is while their figures hold.
+# of runs/signoff.csv. The ECO configuration's own rows must then be the
+# committed ones, so that the ECO design is judged against the record and not
+# against a run that just wrote it. The base levels' runs ahead of it write
+# their own rows again (--record); a clean build on another core count may
+# move their figures a little, which does not touch the ECO's rows.
 # After a change that moves the ECO design's figures, make eco-record renews
 # its rows (--record), and the file is committed before the next run.
 .PHONY: eco-signoff eco-signoff-verdicts eco-signoff-fetch_slice eco-signoff-whaleback_l1i release eco-record
@@ -206,8 +207,12 @@ define eco_signoff
 endef
 
 $(BUILD)/signoff/fetch_slice_eco.verdict $(BUILD)/signoff/whaleback_l1i_eco.verdict: $(BUILD)/signoff/%.verdict:
-	git diff --quiet HEAD -- runs/signoff.csv || \
-	  { echo "release: runs/signoff.csv differs from the committed record"; git diff --stat HEAD -- runs/signoff.csv; exit 1; }
+	mkdir -p $(BUILD)/signoff
+	git show HEAD:runs/signoff.csv | grep '^$*,' > $(BUILD)/signoff/$*.committed.csv
+	grep '^$*,' runs/signoff.csv | cmp -s - $(BUILD)/signoff/$*.committed.csv || \
+	  { echo "release: the rows of $* in runs/signoff.csv differ from the committed record"; \
+	    grep '^$*,' runs/signoff.csv | diff $(BUILD)/signoff/$*.committed.csv -; exit 1; }
+	test -s $(BUILD)/signoff/$*.committed.csv || { echo "release: the committed record has no rows of $*"; exit 1; }
 	$(call eco_signoff,$*,--release,full)
 	grep -h '^SIGNOFF ' $(BUILD)/signoff/$*.full.log > $@
 
