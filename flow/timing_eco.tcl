@@ -176,6 +176,151 @@ proc path_buffers {pin depth} {
   return $buffers
 }
 
+# The faster buffers for one, for the swaps below: the SLVT flavor of the
+# same drive, then the strong SLVT drives.
+proc faster_buffers {master} {
+  if {![regexp {^BUFx([0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> drive strong flavor]} {
+    return {}
+  }
+  set found {}
+  foreach candidate [list BUFx${drive}${strong}_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL] {
+    if {$candidate ne $master && $candidate ni $found} {
+      lappend found $candidate
+    }
+  }
+  return $found
+}
+
+# Hold buffers in front of an output port
+# A level that sets an output floor takes hold buffers out from in front of
+# an output port that is under the floor at the slow corner, upstream first,
+# one at a time, while hold at the fast corner, less the buffer's own delay
+# there, stays at the hold floor. The wires are read again once at the end,
+# not after each buffer: a joined net keeps its extracted wire without the
+# new pin either way until it is routed again. A port still under the floor
+# then has the buffers in front of it swapped for faster ones. The step runs
+# before the hold repair below, which mends any endpoint that it leaves
+# under the hold margin.
+proc pin_delay {inst delay} {
+  set a [get_pins [$inst getName]/A]
+  set y [get_pins [$inst getName]/Y]
+  set worst [expr {$delay eq "min" ? -1e9 : 1e9}]
+  foreach edge {rise fall} {
+    set value [expr {[get_property $y arrival_${delay}_$edge] - [get_property $a arrival_${delay}_$edge]}]
+    set worst [expr {$delay eq "min" ? max($worst, $value) : min($worst, $value)}]
+  }
+  return $worst
+}
+
+# A buffer whose output net goes to one cell and no port is taken out by
+# joining its load to its input net. One that drives the port is taken out
+# the other way round, where its input net comes from one driver alone: that
+# driver then drives the port's net.
+proc single_load {inst} {
+  set net [[$inst findITerm Y] getNet]
+  expr {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}
+}
+
+proc single_driver {inst} {
+  set net [[$inst findITerm A] getNet]
+  expr {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}
+}
+
+proc undo_port_buffer {buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      set driver $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  $driver disconnect
+  $driver connect $output
+  odb::dbNet_destroy $input
+}
+
+if {[info exists ::eco_output_setup_floor]} {
+  set removed 0
+  set swapped 0
+  sta::redirect_string_begin
+  report_checks -path_delay max -corner slow -to [all_outputs] -slack_max $::eco_output_setup_floor \
+                -group_path_count 100000 -endpoint_path_count 1 -format end -digits 1
+  set log [sta::redirect_string_end]
+  set ports {}
+  foreach line [split $log "\n"] {
+    if {[regexp {^\s*(\S+)\s+\(output\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> pin value]} {
+      if {![dict exists $ports $pin] || $value < [dict get $ports $pin]} {
+        dict set ports $pin $value
+      }
+    }
+  }
+  puts "eco: [dict size $ports] output ports under $::eco_output_setup_floor ps of setup at the slow corner"
+  dict for {pin slack} $ports {
+    set hold_before [endpoint_slack min fast $pin]
+    set hold $hold_before
+    set setup $slack
+    set taken {}
+    foreach inst [lreverse [path_buffers $pin 6]] {
+      if {$setup >= $::eco_output_setup_floor} {
+        break
+      }
+      if {![string match hold* [$inst getName]]} {
+        continue
+      }
+      if {[single_load $inst]} {
+        set undo undo_buffer
+      } elseif {[single_driver $inst]} {
+        set undo undo_port_buffer
+      } else {
+        continue
+      }
+      set fast_delay [pin_delay $inst min]
+      if {$hold - $fast_delay < $::eco_output_hold_floor} {
+        continue
+      }
+      lappend taken "[$inst getName] ([[$inst getMaster] getName])"
+      $undo $inst
+      set hold  [endpoint_slack min fast $pin]
+      set setup [endpoint_slack max slow $pin]
+      incr removed
+    }
+    # Where no hold buffer is left to take and the port is still under the
+    # floor, the buffers in front of it are swapped for faster ones, one at
+    # a time, while hold keeps the hold floor (or what it had, if less).
+    set bound [expr {min($::eco_output_hold_floor, $hold)}]
+    foreach inst [path_buffers $pin 3] {
+      if {$setup >= $::eco_output_setup_floor} {
+        break
+      }
+      set original [[$inst getMaster] getName]
+      set best $original
+      foreach candidate [faster_buffers $original] {
+        $inst swapMaster [[ord::get_db] findMaster $candidate]
+        set trial [endpoint_slack max slow $pin]
+        if {[endpoint_slack min fast $pin] >= $bound && $trial > $setup} {
+          set setup $trial
+          set best $candidate
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $original} {
+        lappend taken "[$inst getName] from $original to $best"
+        incr swapped
+      }
+    }
+    set hold [endpoint_slack min fast $pin]
+    if {[llength $taken]} {
+      puts [format "eco: %s setup %.1f to %.1f ps, hold %.1f to %.1f ps: %s" $pin $slack $setup \
+              $hold_before $hold [join $taken ", "]]
+    }
+  }
+  puts "eco: $removed hold buffers taken out and $swapped buffers swapped for faster ones in front of output ports"
+  read_routed_parasitics build/$::level/routed.spef
+  report_corners "output hold buffers"
+}
+
 set endpoints [endpoints_under min fast $::eco_hold_margin]
 puts "eco: [expr {[llength $endpoints] / 2}] endpoints under $::eco_hold_margin ps of hold at the fast corner"
 foreach {pin slack} $endpoints {
@@ -252,19 +397,6 @@ foreach {pin slack} $endpoints {
 # front is swapped for a faster one, with a buffer at the endpoint where
 # hold would then fall under its margin. SLVT buffers lose less at the slow
 # corner for the delay they add at the fast one, so the pair can meet both.
-proc faster_buffers {master} {
-  if {![regexp {^BUFx([0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> drive strong flavor]} {
-    return {}
-  }
-  set found {}
-  foreach candidate [list BUFx${drive}${strong}_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL] {
-    if {$candidate ne $master && $candidate ni $found} {
-      lappend found $candidate
-    }
-  }
-  return $found
-}
-
 proc try_pair {pin inst candidate cell location} {
   $inst swapMaster [[ord::get_db] findMaster $candidate]
   set buffer ""
