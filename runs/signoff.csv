@@ -59,7 +59,7 @@ whaleback_l1i,timed_endpoints,33564
 whaleback_l1i,wire_length_um,963482
 whaleback_l1i_eco,bench_cycles,3389
 whaleback_l1i_eco,bench_slice_fetch_gbps,36.04
-whaleback_l1i_eco,cell_area_um2,5136.99
+whaleback_l1i_eco,cell_area_um2,4953.58
 whaleback_l1i_eco,core_area_um2,185348
 whaleback_l1i_eco,die_area_um2,187492
 whaleback_l1i_eco,excepted_endpoints,2276
@@ -67,8 +67,8 @@ whaleback_l1i_eco,exceptions,12
 whaleback_l1i_eco,hold_slack_ns,0.006159
 whaleback_l1i_eco,max_delays_ns,39.62
 whaleback_l1i_eco,period_ns,0.888
-whaleback_l1i_eco,power_mw,405.421
+whaleback_l1i_eco,power_mw,405.257
 whaleback_l1i_eco,setup_slack_ns,0.00451
 whaleback_l1i_eco,synth_cells,16072
 whaleback_l1i_eco,timed_endpoints,33572
-whaleback_l1i_eco,wire_length_um,963482
+whaleback_l1i_eco,wire_length_um,962594

@@ -55,7 +55,8 @@ set ::eco_setup_floor     5
 # the top's own timing does, where the register nearest the mean arrival of
 # the whole design lies in another slice (run 79). Hold buffers that the
 # global route put in front of output ports come out again in the timing
-# ECO while setup there is under 30 ps, as long as hold keeps 20 ps.
+# ECO while setup there is under 30 ps, as long as hold keeps 20 ps, and
+# the buffers left in front of such a port are swapped for faster ones.
 set ::eco_output_setup_floor 30
 set ::eco_output_hold_floor  20
 set ::eco_hold_buffers    {BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
