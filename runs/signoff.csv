@@ -44,7 +44,7 @@ program_table,timed_endpoints,13286
 program_table,wire_length_um,117843
 whaleback_l1i,bench_cycles,3389
 whaleback_l1i,bench_slice_fetch_gbps,36.04
-whaleback_l1i,cell_area_um2,5136.99
+whaleback_l1i,cell_area_um2,4953.58
 whaleback_l1i,core_area_um2,185348
 whaleback_l1i,die_area_um2,187492
 whaleback_l1i,excepted_endpoints,2276
@@ -52,11 +52,11 @@ whaleback_l1i,exceptions,12
 whaleback_l1i,hold_slack_ns,0.006161
 whaleback_l1i,max_delays_ns,39.62
 whaleback_l1i,period_ns,0.888
-whaleback_l1i,power_mw,405.417
+whaleback_l1i,power_mw,405.253
 whaleback_l1i,setup_slack_ns,0.004501
 whaleback_l1i,synth_cells,16072
 whaleback_l1i,timed_endpoints,33564
-whaleback_l1i,wire_length_um,963482
+whaleback_l1i,wire_length_um,962594
 whaleback_l1i_eco,bench_cycles,3389
 whaleback_l1i_eco,bench_slice_fetch_gbps,36.04
 whaleback_l1i_eco,cell_area_um2,4953.58
