@@ -533,6 +533,14 @@ faster buffer in front with an SLVT hold buffer at the pin where needed
 registers, as the top's runs do; counted from the mean of every register,
 partitions included, the fetch response outputs would miss setup by up to
 16 ps and the slices' fetch inputs hold by up to 4 ps (run 51).
+From release 1.1 the top's timing ECO also takes out the hold buffers that
+its global route put in front of output ports with less than 30 ps of setup
+at SS, while hold at FF keeps 20 ps, and swaps the buffers left in front of
+such a port for faster ones. The global route times these outputs against a
+reference register picked before any wire estimate, which arrives about
+45 ps late at FF, so it pads them for hold they already have, and flat
+timing reads a slice's output paths up to 18 ps worse than the top does
+(run record 28).
 
 10. Power grid and IR drop
 ==========================
