@@ -52,26 +52,31 @@ Signal          Requirement
 The insertion delays below are the mean clock arrival at the registers,
 each register's arrival taken midway between early and late, from the edge
 at the block's pin, with the input driving cell of the constraints in front
-of it. They are read by flat timing of the ECO design, which release 1.0
-delivers (``make eco-flat-timing``, runs 67, 68 and 70), with extracted
-parasitics. Memories and clock gates are not counted as registers.
+of it. They are read by flat timing of base 1.1 in run 85, which release
+1.1 delivers (``make flat-timing``, ``make metrics``), with extracted
+parasitics; in the ECO design of the same run each mean lies within 0.1 ps
+of these. Memories and clock gates are not counted as registers.
 
 =============  ========  =========  =============  ==========  ===========
 Clock          Corner    Registers  Earliest (ps)  Mean (ps)   Latest (ps)
 =============  ========  =========  =============  ==========  ===========
-``clk``        SS        23,300     385.0          398.8       411.6
-``clk``        TT        23,300     297.5          312.2       325.5
-``clk``        FF        23,300     249.6          266.0       283.1
-``ring_clk``   SS        1,206      280.5          289.9       302.5
-``ring_clk``   TT        1,206      224.0          231.4       243.9
-``ring_clk``   FF        1,206      191.6          200.6       212.9
+``clk``        SS        23,335     409.9          422.4       436.7
+``clk``        TT        23,335     321.6          332.2       349.1
+``clk``        FF        23,335     273.4          284.2       302.6
+``ring_clk``   SS        1,206      272.3          278.7       288.8
+``ring_clk``   TT        1,206      216.2          223.5       238.3
+``ring_clk``   FF        1,206      184.6          194.6       212.2
 =============  ========  =========  =============  ==========  ===========
 
-The 23,300 ``clk`` registers are the top's 3,847, the program table's 2,981
-and 4,118 in each slice. At SS the top's own registers arrive at 398.6 ps on
-the mean, the program table's at 397.7 ps and each slice's at 397.2 to
-400.2 ps; the top's timing ECO chooses each partition's clock leaf buffer so
-that they meet the mean of the whole (run record 18).
+The 23,335 ``clk`` registers are the top's 3,863, the program table's 2,984
+and 4,122 in each slice, spare registers included. At SS the top's own
+registers arrive at 421.8 ps on the mean, the program table's at 422.1 ps
+and each slice's at 421.4 to 423.9 ps; the top's timing ECO chooses each
+partition's clock leaf buffer so that they meet the mean of the whole (run
+record 18). Release 1.0's figures (runs 67, 68 and 70) were 23,300
+registers with a mean of 398.8 ps at SS, 312.2 ps at TT and 266.0 ps at FF,
+so release 1.1's clock arrives about 24 ps later at SS; where in the
+re-built clock trees that comes from was not analysed.
 
 Each reset may be used alone, and the outcome of each is given in the interface
 specification, section 9. After ``rst_n`` is released, the block clears its
@@ -363,9 +368,12 @@ release 1.0 the ECO top was the frozen top's routed database with its timing
 ECO run again against the ECO slice's views (run record 21). The partitions' pin orders and budgets are generated files, described
 in the port budgets document, section 11.
 
-``make handoff`` built both designs' views from the databases of runs 68
-and 70 (release 1.0):
-33 views of each design, eleven a level. The top's GDS equals, byte for
+``make handoff`` built both designs' views from the databases of run 85
+(release 1.1), as it had from those of runs 68 and 70 for release 1.0:
+33 views of each design, eleven a level. In run 85 each partition's GDS,
+LEF and three Liberty views equal byte for byte those that the flow wrote
+and that the top was laid out against, and the ECO slice's LEF equals the
+base slice's. The top's GDS equals, byte for
 byte, the one that the flow wrote into the design's build folder. Each
 corner's Liberty view is written in a session with that corner alone, so
 the fast view carries the fast clock-to-output. None of the views has been used in
