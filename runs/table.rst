@@ -124,6 +124,19 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 79   whaleback_l1i  sign-off             +4.5    0        +6.2     53        0    5,137       ``26_base11_signoff.rst``
 79   fetch_slice    ECO, sign-off        +7.3    0        +9.5     n/a       0    3,141       ``26_base11_signoff.rst``
 79   whaleback_l1i  ECO, sign-off        +4.5    0        +6.2     n/a       0    5,137       ``26_base11_signoff.rst``
+81   whaleback_l1i  final, flow          +5.5    0        +6.6     n/a       0    5,166       ``28_flat_outputs.rst``
+82   fetch_slice    sign-off             +7.6    0        +13.0    52        0    3,141       ``28_flat_outputs.rst``
+82   program_table  sign-off             +9.5    0        +13.0    1         0    2,032       ``28_flat_outputs.rst``
+82   whaleback_l1i  sign-off             +4.5    0        +6.2     53        0    5,137       ``28_flat_outputs.rst``
+82   fetch_slice    ECO, release         +7.3    0        +9.5     n/a       0    3,141       ``28_flat_outputs.rst``
+82   whaleback_l1i  ECO, release         +4.5    0        +6.2     n/a       0    5,137       ``28_flat_outputs.rst``
+83   whaleback_l1i  final, flow          +5.5    0        +6.6     n/a       0    5,168       ``28_flat_outputs.rst``
+84   whaleback_l1i  ECO, sign-off        +4.5    0        +6.2     n/a       0    4,954       ``28_flat_outputs.rst``
+85   fetch_slice    sign-off             +7.6    0        +13.0    52        0    3,141       ``29_release11.rst``
+85   program_table  sign-off             +9.5    0        +13.0    1         0    2,032       ``29_release11.rst``
+85   whaleback_l1i  sign-off             +4.5    0        +6.2     53        0    4,954       ``29_release11.rst``
+85   fetch_slice    ECO, release         +7.3    0        +9.5     n/a       0    3,141       ``29_release11.rst``
+85   whaleback_l1i  ECO, release         +4.5    0        +6.2     n/a       0    4,954       ``29_release11.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
@@ -161,7 +174,11 @@ parasitics, and "metal ECO" rows the ECO slice's, at the same extraction.
 Overflow is given only where the global-route log was kept; later runs
 replaced the others. Run 79 ran only the top's timing ECO again, on run
 77's routed top, and every sign-off of base 1.1's partitions is run 77's.
-Run 80 times CI and builds no layout.
+Run 80 times CI and builds no layout. Run 81 is try c of run record 28 on
+run 79's routed top, whose logs were lost with the machine that ran it.
+Runs 82 and 85 are ``make signoff`` from fresh clones; run 83 ran only the
+top's timing ECO again, on run 82's routed top, and run 84 signed off the
+ECO top on run 83's layout.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own
 timing of the netlist without wires or repair; placement repairs it.

@@ -11,24 +11,26 @@ times) and `program_table`, and 53 SRAM macros.
 
 ![The routed top level: four slices north and south, the program table at the west end of the middle band, the L1.5 macros around the center](doc/images/whaleback_l1i_route.png)
 
-The picture is the top's routed database of base 1.1 (run 79, `make
+The picture is the top's routed database of release 1.1 (run 85, `make
 pictures-routed`).
 
-Release 1.0 is the ECO design of commit `dd85b6a` (`doc/release-1.0.rst`,
-`runs/22_release.rst`). It rebuilds by `make signoff` in a fresh clone of
-that commit, which run 70 did in one call: SIGNOFF PASS at every level of the frozen design and of the ECO
-design, the ECO configurations under the release bars, and every project
-check passing.
+Release 1.1 is commit `6037576` (`doc/release-1.1.rst`,
+`runs/29_release11.rst`). It holds base 1.1, the frozen RTL laid out again
+with spare cells at every level (the plan, section 15), so that a later fix
+can be made in metal alone, and its ECO design, in which the stale-fill fix
+of the interface specification, section 8.1 (`eco/`), is laid into the
+routed slice by connections and wires alone, on 27 spare cells, with no
+cell added, removed, resized or moved. It rebuilds by `make signoff` in a
+fresh clone of that commit, which run 85 did in one call: SIGNOFF PASS at
+every level of base 1.1 and of its ECO design, the ECO configurations under
+the release bars, flat timing in both designs, and every project check
+passing.
 
-Base 1.1 is the same RTL laid out again with spare cells at every level
-(the plan, section 15), so that a later fix can be made in metal alone. On
-it the stale-fill fix of the interface specification, section 8.1 (`eco/`),
-is laid into the routed slice by connections and wires alone, on 27 spare
-cells, with no cell added, removed, resized or moved. Base 1.1 and its ECO
-design are signed off level by level in this checkout's runs 77 to 79
-(`runs/26_base11_signoff.rst`). Release 1.1 is not made yet: its `make
-signoff` from a fresh clone has not run, and flat timing misses by 12.8 ps
-in base 1.1 and by 5.0 ps in its ECO design (`signoff/pending`).
+Release 1.0 is the ECO design of commit `dd85b6a` (`doc/release-1.0.rst`,
+`runs/22_release.rst`). It stays buildable by `make signoff` in a fresh
+clone of that commit, which run 70 did in one call: SIGNOFF PASS at every
+level of the frozen design and of the ECO design, the ECO configurations
+under the release bars, and every project check passing.
 
 ## Targets and results
 
@@ -39,30 +41,30 @@ sign-off's own, on extracted parasitics at the slow corner (SS, 0.63 V,
 fast corner. Every path through a memory macro rests on its typical-only
 view, so those figures are estimates.
 
-| Target | Limit | Frozen design 1.0 (run 70) | ECO design 1.0 (run 70) | Base 1.1 (runs 77 to 79) | ECO design 1.1 (runs 78, 79) |
+| Target | Limit | Frozen design 1.0 (run 70) | ECO design 1.0 (run 70) | Base 1.1, release 1.1 (run 85) | ECO design 1.1, release 1.1 (run 85) |
 |---|---|---|---|---|---|
 | Setup WNS at SS, slice / table / top | 0 ps at 0.888 ns | +6.6 / +30.9 / +3.6 ps | +6.3 / +30.9 / +3.3 ps | +7.6 / +9.5 / +4.5 ps | +7.3 / +9.5 / +4.5 ps |
 | Hold WNS at FF, slice / table / top | 0 ps | +10.3 / +12.1 / +7.6 ps | +11.0 / +12.1 / +7.8 ps | +13.0 / +13.0 / +6.2 ps | +9.5 / +13.0 / +6.2 ps |
-| Flat timing across the levels against the mean of every register, both modes | 0 ps | setup +1.6 ps at SS, hold +5.6 ps at FF | setup +1.7 ps at SS, hold +5.8 ps at FF | **miss**: setup -12.8 ps at SS (run 79; +2.2 ps in run 77, see `signoff/pending`), hold +4.4 ps at FF; the shift mode passes | **miss**: setup -5.0 ps at SS, hold +4.7 ps at FF (run 79); the shift mode passes |
+| Flat timing across the levels against the mean of every register, both modes | 0 ps | setup +1.6 ps at SS, hold +5.6 ps at FF | setup +1.7 ps at SS, hold +5.8 ps at FF | setup +1.5 ps at SS, hold +4.4 ps at FF; -12.8 ps at SS before the top's output-buffer step (run 82) | setup +2.6 ps at SS, hold +4.7 ps at FF; -5.0 ps at SS in run 82 |
 | Fetch rate per slice | 36.0 GB/s | 36.04 GB/s (bench `test=workload`) | 36.04 GB/s | 36.04 GB/s | 36.04 GB/s |
 | L1 hit, request pin to response pin | 5 cycles | 5 cycles (bench `test=workload`) | 5 cycles | 5 cycles | 5 cycles |
-| L1.5 hit, slice miss port to first fill beat, no contention | 8 cycles | 7 cycles (`make l15-bound`, 37 hits timed) | 7 cycles on the patched RTL (`make eco-l15-bound`, 37 hits timed, after the release) | 7 cycles (`make l15-bound`, run 77) | 7 cycles (`make eco-l15-bound`, run 77) |
+| L1.5 hit, slice miss port to first fill beat, no contention | 8 cycles | 7 cycles (`make l15-bound`, 37 hits timed) | 7 cycles on the patched RTL (`make eco-l15-bound`, 37 hits timed, after the release) | 7 cycles (`make l15-bound`, 37 hits timed) | 7 cycles on the patched RTL (`make eco-l15-bound`, 37 hits timed) |
 | Cells after synthesis, slice / table / top's own | 20,000 / 18,000 / 14,000 (estimates) | 14,301 / 9,145 / 16,019 | 14,349 / 9,145 / 16,019 | 14,230 / 9,145 / 16,072, and 145 / 87 / 464 spare cells | as base 1.1; 27 spare cells of the slice take the change |
 | Utilization, slice / table | 54% (the plan judges it after the clock tree, 2 points either side) | 53.2% / 53.4% after the clock tree (56.7% / 55.3% routed) | the ECO adds 76 cells and removes 67 in the routed slice | 54.4% / 54.0% after the clock tree (57.9% / 56.1% routed), spares included | as base 1.1: no cell changes |
-| SLVT share, slice / table / top | 25% at most | 11.0% / 5.1% / 10.5% (10.3% of the whole design, `make metrics`) | not counted | 8.7% / 3.9% / 14.1% (9.7% of the whole design, spares aside, `make metrics`) | as base 1.1 |
+| SLVT share, slice / table / top | 25% at most | 11.0% / 5.1% / 10.5% (10.3% of the whole design, `make metrics`) | not counted | 8.7% / 3.9% / 14.6% (9.8% of the whole design, spares aside, `make metrics`) | as base 1.1 |
 | Static IR drop, slice / table | 0.5% | 0.28% / 0.14% | 0.28% / 0.14% | 0.36% / 0.14% | 0.36% / 0.14% |
-| Static IR drop, top, from the 50 um bump grid | 2.5% | VDD 0.69%, VSS 0.72% | VDD 0.69%, VSS 0.72% | 0.72% on the worse rail | 0.72% on the worse rail (run alone, see `runs/26_base11_signoff.rst`) |
+| Static IR drop, top, from the 50 um bump grid | 2.5% | VDD 0.69%, VSS 0.72% | VDD 0.69%, VSS 0.72% | 0.72% on the worse rail | 0.72% on the worse rail |
 | Power, workload at TT, slice / table / whole | | 72.3 / 23.5 / 405 mW | 72.3 / 23.5 / 405 mW | 72.3 / 23.5 / 405 mW | 72.3 / 23.5 / 405 mW |
 | Router markers | 0 | 0 at every level | 0 at every level | 0 at every level | 0 at the ECO slice and the top |
-| DRC, sampled windows | no marker | no marker at any level, on sign-off's sample of windows (385 of 1922 at the top) | no marker, on sign-off's sample | no marker at any level, on sign-off's sample (52 of 260 windows in the slice, 36 of 90 in the table, 385 of 1,922 at the top) | no marker, on sign-off's sample |
+| DRC, sampled windows | no marker | no marker at any level, on sign-off's sample of windows (385 of 1922 at the top) | no marker, on sign-off's sample | no marker at any level on run 85's draw and on four further draws each (`--seed` 2 to 5), which together took 107 of 260 windows in the slice, 64 of 90 in the table and 908 of 1,922 at the top | no marker on the ECO slice's draw and two further ones (88 of 260 windows) or at the ECO top's draw (385 of 1,922) |
 | LVS | clean | clean at every level; the kit has no LVS deck, so sign-off traces the metal to the cells' pins | clean, the same way | clean at every level, the same way | clean, the same way |
 | Coverage, lines and branches | 90% | slice 99.6% / 99.5%, table 98.5% / 97.3%, top 98.9% / 98.0% | slice 99.6% / 99.5%, top 98.9% / 98.0% | slice 99.6% / 99.5%, table 98.5% / 97.3%, top 98.9% / 98.0% | slice 99.6% / 99.5%, top 98.9% / 98.0% |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | slice 28 / 18, table 27 / 17, top 27 / 18 (of 30 and 20); slice 29 / 18 with the `error_retry` run (run 71) | slice 28 / 18, top 27 / 17; slice 29 / 18, top 27 / 17 with the `error_retry` rounds (run 71) | slice 29 / 18, table 27 / 17, top 27 / 18 | slice 29 / 18, top 27 / 17 |
-| Scan shift, 14 chains, and four-state reset | pass | pass at every level | pass (`make eco-scan-shift eco-reset-x`) | pass at every level (runs 77 and 79) | pass (`make eco-scan-shift eco-reset-x`, run 79) |
+| Scan shift, 14 chains, and four-state reset | pass | pass at every level | pass (`make eco-scan-shift eco-reset-x`) | pass at every level | pass (`make eco-scan-shift eco-reset-x`) |
 | Equivalence of the routed slice to its RTL | proven | proven by sign-off | proven by sign-off and by the equivalence checker against the patched RTL | proven by sign-off | proven by sign-off and by the equivalence checker against the patched RTL |
-| Stale-fill ECO, cells changed | 2% of the slice | | 76 added, 67 removed, 0 resized: 0.997% |  | none: 27 spare cells take the change in metal; sign-off's `[frozen]` finds base layers, pins, outline and clock tree unchanged (0.0% against 2%) |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at all three levels | SIGNOFF PASS at the slice and SIGNOFF PASS at the top | SIGNOFF PASS at all three levels (runs 77 and 79) | SIGNOFF PASS at the ECO slice (30 checks); the ECO top passed 27 checks in its whole run and power, IR drop and levels in a run of their own, after four checks failed on errors of its configuration |
-| Release bars (`signoff run --release`) | SIGNOFF PASS | not asked of the frozen design | pass at the slice and the top | not asked of the base | not run yet |
+| Stale-fill ECO, cells changed | 2% of the slice | | 76 added, 67 removed, 0 resized: 0.997% |  | none: 27 spare cells take the change in metal; sign-off's `[frozen]` finds base layers, pins, pin order, outline and clock tree unchanged (0.0% against 2%) |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at all three levels | SIGNOFF PASS at the slice and SIGNOFF PASS at the top | SIGNOFF PASS at all three levels | SIGNOFF PASS at the ECO slice (31 checks) and at the ECO top (31 checks) |
+| Release bars (`signoff run --release`) | SIGNOFF PASS | not asked of the frozen design | pass at the slice and the top | not asked of the base | pass at the slice and the top |
 
 `FILL_LINES` is 3, the largest allowed value, because the three levels total
 about 82,000 cells at synthesis against the 112,000 that the statement of
@@ -82,35 +84,35 @@ commit `6461d9e`). The outlines below are frozen with it (the plan, section
 
 ## What is signed off, and what is open
 
-`signoff/pending` lists two rows, both of the project's flat timing check.
+`signoff/pending` lists no row.
 
+- Signed off: release 1.1, commit `6037576`, by one `make signoff` from a
+  fresh clone (run 85): SIGNOFF PASS at every level of base 1.1 and of its
+  ECO design, the ECO configurations under the release bars, flat timing of
+  both designs in both modes at SS, TT and FF, and every project check
+  passing. To rebuild it, clone that commit, place the locked limits beside
+  it, and run `make signoff` there, as run 85 did.
 - Signed off: release 1.0, the ECO design of commit `dd85b6a`, and the
   frozen design of the same commit, by one `make signoff` from a fresh
-  clone (run 70): SIGNOFF PASS at every level of both designs, the ECO
-  configurations under the release bars, and every project check passing.
-  To rebuild it, clone that commit and run `make signoff` there, as run 70
-  did.
-- Base 1.1, level by level in this checkout (runs 77 and 79): SIGNOFF PASS
-  at `fetch_slice`, `program_table` and `whaleback_l1i`. Its metal-only ECO
-  design (runs 78 and 79): SIGNOFF PASS at the ECO slice (30 checks, with `[frozen]` finding no change to base layers, pins, pin order, outline or clock tree). The ECO top's whole run (run 79) passed 27 checks and failed four on errors of its configuration, since mended; power, IR drop and levels then passed in a run of their own, so the ECO top has no whole SIGNOFF PASS yet. Both ran with `--record`, not under the release bars.
-- Open in base 1.1 and its ECO design: flat timing in the functional mode
-  at SS misses by 12.8 ps in base 1.1 (run 79) and by 5.0 ps in the ECO
-  design, on the fetch response outputs of `u_slice2`. The port budgets
-  count from the register nearest the mean clock arrival, and these output
-  paths, with the top's three hold buffers on each, have no setup margin
-  against a reference register outside slice 2. Run 77's base passed
-  (+2.2 ps) only while that register lay in slice 2 (`runs/26_base11_signoff.rst`).
-- Not run for release 1.1: `make signoff` from a fresh clone, the release
-  bars on the ECO configurations, `make handoff`, `make model`, and DRC
-  with further seeds.
-- Checked in part only: DRC runs on sign-off's sample of windows and does
-  not judge 16 rules that, by its note, stock blocks break too (446,340
-  markers at base 1.1's top, not reviewed one by one); the kit has no
+  clone (run 70). To rebuild it, clone that commit and run `make signoff`
+  there, as run 70 did.
+- Flat timing of release 1.1 passes with little margin: +1.5 ps of setup at
+  SS and +4.4 ps of hold at FF in base 1.1. The top's clock and
+  global-route stages still pick the port budgets' reference register
+  before any wire estimate, and so pad the output ports for hold that they
+  already have; the timing ECO takes that padding out again
+  (`runs/28_flat_outputs.rst`). Removing the cause changes every level's
+  layout and was not taken for this release.
+- Checked in part only: DRC runs on sampled windows (the five draws of each level took 41%, 71% and 47% of the slice's, the table's and the top's windows, `runs/29_release11.rst`) and does not
+  judge the rules that, by its note, stock blocks break too (447,993
+  markers at release 1.1's top, not reviewed one by one); the kit has no
   LVS deck; every path through a memory rests on its typical-only view.
   The integration notes, section 11, list what the chip must still check.
-- The slice's mutant 28 and the ECO top's C107 survived release 1.0's
-  benches with the reasons given in the verification plan, section 4.2,
-  and the cases of the verification plan, section 6, are not run.
+- Mutants survive the benches: in run 85 the same ones as in release 1.0
+  at every configuration (slice 28, C91 and C110; table 5, 14, 27, C101,
+  C104 and C105; top 0, 13, 21, C100 and C111, and C107 at the ECO top),
+  each with the reason given in the verification plan, section 4.2. The
+  cases of the verification plan, section 6, are not run.
 
 ## Repository
 
