@@ -132,3 +132,14 @@ Python module on the sign-off folders), which reports and judges nothing:
 each draw's 385 windows at the top fell on 385 distinct places, 52 of 52 in
 a slice and 36 of 36 in the table. Given a wrong grid for the slice (5 x 2
 windows), it reported 52 windows on 7 places and ended with status 1.
+
+6. CI
+=====
+
+``.ci/run`` passed from a fresh clone of commit ``72aa0aa`` (the record of
+this run), with ``CI=true`` and an empty HOME, while nothing else ran on the
+machine: 18 passed, 0 failed, in 6 min 26 s against the 20 minutes that it
+aims at. The top's mutants set its length (384 s), beside the three benches
+with coverage (307 to 311 s) and the two flow lanes, whose longest steps were
+the early runs of the slice (105 s), the program table (75 s) and the top
+(72 s). Run record 27 gives the order of the steps.
