@@ -1583,9 +1583,7 @@ def run_mixed():
 # ----------------------------------------------------------------------------
 # Run: error fill that frees the last fill-buffer line
 # ----------------------------------------------------------------------------
-def run_error_retry():
-    s = Scenario("error_retry", "an error fill frees the last fill-buffer line for a waiting miss")
-    s.opening()
+def error_retry_rounds(s):
     handle, length = 0x1B4, 64
     s.write_entries([(handle, shared_base(31), length, wb.VALID)])
     for core in range(wb.CORES):
@@ -1637,13 +1635,93 @@ def run_error_retry():
         s.counter_delta(2 + core, 3, 2 * core, 5 * rounds)
         s.counter_delta(2 + core, 4, 2 * core + 1, rounds)
     s.ring_wait()
+
+
+def run_error_retry():
+    s = Scenario("error_retry", "an error fill frees the last fill-buffer line for a waiting miss")
+    s.opening()
+    error_retry_rounds(s)
+    s.end()
+    return s
+
+
+# ----------------------------------------------------------------------------
+# Run: error_retry rounds, then the stale fill during the walk
+# ----------------------------------------------------------------------------
+def run_erratum():
+    s = Scenario("erratum", "error_retry rounds, then stale fill during the walk and running warps")
+    s.opening()
+
+    # The sign-off bench takes at most twelve runs and the ECO lists have no
+    # room for error_retry, so this run carries its rounds. They come first,
+    # straight after the opening, so that the slices meet them in the same
+    # state as in their own run. The erratum's handles and lines are apart
+    # from theirs.
+    error_retry_rounds(s)
+
+    running, stale = 0x0C6, 0x1E9
+    s.write_entries([(running, shared_base(16), 128, wb.VALID),
+                     (stale, shared_base(17), 128, wb.VALID)])
+
+    s.phase("running warps")
+    # Every core keeps missing on the retiring handle until its fetches have
+    # been answered, so fills of the handle arrive between retire_valid and
+    # each slice's walk. A comparison armed at retire_valid would block them,
+    # and the fetches would replay until the bench's timeout.
+    s.axi_mode(REORDER | INTERLEAVE, latency=(20, 60), gap=10)
+    s.drain_mode(delay=(0, 24), hold=50)
+    for port in range(wb.PORTS):
+        lines = [(8 * port + j) % 128 for j in range(12)]
+        s.stream(port, [(running, (line << 2) | (port & 3)) for line in lines],
+                 stall=30, flags=STOP_ON_DRAIN)
+    s.wait(60)
+    s.retire_arm(running)
+    s.retire(running)
+    s.drain_wait(running)
+    s.wait_retirement_end()
+    s.wait_idle()
+    s.retire_arm(running, False)
+    s.expect_state(running, wb.FREE)
+    s.ring_wait()
+
+    s.phase("stale fill")
+    # Core 0 acknowledges with a miss open, and the fabric holds the line
+    # until the walk has passed its set (set 0, walked first). The fix blocks
+    # the install, and the fetch ends with an error fill. Without the fix the
+    # old line stays in slice 0, and the reused handle hits it.
+    line = stale & 0x7F
+    assert wb.slice_set(stale, line << 2) == 0
+    old = s.model.outcome(stale, line << 2)
+    s.drain_mode(manual=True)
+    s.axi_mode(HOLD)
+    s.stream(0, [(stale, line << 2)], outcomes=[wb.Outcome(wb.EITHER, old.data)])
+    s.axi_wait(1, timeout=200)
+    s.retire_arm(stale)
+    s.retire(stale)
+    s.drain_wait(stale)
+    s.drain_ack(force=True)
+    s.model.table.all_drained()
+    s.wait(60)
+    s.axi_mode(latency=(2, 2))
+    s.wait_retirement_end(tries=120)
+    s.wait_idle()
+    s.retire_arm(stale, False)
+    s.expect_state(stale, wb.FREE)
+    s.ring_wait()
+
+    s.phase("reuse")
+    s.write_entries([(stale, shared_base(18), 128, wb.VALID)])
+    s.axi_mark()
+    s.stream(0, [(stale, (line << 2) | chunk) for chunk in range(4)], flags=SERIAL)
+    s.wait_idle()
+    s.axi_expect(s.physical(stale, line << 2), 1)
     s.end()
     return s
 
 
 RUNS = [run_workload, run_miss, run_install_race, run_errors, run_retire,
         run_retire_busy, run_core_reset, run_ring_reset, run_ring, run_mixed,
-        run_error_retry]
+        run_error_retry, run_erratum]
 
 
 def main():

@@ -387,6 +387,7 @@ module fetch_slice #(
     .install_way         (install_way),
     .retire_start        (retire_start),
     .retire_handle       (retire_handle),
+    .retire_free         (retire_free),
     .walk_request        (walk_request),
     .walk_complete       (walk_complete),
     .retiring_handle     (retiring_handle),
@@ -505,10 +506,9 @@ module fetch_slice #(
   assign scan_out = 2'b00;
 
   // Status registers take no write data, and tag rows are read from the
-  // bank 0 copy alone. The end-of-retirement pulse has no use before the
-  // stale-fill fix.
+  // bank 0 copy alone.
   logic unused;
 
-  assign unused = ^{scan_in, retire_free, reg_req_wdata, tag_rdata[1]};
+  assign unused = ^{scan_in, reg_req_wdata, tag_rdata[1]};
 
 endmodule

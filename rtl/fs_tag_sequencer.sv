@@ -32,6 +32,7 @@ module fs_tag_sequencer
   // Retirement
   input  logic                                  retire_start,
   input  logic [HANDLE_W-1:0]                   retire_handle,
+  input  logic                                  retire_free,
   input  logic                                  walk_request,
   output logic                                  walk_complete,
   output logic [HANDLE_W-1:0]                   retiring_handle,
@@ -69,6 +70,8 @@ module fs_tag_sequencer
   logic                    start_walk;
   logic                    installing;
   logic                    tag_write;
+  logic                    install_armed;
+  logic                    install_blocked;
   logic [15:0]             install_tag;
   logic [63:0]             install_row;
   logic [63:0]             walk_row;
@@ -146,13 +149,24 @@ module fs_tag_sequencer
   // --------------------------------------------------------------------------
   // Walk
   // --------------------------------------------------------------------------
-  // Installs of the retiring handle are not blocked, so a fill that lands
-  // after the walk has passed its set stays valid (known erratum).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retiring_handle <= '0;
     end else if (retire_start) begin
       retiring_handle <= retire_handle;
+    end
+  end
+
+  // Stale-fill block, from the first walk read to retire_free. It is not
+  // armed at retire_valid, because a running warp of the handle still needs
+  // its fills before its core acknowledges the drain.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      install_armed <= 1'b0;
+    end else if (retire_free) begin
+      install_armed <= 1'b0;
+    end else if (start_walk) begin
+      install_armed <= 1'b1;
     end
   end
 
@@ -176,7 +190,11 @@ module fs_tag_sequencer
   // --------------------------------------------------------------------------
   // The two copies are always written together, and the row is read from
   // the bank 0 copy alone.
-  assign install_tag = {1'b1, line_handle[install_index], line_line[install_index][11:7]};
+  // A blocked install writes its victim way invalid rather than holding the
+  // write enable, because the way's data rows are already overwritten. Its
+  // waiting fetches are still released and replay.
+  assign install_blocked = install_armed & (line_handle[install_index] == retiring_handle);
+  assign install_tag     = {~install_blocked, line_handle[install_index], line_line[install_index][11:7]};
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin

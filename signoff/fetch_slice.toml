@@ -103,13 +103,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 patch = "tests/cases/replay_grant_stuck.patch"
 fails = "bench:run/test=error_retry"
 
+# Without the stale-fill block, the erratum case must fail.
+[[fault]]
+patch = "tests/cases/stale_fill_without_block.patch"
+fails = "bench:run/test=erratum"
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
 [[allow]]
 what   = "unread_input"
-names  = ["reg_req_wdata", "retire_free"]
-reason = "The slice's registers are read-only, so a write is answered DENIED without its data. The slice ends a retirement when retire_valid falls; retire_free is kept at the port for the late change's comparison, which disarms on it."
+names  = ["reg_req_wdata"]
+reason = "The slice's registers are read-only, so a write is answered DENIED without its data."
 
 [[allow]]
 what   = "constant_output"
