@@ -16,8 +16,9 @@ read_constraints constraints/fetch_slice.sdc
 # Each bank is a row of two mirrored data pairs and its tag copy, bank 0 on
 # the west and bank 1 on the east, with the logic between them. Rows are cut
 # in the thin strips over and under the data macros, so cells can stand only
-# between the data macros of the two banks. That span is as wide as 54%
-# utilization at the clock stage asks.
+# between the data macros of the two banks. That span was sized for 54%
+# utilization at the clock stage and the outline is now frozen, so a change
+# of the RTL moves the utilization instead.
 set data [macros_of fakeram_256x128]
 set tags [macros_of fakeram7_128x64]
 lassign [master_size fakeram_256x128] data_width data_height
@@ -31,8 +32,8 @@ set strip       [expr {max($data_y - $core_margin, $core_margin + $core_height -
 
 set cell_area   [expr {([standard_cell_area] + [scan_growth]) * $clock_growth}]
 set tag_blocked [expr {2 * ($tag_width + 2 * $keep_out) * ($tag_height + 2 * $strip)}]
-set core_width  [expr {2 * $data_block + ($cell_area / $utilization + $tag_blocked) / $core_height}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set sized_width [expr {2 * $data_block + ($cell_area / $utilization + $tag_blocked) / $core_height}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
 
 set x0 $core_margin
 set y0 $core_margin
@@ -43,7 +44,8 @@ initialize_floorplan -site asap7sc7p5t \
                      -core_area [list $x0 $y0 $x1 $y1]
 source $::platform/openRoad/make_tracks.tcl
 
-puts [format "outline: core %.2f x %.2f um, cell area %.0f um2 at the clock stage" $core_width $core_height $cell_area]
+puts [format "outline: core %.2f x %.2f um, cell area %.0f um2 at the clock stage, which the planned utilization would fit in %.2f um" \
+        $core_width $core_height $cell_area $sized_width]
 
 # ----------------------------------------------------------------------------
 # Macros

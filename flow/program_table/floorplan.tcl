@@ -17,8 +17,9 @@ read_constraints constraints/program_table.sdc
 # the top's east to west routes in strips above and below it. The four table
 # macros stand in one column at the centre, as two mirrored pairs stacked one
 # above the other. The AXI4 logic lies west of the column and the request and
-# fill logic east of it. The width is what 54% utilization at the clock stage
-# asks.
+# fill logic east of it. The width was sized for 54% utilization at the
+# clock stage and the outline is now frozen, so a change of the RTL moves the
+# utilization instead.
 set table [macros_of fakeram_256x64]
 lassign [master_size fakeram_256x64] table_width table_height
 
@@ -30,8 +31,8 @@ set column_y     [expr {$core_margin + [snap [expr {($core_height - $column_heig
 set strip        [expr {max($column_y - $core_margin, $core_margin + $core_height - $column_y - $column_height)}]
 
 set cell_area  [expr {([standard_cell_area] + [scan_growth]) * $clock_growth}]
-set core_width [expr {$column_width + $cell_area / $utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set sized_width [expr {$column_width + $cell_area / $utilization / $core_height}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
 
 set x0 $core_margin
 set y0 $core_margin
@@ -42,7 +43,8 @@ initialize_floorplan -site asap7sc7p5t \
                      -core_area [list $x0 $y0 $x1 $y1]
 source $::platform/openRoad/make_tracks.tcl
 
-puts [format "outline: core %.2f x %.2f um, cell area %.0f um2 at the clock stage" $core_width $core_height $cell_area]
+puts [format "outline: core %.2f x %.2f um, cell area %.0f um2 at the clock stage, which the planned utilization would fit in %.2f um" \
+        $core_width $core_height $cell_area $sized_width]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -25,6 +25,7 @@ set ::clock_layers  M4-M6
 # ----------------------------------------------------------------------------
 set ::utilization   0.54
 set ::clock_growth  1.17
+set ::die_width     88.830
 set ::die_height    92.0
 set ::core_margin   1.08
 set ::keep_out      1.0
