@@ -53,7 +53,6 @@ include tools/tools.mk
 -include model/model.mk
 include flow/flat.mk
 include flow/handoff.mk
-include flow/eco.mk
 include tb/gate/gate.mk
 include tb/probes/probes.mk
 
@@ -232,7 +231,7 @@ signoff_threads = $(if $(filter whaleback_l1i%,$(1)),$(SIGNOFF_TOP_THREADS),$(SI
 signoff:
 	$(MAKE) --no-print-directory -k signoff-all
 
-signoff-all: signoff-verdicts flat-timing signoff-metrics scan-shift reset-x l15-bound signoff-faults eco-signoff
+signoff-all: signoff-verdicts flat-timing signoff-metrics scan-shift reset-x l15-bound signoff-faults
 
 # The metrics read the fetch rate from the top's sign-off bench, so they
 # wait for it. The fault cases that need routed netlists run here rather
@@ -344,8 +343,7 @@ help:
 	@echo "make groute-LEVEL | route-LEVEL | gds-LEVEL | views-PARTITION | pictures-routed"
 	@echo "make bench | early-LEVEL | equiv-fetch_slice | check-floorplan | ci | model"
 	@echo "make signoff | signoff-LEVEL | flat-timing | metrics | scan-shift | reset-x | l15-bound"
-	@echo "make handoff | handoff-frozen | handoff-eco | budgets"
-	@echo "make eco-source | eco-route-fetch_slice | eco-equiv-fetch_slice | eco-route-whaleback_l1i | eco-signoff | eco-l15-bound"
+	@echo "make handoff | budgets"
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)/*)

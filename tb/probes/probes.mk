@@ -47,30 +47,3 @@ l15-bound-fault:
 	  grep -qE '^L15 FAIL: L1.5 hit at slice [0-3] handle 0x[0-9a-f]+ line 0x[0-9a-f]+ took [0-9]+ cycles, bound 3$$' \
 	    $(PROBES)/fault/sim.log
 	@echo "l15-bound-fault: the probe refused a bound of 3 cycles"
-
-# ----------------------------------------------------------------------------
-# L1.5 hit bound on the patched RTL
-# ----------------------------------------------------------------------------
-# The same probe and runs on the ECO's patched copy, whose bench reads its own
-# vectors.
-ECO_PROBES     := $(BUILD)/eco/probes
-ECO_L15_FILES   = $(wildcard tb/models/*.v) $(call json_files,$(ECO_SRC)/design.json) \
-                  $(call bench_files,$(ECO_SRC)/design.json) tb/probes/l15_hit_probe.sv
-
-.PHONY: eco-l15-bound $(foreach r,$(L15_RUNS),eco-l15-bound-$(r))
-eco-l15-bound: $(foreach r,$(L15_RUNS),eco-l15-bound-$(r))
-
-define eco_l15_bound_rule
-eco-l15-bound-$(1): $(ECO_SRC)/patched
-	mkdir -p $(ECO_PROBES)/$(1)
-	@printf '%s\n' +test=$(1) $$(ECO_L15_FILES) > $(ECO_PROBES)/$(1)/files.f
-	@grep -q '^$(ECO_SRC)/rtl/fs_tag_sequencer.sv$$$$' $(ECO_PROBES)/$(1)/files.f || \
-	  { echo "eco-l15-bound: the file list does not name the patched slice RTL"; exit 1; }
-	@$$(call simulate,$(ECO_PROBES)/$(1)/files.f,whaleback_tb,1,$(ECO_PROBES)/$(1)/sim.log); status=$$$$?; \
-	  grep -E '^(BENCH|L15|l15:|FIGURE l15)' $(ECO_PROBES)/$(1)/sim.log; \
-	  test $$$$status -eq 0 || { tail -5 $(ECO_PROBES)/$(1)/sim.log; exit 1; }; \
-	  grep -q '^FIGURE l15_hit_cycles [0-9]' $(ECO_PROBES)/$(1)/sim.log && \
-	  ! grep -qE '^(BENCH FAIL|L15 FAIL)' $(ECO_PROBES)/$(1)/sim.log
-endef
-
-$(foreach r,$(L15_RUNS),$(eval $(call eco_l15_bound_rule,$(r))))
