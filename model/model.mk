@@ -19,15 +19,15 @@ MODEL_COUNT   := passed=0; failed=0; \
 .PHONY: model model-cases
 
 # -----------------------------------------------------------------------------
-# Design with the late change, and the frozen slice with its erratum
+# The design, and the slice without its stale-fill block
 # -----------------------------------------------------------------------------
 
 model:
 	@$(MODEL_COUNT); \
-	check retire_eco   $(MODEL_RETIRE) pass ERRATUM_FIX=true; \
-	check slice_eco    $(MODEL_SLICE)  pass ERRATUM_FIX=true; \
-	check slice_frozen $(MODEL_SLICE)  "known erratum: stale fill installed after the slice walk" \
-	  && echo "slice_frozen: the frozen slice fails with its listed stale-fill erratum, as it must"; \
+	check retire       $(MODEL_RETIRE) pass ERRATUM_FIX=true; \
+	check slice        $(MODEL_SLICE)  pass ERRATUM_FIX=true; \
+	check slice_no_block $(MODEL_SLICE) "known erratum: stale fill installed after the slice walk" \
+	  && echo "slice_no_block: the slice without its stale-fill block fails with the stale fill, as it must"; \
 	echo "model: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -37,7 +37,7 @@ model:
 
 model-cases:
 	@$(MODEL_COUNT); \
-	check retire_frozen        $(MODEL_RETIRE) "known erratum"; \
+	check retire_no_block      $(MODEL_RETIRE) "known erratum"; \
 	check retire_arm_valid     $(MODEL_RETIRE) "liveness property" ERRATUM_FIX=true ARM_FROM_WALK=false; \
 	check retire_late_merge    $(MODEL_RETIRE) "liveness property" ERRATUM_FIX=true MERGE_BEFORE_BEAT_ONLY=false; \
 	check retire_free_early    $(MODEL_RETIRE) "mixes two programs|another program's line" ERRATUM_FIX=true FREE_AFTER_BEATS=false; \
