@@ -14,15 +14,12 @@ only faults that it could show with a failing case. The plan was corrected for
 each finding, and the corrections are part of the interface specification and
 of the plan.
 
-DR-19 to DR-22 were found later, by working the corrected plan's late change,                                    ``test=retire``: warps of H run and miss before
-L1.5 installs and program table merging through the same kind of cases. DR-23                                    their core acknowledges. Protocol models, cases
-was found by the retirement model. They were handled in the same way, and the                                    ``retire_arm_valid`` and ``slice_arm_valid``,
-interface specification follows them.                                                                            which arm from ``retire_valid`` and must fail a
-                                                                                                                 liveness property. The ECO patch's
-2. Findings                                                                                                      ``test=erratum`` keeps warps of H missing through
-                                                                                                                 the retirement: it passes on the patched RTL and
-                                                                                                                 hangs with the comparison armed at
-                                                                                                                 ``retire_valid``.
+DR-19 to DR-22 were found later, by working the corrected plan's late change,
+L1.5 installs and program table merging through the same kind of cases. DR-23
+was found by the retirement model. They were handled in the same way, and the
+interface specification follows them.
+
+2. Findings
 ===========
 
 The findings are listed below with what covers each of them. A ``test=``
@@ -80,10 +77,10 @@ DR-6   Serious   Gate simulation starts from all-ones memories,  After each core
                  unwalked sets holding the handle.
 DR-7   Serious   All 16 AXI IDs are outstanding when ``rst_n``   The core reset is the reset of the AXI          ``test=core_reset``, with the fabric model reset
                  falls. After the reset the first miss reuses    interface. The integration notes require the    with ``rst_n`` and the first fills after the reset
-                 ID 0, the old ID 0 burst arrives first, and it  fabric's side to be reset with ``rst_n``, as    checked. The run resets with 12 reads open, not
-                 is installed as another program's line.         AXI4 requires, and the asynchronous reset       16, because only 4 slices x 3 fill-buffer lines
-                                                                 forces ``axi_arvalid`` low at the pin.          can be open. Every run checks that ``axi_arvalid``
-                                                                                                                 is low while ``rst_n`` is low.
+                 ID 0, the old ID 0 burst arrives first, and it  fabric's side to be reset with ``rst_n``, as    checked. The run resets with 12 reads open. All
+                 is installed as another program's line.         AXI4 requires, and the asynchronous reset       16 can be open, and no run resets with more than
+                                                                 forces ``axi_arvalid`` low at the pin.          12 open. Every run checks that ``axi_arvalid`` is
+                                                                                                                 low while ``rst_n`` is low.
 DR-8   Serious   Slice 0 sends a miss of H before the            The comparison of the late change covers the    Protocol models: the frozen slice must fail with
                  retirement starts. The core acknowledges and    whole window in which such a fill can arrive,   the erratum (``slice_frozen``, ``retire_frozen``),
                  the slice walks, and the line returns from the  from the start of the slice's walk (DR-19) to   and the design must hold with the late change
@@ -152,8 +149,10 @@ DR-19  Serious   With the late change armed from                 The comparison 
                  ``retire_valid``, a warp of the retiring        walk starts, after ``drain_ack``, and stays     their core acknowledges. Protocol models, cases
                  handle that still runs before its core's        armed until ``retire_free``. Fills before the   ``retire_arm_valid`` and ``slice_arm_valid``,
                  acknowledge misses, and its fill is not         walk install normally and the walk removes      which arm from ``retire_valid`` and must fail a
-                 installed. The fetch replays and misses         them.                                           liveness property. Planned: the ECO's bench case
-                 without end, so the core cannot acknowledge                                                     with the ECO applied.
+                 installed. The fetch replays and misses         them.                                           liveness property. ``test=erratum`` keeps warps
+                 without end, so the core cannot acknowledge                                                     of H missing through the retirement: it passes
+                                                                                                                 on the RTL and hangs with the comparison armed
+                                                                                                                 at ``retire_valid``.
                  and the retirement hangs.
 DR-20  Serious   Two program table fills to one L1.5 set with    The victim way is reserved from a fill's first  ``test=miss``: five lines of one L1.5 set filled
                  interleaved beats choose the same victim way.   beat to its second and is not chosen by         with interleaved beats. No model covers the victim
@@ -229,11 +228,11 @@ below with their handling. Runs are numbered as in the runs table.
 =====  ========  ==============================================  ==============================================  ==================================================
 ID     Severity  Failing case                                    Fix                                             Covered by
 =====  ========  ==============================================  ==============================================  ==================================================
-DR-24  Serious   Release 1.1 changes the frozen flow (a spare    Base 1.1 is a new layout freeze of the same     Run 77: base 1.1 rebuilt at every level and
-                 stage, held spare cells, the synthesis setting  RTL. It is closed again and signed off at every signed off at each level before the ECO is
-                 for open values), and no base with spares had   level and flat before the change is laid into   judged. The ECO configurations start from base
-                 been signed off, so the change would land on a  it. Release 1.0's base and ECO stay buildable   1.1's routed databases.
-                 base with no measured figure.                   from their own commit.
+DR-24  Serious   Release 1.1 changes the frozen flow (a spare    Base 1.1 is a new layout freeze of the same     Run 77: base 1.1 rebuilt at every level and signed
+                 stage, held spare cells, the synthesis setting  RTL. It is closed again and signed off at       off at each level before the ECO is judged. The
+                 for open values), and no base with spares had   every level and flat before the change is laid  ECO configurations start from base 1.1's routed
+                 been signed off, so the change would land on a  into it. Release 1.0's base and ECO stay        databases.
+                 base with no measured figure.                   buildable from their own commit.
 DR-25  Serious   The plan gave the arm register's clock and      Section 15.5 lists the register's D logic as    ``test=core_reset`` and ``test=erratum`` of the
                  scan but not its reset. Without the reset on    the patched RTL's synthesis gives it: the       ECO bench on RTL and netlists, and the four-state
                  D, a core reset during a walk leaves it armed,  synchronous reset, ``retire_free``, the walk's  reset run on the ECO netlists
@@ -248,8 +247,8 @@ DR-27  Minor     A new x1 gate alone on a valid-bit net, which   The mapping kee
                  slew of about 209 ps at the far copy against    keep the base's drive. The plan counts these    slice in run 77.
                  the macro's 227 ps limit.                       buffers.
 DR-28  Minor     The new gates slow every path into the 8        The spares are LVT, the mapping shortens the    The ECO slice's slack at SS in runs 72 to 77
-                 valid-bit pins, and the plan gave no slack      wire that the change adds, and a split OR keeps (−76.6 ps to +8.2 ps in the flow's report) and
-                 there.                                          the latest input on its fastest pin.            sign-off's slack check in run 77.
+                 valid-bit pins, and the plan gave no slack      wire that the change adds, and a split OR       (−76.6 ps to +8.2 ps in the flow's report) and
+                 there.                                          keeps the latest input on its fastest pin.      sign-off's slack check in run 77.
 DR-29  Minor     Section 12 gives release 1.0's chain lengths.   Section 12 gives base 1.1's chains. The         ``make scan-shift`` and ``make eco-scan-shift``,
                  Each spare register lengthens one chain, so     metal-only change leaves every chain as it is,  which trace every chain from the netlist, in run
                  chains differ and a chain's polarity can flip.  with the used spare register one stage of it.   77.

@@ -208,8 +208,9 @@ handle with the retiring handle ahead of its tag write enables. The compare
 is armed when the slice's tag walk starts, after the core's ``drain_ack``,
 and stays armed until ``retire_free``. A fill of H that arrives while it is
 armed writes its tag row with the way invalid, so the line is not
-installed, but its data still answer the waiting fetch, so a warp that is
-still running cannot hang the retirement. Software needs no workaround with
+installed. The blocked install releases its waiting fetches, which miss
+again and end with an error fill (the interface specification, section
+8.1). Software needs no workaround with
 the ECO design.
 
 With the frozen design, either of the following avoids the erratum.
@@ -400,9 +401,10 @@ The items below were not checked, or were checked only in part.
   package up to the bumps is the chip's. No dynamic drop or
   electromigration analysis was run (the kit gives no current limits).
 * The cases of the verification plan, section 6, are not covered by the
-  top-level bench: the ECC write-back racing the ``FREE`` write (DR-4), 16
-  AXI IDs open at a core reset (DR-7; at most 12 can be open), and the
-  others listed there.
+  top-level bench: the ECC write-back racing the ``FREE`` write (DR-4), all
+  16 AXI IDs open at a core reset (DR-7; up to 16 can be open, as the
+  interface specification, section 6, states), and the others listed
+  there.
 * How long the ring answers IN_RESET after ``ring_rst_n`` is released was
   not measured.
 * Scan capture has no timing mode of its own; it is timed by the functional

@@ -101,8 +101,9 @@ Signal                   Dir    Width  Description
 
 A request transfers on a rising edge of ``clk`` at which ``fetch_req_valid`` and
 ``fetch_req_ready`` are both high. The handle, offset and warp tag must be held
-stable while valid is high and ready is low. Every transferred request gets
-exactly one response on its own port, with its warp tag. There is no
+stable while valid is high and ready is low. A request may be withdrawn
+(valid low) before it transfers, and is then not served. Every transferred
+request gets exactly one response on its own port, with its warp tag. There is no
 back-pressure on responses. A core must not present a warp tag that is still
 outstanding on the same port.
 
@@ -111,8 +112,8 @@ response in cycle ``t + 5``, the bound set by the architecture. Contention is
 another port's fetch to the same bank, a fill install or walk step on the bank,
 a replay of the same port, or a miss queue too full to take the fetch if it
 missed: while fewer than two miss-queue entries are free, new fetches wait in
-their port's request register, hits included. Each port's
-request register has two entries, so a port can transfer a request in every
+their port's request register, hits included. The order in which waiting
+ports get a free entry is free. Each port's request register has two entries, so a port can transfer a request in every
 cycle while its fetches flow. Response order is free between ports and between
 the warps of one port.
 
@@ -128,7 +129,8 @@ lines (3 in this design) or joins the line that already waits for the same
 handle and line, and waits in the slice's miss queue (8 fetches). When the
 fill completes, the line is installed in both tag copies and the data macros,
 in the way that tree pseudo-LRU chooses (the way used last in a set is never
-the victim), and the waiting fetches replay and hit. After an error fill, nothing is
+the victim; valid bits play no part in the choice, and after a reset every
+set's tree points at way 0), and the waiting fetches replay and hit. After an error fill, nothing is
 installed and every fetch waiting on that line responds with
 ``fetch_rsp_error`` high. While the fill buffer or the miss queue is full, a
 missing fetch waits in the slice and is retried; it is never dropped.
@@ -138,6 +140,11 @@ it misses while its handle is ``RETIRING`` and all four slices have reported
 drained (a hit on a line not yet walked returns data), when its
 line is not below the entry's length, when the entry has an uncorrectable
 error, or when the fabric answers its line's read with an error response.
+The entry's state and length are those read when the fetch's miss reaches
+the program table, so a fetch transferred just before a field 1 write is
+answered can get the new program's chunk. A fetch also fails when a failed
+read of its line delivers a beat while it waits, even if its own read was
+good.
 
 4.3 Where requests meet
 -----------------------
@@ -163,7 +170,10 @@ A fill and the tag walk on one set              The later read of the row waits 
 Two fills to one set                            The same rule; each line occupies one way.
 Fill beats in either order, interleaved with    A fill-buffer line collects both beats of its
 other lines                                     own line before anything is installed.
-A line allocated after its beat 0 passed        The line waits for the fill of its own miss.
+A line allocated after its beat 0 passed        Beat 0 comes from the fill of its own miss.
+                                                The line takes every beat of its line that
+                                                arrives while it waits (section 10.1), so
+                                                beat 1 can come from the earlier fill.
 ==============================================  ================================================
 
 5. Drain ports
@@ -325,7 +335,8 @@ write field 0, any index         Stages the low word (OK)
 write field 1, index H           If H is ``FREE`` (or uncorrectable) and the written state
                                  is ``FREE`` or ``VALID``: the entry is written with new
                                  check bits (OK). Otherwise DENIED.
-retire, index H                  If a retirement runs: BUSY. If H is not ``VALID``: DENIED.
+retire, index H (any field)      If a retirement runs: BUSY. If H is not ``VALID`` or its
+                                 entry is uncorrectable: DENIED.
                                  Otherwise H becomes ``RETIRING`` and its retirement
                                  starts (OK at the start, not at the end).
 read field 2, index 0            Retirement status: bit 31 running, bits 9:0 the running
@@ -341,8 +352,10 @@ other fields, indexes, ops       BAD_ADDRESS
 
 The end of a retirement writes the entry ``FREE`` and keeps its base and
 length. A written length above 4096 is stored as written and acts as 4096.
-A single-bit error in an entry read for a miss or over the ring is corrected
-and written back, and counted. A double-bit error is counted and the fetch gets
+Every access of an entry reads it first: a lookup for a miss, a ring read,
+a field 1 write, a retire command and the end of a retirement. A single-bit
+error found by any of them is corrected, written back and counted, and an
+uncorrectable one is counted. A miss that finds an uncorrectable entry gets
 an error fill. Counters are 32 bits, wrap, and clear on a core reset. The uncorrectable
 counter counts every read that finds such an error, the AXI error counter every
 beat with an error response, and the error-fill counter every line sent as an
@@ -360,7 +373,7 @@ These nodes have only status registers (field 2), which read as follows. A
 write to any field or index is DENIED. A read of another field, of an index
 above 4, or a retire command is BAD_ADDRESS. Each fetch is counted once, by
 its first lookup, so hits and misses add up to the fetches served; replays are
-not counted. Counters may lag their events by a few cycles.
+not counted. Counters may lag their events by up to three cycles.
 
 =====  ==============================  =======================================
 Index  L1.5 (node 1)                   Slice (nodes 2 to 5)
@@ -431,8 +444,11 @@ below.
 ========================  ====================================================================
 Event                     Outcome
 ========================  ====================================================================
-``rst_n`` low             Every fetch, miss, fill, AXI read and retirement in flight is
-                          dropped; no response is given for a fetch transferred before it.
+``rst_n`` low             The core logic is reset at the third rising edge of ``clk`` after
+                          ``rst_n`` falls (the plan, section 2). Responses launched before
+                          that edge can still come, with correct data, and none come after
+                          it. Every fetch, miss, fill, AXI read and retirement in flight at
+                          that edge is dropped.
                           ``fetch_req_ready``, ``axi_arvalid`` and ``axi_rready`` are low
                           while ``rst_n`` is low. The macros keep their contents.
 ``rst_n`` released        Slices clear both tag copies (128 rows), the L1.5 its 256 tag
@@ -490,17 +506,20 @@ Signal                 Dir    Width  Description
 ``retire_valid``       in     1      A retirement of ``retire_handle`` runs
 ``retire_handle``      in     10
 ``retire_free``        in     1      One-cycle pulse at the end of the retirement
-``retire_drained``     out    1      The core has acknowledged (held until the cycle
-                                     after retire_valid falls)
-``retire_done``        out    1      The walk has ended (held until the cycle after
-                                     retire_valid falls)
+``retire_drained``     out    1      The core has acknowledged (held up to and
+                                     including the first cycle in which retire_valid
+                                     is low)
+``retire_done``        out    1      The walk has ended (held up to and including the
+                                     first cycle in which retire_valid is low)
 ``reg_*``, init_done   \-     \-     Register interface, section 10.3
 =====================  =====  =====  =======================================================
 
 A slice takes a beat whose handle and line match a fill-buffer line that
 waits for them, and ignores all others. Every fill, an error fill too, sends
 both beats, because a fill-buffer line completes only when it has both. Beats arrive at most one a cycle with
-no back-pressure. From ``miss_valid`` and ``miss_ready`` both high to the first
+no back-pressure. A miss request that has been presented stays until it is
+taken, even if its line completes from another slice's fill meanwhile. From
+``miss_valid`` and ``miss_ready`` both high to the first
 beat of an L1.5 hit at the slice's fill port, at most 8 cycles pass without
 contention. ``retire_valid`` falls in the cycle after the ``retire_free``
 pulse.

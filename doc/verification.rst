@@ -477,9 +477,9 @@ Level              Num.   Change                                          Reason
                                                                           L1.5 walk, at least 512 cycles from the
                                                                           time every slice has reported drained,
                                                                           always ends later.
-\                  C100   Wrong free flag of the L1.5 install table       That needs 13 installs in flight, and the
-                          while its entries 0 to 11 are in use            slices' 12 fill-buffer lines allow at most
-                                                                          12 reads.
+\                  C100   Wrong free flag of the L1.5 install table       No reason is known. It needs 13 installs
+                          while its entries 0 to 11 are in use            in flight, which up to 16 open reads allow,
+                                                                          and no run was seen to hold them.
 \                  C111   Slice 3's ring node hands commands to its       The core side of the node then answers
                           unit during initialization                      IN_RESET itself, so only the time of the
                                                                           answer changes.
@@ -624,9 +624,12 @@ The cases below are not covered at the top level.
   ``FREE`` entry, and the retire command reads the entry and corrects the
   error long before the end. Errors in data bits are not planted either,
   because the mask inverts check bits only.
-* All 16 AXI IDs outstanding at a core reset (DR-7). Each slice has three
-  fill-buffer lines and each line has at most one read open, so at most twelve
-  reads can be open. The ``core_reset`` run holds twelve.
+* All 16 AXI IDs outstanding at a core reset (DR-7). All 16 can be open: a
+  read stays open after its slice's fill-buffer line has completed from
+  another read of the same line, and a line allocated after beat 0 passed
+  gets a read of its own. The ``core_reset`` run resets with 12 reads open.
+  No run was checked for more than 12 reads open at once, and none resets
+  with 16 open.
 * The stale fill after the walk (DR-8), the erratum of section 8.1 of the
   interface specification, in the frozen design's bench. The acknowledge
   models wait until the core's fetches of the handle have answered, and the
