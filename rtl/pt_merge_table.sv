@@ -90,6 +90,8 @@ module pt_merge_table
   logic                 free_not_empty;
 
   logic [ENTRIES-1:0]   error_pending;
+  logic [ENTRIES-1:1]   error_upper;
+  logic [ENTRIES-1:0]   upper_pending;
   logic                 pick_valid_next;
   logic [AXI_ID_W-1:0]  pick_id_next;
   logic [ENTRIES-1:0]   retire_match;
@@ -269,15 +271,22 @@ module pt_merge_table
   // ---------------------------------------------------------------------------
   // The pick is registered. The fill buffer never inserts error beats in two
   // consecutive cycles, so the pick always reflects the last insertion.
+  // Entries above the one that last sent its second beat go first, which
+  // bounds the wait of every pending entry to one round of the table.
   assign error_pending = entry_valid & entry_error & ~entry_last_inserted;
+  assign upper_pending = error_pending & {error_upper, 1'b0};
 
   always_comb begin
-    pick_valid_next = 1'b0;
+    pick_valid_next = |error_pending;
     pick_id_next    = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (error_pending[i]) begin
-        pick_valid_next = 1'b1;
-        pick_id_next    = AXI_ID_W'(i);
+        pick_id_next = AXI_ID_W'(i);
+      end
+    end
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (upper_pending[i]) begin
+        pick_id_next = AXI_ID_W'(i);
       end
     end
   end
@@ -286,9 +295,15 @@ module pt_merge_table
     if (!rst_n) begin
       error_pick_valid <= 1'b0;
       error_pick_id    <= '0;
+      error_upper      <= '0;
     end else begin
       error_pick_valid <= pick_valid_next;
       error_pick_id    <= pick_id_next;
+      if (error_insert && error_beat) begin
+        for (int i = 1; i < ENTRIES; i++) begin
+          error_upper[i] <= AXI_ID_W'(i) > error_pick_id;
+        end
+      end
     end
   end
 
