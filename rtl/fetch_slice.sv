@@ -125,6 +125,7 @@ module fetch_slice #(
   logic [1:0][LINE_INDEX_W-1:0]          allocate_index;
   logic [1:0][LINE_W-1:0]                allocate_line;
   logic                                  line_free;
+  logic [1:0]                            allocate_allowed;
   logic [1:0]                            count_hit;
   logic [1:0]                            count_miss;
   logic [1:0]                            count_error;
@@ -284,6 +285,7 @@ module fetch_slice #(
     .line_line      (line_line),
     .line_error     (line_error),
     .line_release   (line_release),
+    .allocate_allowed (allocate_allowed),
     .respond        (respond),
     .outcome        (outcome),
     .outcome_line   (outcome_line),
@@ -314,6 +316,7 @@ module fetch_slice #(
     .line_release   (line_release),
     .line_error     (line_error),
     .line_free      (line_free),
+    .allocate_allowed (allocate_allowed),
     .replay_valid   (replay_valid),
     .replay_port    (replay_port),
     .replay_handle  (replay_handle),

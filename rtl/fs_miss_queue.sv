@@ -26,6 +26,7 @@ module fs_miss_queue
   input  logic [FILL_LINES-1:0]             line_release,
   input  logic [FILL_LINES-1:0]             line_error,
   input  logic                              line_free,
+  output logic [1:0]                        allocate_allowed,
 
   // Replay candidate
   output logic                              replay_valid,
@@ -68,13 +69,25 @@ module fs_miss_queue
   logic [ENTRIES-1:0]                   free_low;
   logic [ENTRIES-1:0]                   free_high;
   logic [1:0][ENTRIES-1:0]              place;
-  logic [ENTRIES-1:0]                   eligible;
+  logic [ENTRIES-1:0]                   retrying;
+  logic [ENTRIES-1:0]                   idle;
+  logic [ENTRIES-1:0]                   ready_request;
+  logic [ENTRIES-1:0]                   retry_request;
+  logic [ENTRIES-1:0]                   ready_select;
+  logic [ENTRIES-1:0]                   retry_select;
   logic [ENTRIES-1:0]                   select;
   logic                                 candidate_load;
+  logic                                 retry_open;
   logic [2:0]                           replay_entry;
   logic [2:0]                           replay_entry_f1;
   logic [2:0]                           replay_entry_f2;
+  logic                                 replay_retry;
+  logic                                 replay_retry_f1;
+  logic                                 replay_retry_f2;
   logic [1:0]                           replay_back;
+  logic                                 retry_back;
+  logic                                 retry_waiting;
+  logic                                 retry_busy;
 
   logic [3:0]                           credits;
   logic [3:0]                           credits_next;
@@ -113,7 +126,18 @@ module fs_miss_queue
     replay_entry_f2 <= replay_entry_f1;
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_retry_f1 <= 1'b0;
+      replay_retry_f2 <= 1'b0;
+    end else begin
+      replay_retry_f1 <= replay_retry;
+      replay_retry_f2 <= replay_retry_f1;
+    end
+  end
+
   assign replay_back = result_valid & result_replay;
+  assign retry_back  = |replay_back & replay_retry_f2;
 
   // --------------------------------------------------------------------------
   // Entries
@@ -176,35 +200,87 @@ module fs_miss_queue
   end
 
   // --------------------------------------------------------------------------
-  // Replay candidate
+  // Retry precedence
   // --------------------------------------------------------------------------
-  // Retry entries wait for a free fill-buffer line. The candidate is held
-  // until F1 takes it.
+  // While any entry retries, only the retry replay in flight may allocate a
+  // fill-buffer line at F3, and one retry at a time is in flight. A line that
+  // is free when a retry is picked therefore stays free until it arrives.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      eligible[i] = entry_valid[i] & ~entry_in_flight[i]
-                  & ((entry_state[i] == OUTCOME_READY) | ((entry_state[i] == OUTCOME_RETRY) & line_free))
-                  & ~(replay_valid & (replay_entry == 3'(i)));
+      retrying[i] = entry_valid[i] & (entry_state[i] == OUTCOME_RETRY);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_waiting <= 1'b0;
+    end else begin
+      retry_waiting <= |retrying;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_busy <= 1'b0;
+    end else if (candidate_load && |retry_select) begin
+      retry_busy <= 1'b1;
+    end else if (retry_back) begin
+      retry_busy <= 1'b0;
+    end
+  end
+
+  assign allocate_allowed = {2{~retry_waiting}} | (replay_back & {2{replay_retry_f2}});
+
+  // --------------------------------------------------------------------------
+  // Replay candidate
+  // --------------------------------------------------------------------------
+  // Retry entries wait for a free fill-buffer line. They have a round-robin
+  // of their own, which goes ahead of the ready entries. The candidate is
+  // held until F1 takes it.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      idle[i] = entry_valid[i] & ~entry_in_flight[i] & ~(replay_valid & (replay_entry == 3'(i)));
     end
   end
 
   assign candidate_load = ~replay_valid | replay_taken;
+  assign retry_open     = candidate_load & line_free & retry_waiting & ~retry_busy;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      retry_request[i] = idle[i] & (entry_state[i] == OUTCOME_RETRY) & retry_open;
+      ready_request[i] = idle[i] & (entry_state[i] == OUTCOME_READY) & candidate_load;
+    end
+  end
+
+  fs_round_robin #(
+    .WIDTH (ENTRIES)
+  ) u_retry_select (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (retry_request),
+    .grant   (retry_select)
+  );
 
   fs_round_robin #(
     .WIDTH (ENTRIES)
   ) u_select (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (eligible & {ENTRIES{candidate_load}}),
-    .grant   (select)
+    .request (ready_request & {ENTRIES{~|retry_request}}),
+    .grant   (ready_select)
   );
+
+  assign select = retry_select | ready_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_valid <= 1'b0;
+      replay_retry <= 1'b0;
       replay_error <= 1'b0;
     end else if (candidate_load) begin
       replay_valid <= |select;
+      replay_retry <= |retry_select;
       replay_error <= |(select & entry_error);
     end
   end

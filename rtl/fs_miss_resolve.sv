@@ -22,6 +22,7 @@ module fs_miss_resolve
   input  logic [FILL_LINES-1:0][LINE_W-1:0]    line_line,
   input  logic [FILL_LINES-1:0]                line_error,
   input  logic [FILL_LINES-1:0]                line_release,
+  input  logic [1:0]                           allocate_allowed,
 
   // Outcome
   output logic [1:0]                           respond,
@@ -115,8 +116,9 @@ module fs_miss_resolve
   // Outcome
   // --------------------------------------------------------------------------
   // Bank 1 follows bank 0 when both miss one unknown line in the same cycle.
+  // A bank that may not allocate retries unless it joins a busy line.
   assign same_line = (hit_handle[0] == hit_handle[1]) & (hit_offset[0][13:2] == hit_offset[1][13:2]);
-  assign follow    = miss[0] & ~joined[0] & same_line;
+  assign follow    = miss[0] & ~joined[0] & same_line & allocate_allowed[0];
 
   always_comb begin
     allocate       = 2'b00;
@@ -134,7 +136,7 @@ module fs_miss_resolve
         outcome_error[0] = join_error[0];
       end else if (joined[0]) begin
         outcome[0] = OUTCOME_WAIT;
-      end else if (|free_first) begin
+      end else if (allocate_allowed[0] && |free_first) begin
         outcome[0]        = OUTCOME_WAIT;
         outcome_line[0]   = first_index;
         allocate[0]       = 1'b1;
@@ -154,12 +156,12 @@ module fs_miss_resolve
       end else if (follow) begin
         outcome[1]      = allocate[0] ? OUTCOME_WAIT : OUTCOME_RETRY;
         outcome_line[1] = first_index;
-      end else if (allocate[0] && |free_second) begin
+      end else if (allocate_allowed[1] && allocate[0] && |free_second) begin
         outcome[1]        = OUTCOME_WAIT;
         outcome_line[1]   = second_index;
         allocate[1]       = 1'b1;
         allocate_index[1] = second_index;
-      end else if (!allocate[0] && |free_first) begin
+      end else if (allocate_allowed[1] && !allocate[0] && |free_first) begin
         outcome[1]        = OUTCOME_WAIT;
         outcome_line[1]   = first_index;
         allocate[1]       = 1'b1;
