@@ -514,15 +514,16 @@ module wb_l15_pipeline
   logic              p2_lookup;
   logic [WAIT_W-1:0] p2_waiting;
   logic              send_request;
+  logic              may_request;
 
   assign p2_lookup  = p2_valid & (p2_kind == KIND_LOOKUP);
   assign p2_waiting = p2_wait & wait_pending;
 
   assign outcome_valid = p2_lookup;
   assign outcome_slice = p2_slice;
-  assign outcome_done  = p2_hit | ((p2_waiting == '0) & ~pt_req_valid);
+  assign outcome_done  = p2_hit | ((p2_waiting == '0) & ~pt_req_valid & may_request);
   assign outcome_park  = ~p2_hit & (p2_waiting != '0);
-  assign outcome_retry = ~p2_hit & (p2_waiting == '0) & pt_req_valid;
+  assign outcome_retry = ~p2_hit & (p2_waiting == '0) & (pt_req_valid | ~may_request);
   assign outcome_wait  = p2_waiting;
   assign request_free  = ~pt_req_valid;
 
@@ -544,6 +545,49 @@ module wb_l15_pipeline
       pt_req_line   <= p2_line;
     end
   end
+
+  // Request register precedence. A slice whose miss was sent back to retry
+  // is owed the register, and while any slice is owed only one of them, the
+  // holder, may take it. The holder passes on in turn when its miss is sent
+  // or parked, so a retrying miss waits for at most one request of every
+  // other slice.
+  logic [SLICES-1:0] retry_owed;
+  logic [1:0]        retry_next;
+  logic [1:0]        holder_pick;
+  logic              holder_valid;
+  logic [1:0]        holder_slice;
+
+  always_comb begin
+    holder_pick = retry_next;
+    for (int k = SLICES - 1; k >= 0; k--) begin
+      if (retry_owed[retry_next + 2'(k)]) begin
+        holder_pick = retry_next + 2'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_owed   <= '0;
+      retry_next   <= 2'd0;
+      holder_valid <= 1'b0;
+      holder_slice <= 2'd0;
+    end else begin
+      if (outcome_valid) begin
+        retry_owed[p2_slice] <= outcome_retry;
+        if (holder_valid && holder_slice == p2_slice && !outcome_retry) begin
+          retry_next <= p2_slice + 2'd1;
+        end
+      end
+      holder_valid <= |retry_owed;
+      holder_slice <= holder_pick;
+    end
+  end
+
+  // The holder register follows the owed slices a cycle late. In that cycle
+  // nobody, or the holder just served, may take the register, which only
+  // delays a request.
+  assign may_request = holder_valid ? (holder_slice == p2_slice) : (retry_owed == '0);
 
   assign count_lookup = p2_lookup;
   assign count_hit    = p2_lookup & p2_hit;
