@@ -40,13 +40,33 @@ module wb_ring_node_core
   localparam logic [1:0] STATE_ACK   = 2'd2;
 
   logic [1:0] state;
+  logic [2:0] settle_count;
+  logic       settled;
+  logic       request_seen;
   logic       start;
   logic       refuse;
   logic       answer;
   logic       capture;
 
-  assign start   = (state == STATE_IDLE) & request_sync & init_done;
-  assign refuse  = (state == STATE_IDLE) & request_sync & ~init_done;
+  // After a core reset, a request that is still high may be one whose
+  // answer the ring half is about to sample on the acknowledge from before
+  // the reset. The core half waits 7 cycles after its reset before it acts
+  // on a request, which with the reset itself is more than one ring period.
+  // By then the ring half has either taken the held answer and dropped the
+  // request, or it waits for a new one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= 3'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
+  assign settled      = &settle_count;
+  assign request_seen = request_sync & settled;
+
+  assign start   = (state == STATE_IDLE) & request_seen & init_done;
+  assign refuse  = (state == STATE_IDLE) & request_seen & ~init_done;
   assign answer  = (state == STATE_UNIT) & reg_rsp_valid;
   assign capture = answer | refuse;
 
@@ -102,9 +122,12 @@ module wb_ring_node_core
     .clk_gated (request_clk)
   );
 
+  // The response gate is not opened by the reset. The ring half may sample
+  // the held answer after the core reset has begun, so the word changes
+  // only on a capture.
   wb_clock_gate u_response_gate (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (1'b1),
     .enable    (capture),
     .scan_en   (scan_en),
     .clk_gated (response_clk)
