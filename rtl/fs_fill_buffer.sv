@@ -59,6 +59,8 @@ module fs_fill_buffer
   logic [FILL_LINES-1:0]              take_beat1;
   logic [FILL_LINES-1:0]              install_ending;
   logic [FILL_LINES-1:0]              unrequested;
+  logic [FILL_LINES-1:0]              upper_unrequested;
+  logic [FILL_LINES-1:0]              request_upper;
   logic [FILL_LINES-1:0]              request_pick;
   logic                               miss_load;
   logic [FILL_LINES-1:0][BEAT_W-1:0]  beat0_data;
@@ -184,12 +186,28 @@ module fs_fill_buffer
   // --------------------------------------------------------------------------
   // One request per allocation. A request already presented stays until it
   // is taken, even if its line has completed from another slice's fill.
+  // Lines above the last one requested go first.
   always_comb begin
-    unrequested  = line_busy & ~requested & ~(have_beat0 & have_beat1);
-    request_pick = unrequested & (~unrequested + FILL_LINES'(1));
+    unrequested       = line_busy & ~requested & ~(have_beat0 & have_beat1);
+    upper_unrequested = unrequested & request_upper;
+    if (|upper_unrequested) begin
+      request_pick = upper_unrequested & (~upper_unrequested + FILL_LINES'(1));
+    end else begin
+      request_pick = unrequested & (~unrequested + FILL_LINES'(1));
+    end
   end
 
   assign miss_load = ~miss_valid | miss_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_upper <= '0;
+    end else if (miss_load && |unrequested) begin
+      for (int f = 0; f < FILL_LINES; f++) begin
+        request_upper[f] <= |(request_pick & ((FILL_LINES'(1) << f) - FILL_LINES'(1)));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
