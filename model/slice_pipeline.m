@@ -128,6 +128,7 @@ var
   entry_gen   : gen_t;
   retire      : retire_t;
   retired     : boolean;
+  walk_turn   : boolean;     -- an install started while the walk waited
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -355,10 +356,12 @@ begin
   return (install.active & install.age = 2) | (walk.active & walk.age = 2);
 end;
 
--- Fills first: a complete line starts its tag read.
+-- Fills first: a complete line starts its tag read. A walk that waits
+-- takes the turn after each install.
 function install_candidate() : grant_t;
 begin
-  if install.active | tag_busy() | (HOLD_RMW & walk.active) then
+  if install.active | tag_busy() | (HOLD_RMW & walk.active)
+     | (walk_turn & retire = R_DRAINED) then
     return SLOTS;
   endif;
   for f : fill_t do
@@ -622,6 +625,12 @@ ruleset g0 : grant_t; g1 : grant_t; victim : way_t do
     endif;
 
     -- new reads: install, walk, fetches
+    if start != SLOTS & retire = R_DRAINED then
+      walk_turn := true;
+    endif;
+    if walks then
+      walk_turn := false;
+    endif;
     if start != SLOTS then
       install.active := true;
       install.age := 0;
@@ -707,6 +716,7 @@ begin
   entry_gen := 0;
   retire := R_IDLE;
   retired := false;
+  walk_turn := false;
 end;
 
 liveness "every fetch is answered"

@@ -68,6 +68,8 @@ module fs_tag_sequencer
   logic [6:0]              pick_set;
   logic                    start_install;
   logic                    start_walk;
+  logic                    walk_pending;
+  logic                    walk_turn;
   logic                    installing;
   logic                    tag_write;
   logic                    install_armed;
@@ -81,7 +83,9 @@ module fs_tag_sequencer
   // --------------------------------------------------------------------------
   // Every operation returns to idle before the next one. A read-modify-write
   // of a tag row therefore ends before any other row is read, and fetches
-  // get every third cycle during a walk.
+  // get every third cycle during a walk. Installs go first, but a walk step
+  // that waits takes the turn after each install, so that a steady stream of
+  // fills cannot hold the walk, and the retirement, for as long as it lasts.
   always_comb begin
     pick       = line_installable & (~line_installable + FILL_LINES'(1));
     pick_index = '0;
@@ -93,8 +97,9 @@ module fs_tag_sequencer
   end
 
   assign victim_set          = pick_set;
-  assign start_install       = (state == SEQ_IDLE) & (|line_installable);
-  assign start_walk          = (state == SEQ_IDLE) & ~(|line_installable) & walk_request & ~walk_complete;
+  assign walk_pending        = walk_request & ~walk_complete;
+  assign start_install       = (state == SEQ_IDLE) & (|line_installable) & ~(walk_turn & walk_pending);
+  assign start_walk          = (state == SEQ_IDLE) & walk_pending & (~(|line_installable) | walk_turn);
   assign install_start       = start_install;
   assign install_start_index = pick_index;
   assign install_end         = state == SEQ_INSTALL_WRITE;
@@ -131,6 +136,16 @@ module fs_tag_sequencer
           state <= SEQ_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_turn <= 1'b0;
+    end else if (start_walk) begin
+      walk_turn <= 1'b0;
+    end else if (start_install && walk_pending) begin
+      walk_turn <= 1'b1;
     end
   end
 
