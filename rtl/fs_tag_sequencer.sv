@@ -84,8 +84,8 @@ module fs_tag_sequencer
   // Every operation returns to idle before the next one. A read-modify-write
   // of a tag row therefore ends before any other row is read, and fetches
   // get every third cycle during a walk. Installs go first, but a walk step
-  // that waits takes the turn after each install, so that a steady stream of
-  // fills cannot hold the walk, and the retirement, for as long as it lasts.
+  // that waits takes the turn after each install, because a steady stream
+  // of fills could otherwise hold the walk and the retirement.
   always_comb begin
     pick       = line_installable & (~line_installable + FILL_LINES'(1));
     pick_index = '0;

@@ -548,9 +548,8 @@ module wb_l15_pipeline
 
   // Request register precedence. A slice whose miss was sent back to retry
   // is owed the register, and while any slice is owed only one of them, the
-  // holder, may take it. The holder passes on in turn when its miss is sent
-  // or parked, so a retrying miss waits for at most one request of every
-  // other slice.
+  // holder, may take it. The holder passes on in turn once its lookup ends
+  // in anything but a retry.
   logic [SLICES-1:0] retry_owed;
   logic [1:0]        retry_next;
   logic [1:0]        holder_pick;
