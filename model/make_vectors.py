@@ -45,6 +45,10 @@ OP_WAIT_READY = 0x15
 OP_MARK = 0x16
 OP_RETIRE_ARM = 0x17
 OP_SHARE = 0x18
+OP_AGE_BOUND = 0x19
+OP_STOP = 0x1A
+OP_ALONE = 0x1B
+OP_ALONE_WAIT = 0x1C
 
 # stream flags
 STOP_ON_DRAIN = 1 << 8
@@ -148,6 +152,14 @@ class Scenario:
 
     def mark(self):
         self.emit(OP_MARK)
+
+    def age_bound(self, cycles):
+        """Bound the age of every open fetch; 0 ends the bound."""
+        self.emit(OP_AGE_BOUND, c=cycles)
+
+    def stop(self):
+        """Drop the fetches not yet presented."""
+        self.emit(OP_STOP)
 
     # fetches
     def item(self, handle, offset, outcome=None):
@@ -325,6 +337,14 @@ class Scenario:
 
     def retire_arm(self, handle, armed=True):
         self.emit(OP_RETIRE_ARM, a=1 if armed else 0, b=handle)
+
+    # slice alone
+    def alone(self, load, bound, hold):
+        """A load of failing misses on the slice alone, with some fills held back."""
+        self.emit(OP_ALONE, c=load, d=bound, e=hold)
+
+    def alone_wait(self, limit):
+        self.emit(OP_ALONE_WAIT, d=limit)
 
     # common steps
     def wait_initialized(self):
@@ -925,6 +945,41 @@ def run_install_race():
 
 
 # ----------------------------------------------------------------------------
+# Failing misses without end
+# ----------------------------------------------------------------------------
+STARVE_HANDLES = (0x1CD, 0x0A3, 0x2F6, 0x358)
+STARVE_LOAD = 12000
+STARVE_BOUND = 3000
+ALONE_BOUND = 1500
+
+
+def starve_rounds(s):
+    s.phase("starve")
+    for number, handle in enumerate(STARVE_HANDLES):
+        s.write_entry(handle, 0x06_0000_0000 + 0x1000 * number, 4)
+    s.ring_wait()
+
+    # Every port presents a fetch beyond its program's length whenever its
+    # ready allows, and the slice alone meets the same kind of load with two
+    # of its three fill-buffer lines held. No fetch may wait as long as the
+    # load lasts.
+    rng = random.Random(21)
+    s.axi_mark()
+    s.alone(STARVE_LOAD, ALONE_BOUND, 2)
+    s.age_bound(STARVE_BOUND)
+    for port in range(wb.PORTS):
+        fetches = [(rng.choice(STARVE_HANDLES), (rng.randint(4, 900) << 2) | rng.randint(0, 3))
+                   for _ in range(128)]
+        s.stream(port, fetches, repeat=8)
+    s.wait(STARVE_LOAD)
+    s.stop()
+    s.age_bound(0)
+    s.wait_idle(8000)
+    s.axi_expect_total(0)
+    s.alone_wait(4000)
+
+
+# ----------------------------------------------------------------------------
 # Run: error fills
 # ----------------------------------------------------------------------------
 def run_errors():
@@ -1078,6 +1133,10 @@ def run_errors():
     s.ring_wait()
     s.counter_delta(0, 1, 12, 1)
     s.ring_wait()
+
+    # The bench takes at most twelve runs, so this run carries the load of
+    # failing misses.
+    starve_rounds(s)
     s.end()
     return s
 

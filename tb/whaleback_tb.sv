@@ -39,6 +39,10 @@ module whaleback_tb;
   localparam logic [7:0] OP_MARK        = 8'h16;
   localparam logic [7:0] OP_RETIRE_ARM  = 8'h17;
   localparam logic [7:0] OP_SHARE       = 8'h18;
+  localparam logic [7:0] OP_AGE_BOUND   = 8'h19;
+  localparam logic [7:0] OP_STOP        = 8'h1A;
+  localparam logic [7:0] OP_ALONE       = 8'h1B;
+  localparam logic [7:0] OP_ALONE_WAIT  = 8'h1C;
 
   localparam int KIND_DATA   = 0;
   localparam int KIND_ERROR  = 1;
@@ -408,6 +412,33 @@ module whaleback_tb;
     end
   endfunction
 
+  // The oldest open fetch is held to a bound while a load runs, so that a
+  // fetch that waits as long as the load lasts fails during it. The loops
+  // run over one flat index, because the simulator unrolls short nested
+  // loops and the build then takes many minutes.
+  int          age_bound;
+  bit          age_reported [16][64];
+  longint      longest_open;
+
+  function automatic void check_ages();
+    int     p;
+    int     w;
+    longint age;
+    for (int i = 0; i < 16 * 64; i++) begin
+      p = i / 64;
+      w = i % 64;
+      if (!out_valid[p][w]) continue;
+      age = cycle - out_cycle[p][w];
+      if (age > longest_open) longest_open = age;
+      if (age > age_bound && !age_reported[p][w]) begin
+        age_reported[p][w] = 1'b1;
+        fail($sformatf("port %0d warp %0d handle 0x%03h line 0x%03h: open for %0d cycles, bound %0d",
+                       p, w, item_handle(out_item[p][w]), item_offset(out_item[p][w]) >> 2, age,
+                       age_bound));
+      end
+    end
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Core models: transfers and new requests
   // ---------------------------------------------------------------------------
@@ -434,6 +465,7 @@ module whaleback_tb;
     out_item[p][warp] = int'(presented[p].item);
     out_flags[p][warp] = int'(presented[p].flags);
     out_cycle[p][warp] = cycle;
+    age_reported[p][warp] = 1'b0;
     outstanding[p]++;
     fetches_sent++;
     presenting[p] = 1'b0;
@@ -769,7 +801,321 @@ module whaleback_tb;
       if (!presenting[p]) present(p);
     end
     if (cycle % 256 == 0) check_timeouts();
+    if (age_bound != 0) check_ages();
   end
+
+  // ---------------------------------------------------------------------------
+  // Fetch slice alone
+  // ---------------------------------------------------------------------------
+  // A second slice, outside the design, meets misses that all end in error
+  // fills. Its clock runs only while its load is on, so it costs the other
+  // runs nothing.
+  logic          alone_clock_on;
+  logic          alone_clk;
+  logic          alone_rst_n;
+  logic [1:0]    alone_scan_out;
+  logic [3:0]    alone_req_valid;
+  logic [3:0]    alone_req_ready;
+  logic [39:0]   alone_req_handle;
+  logic [55:0]   alone_req_offset;
+  logic [23:0]   alone_req_warp;
+  logic [3:0]    alone_rsp_valid;
+  logic [511:0]  alone_rsp_data;
+  logic [23:0]   alone_rsp_warp;
+  logic [3:0]    alone_rsp_error;
+  logic          alone_drain_valid;
+  logic [9:0]    alone_drain_handle;
+  logic          alone_miss_valid;
+  logic          alone_miss_ready;
+  logic [9:0]    alone_miss_handle;
+  logic [11:0]   alone_miss_line;
+  logic          alone_fill_valid;
+  logic [9:0]    alone_fill_handle;
+  logic [11:0]   alone_fill_line;
+  logic          alone_fill_beat;
+  logic          alone_fill_error;
+  logic          alone_retire_drained;
+  logic          alone_retire_done;
+  logic          alone_reg_valid;
+  logic [3:0]    alone_reg_status;
+  logic [31:0]   alone_reg_rdata;
+  logic          alone_init_done;
+
+  assign alone_clk = clk & alone_clock_on;
+
+  fetch_slice u_alone (
+    .clk              (alone_clk),
+    .rst_n            (alone_rst_n),
+    .scan_en          (1'b0),
+    .scan_in          (2'b00),
+    .scan_out         (alone_scan_out),
+    .fetch_req_valid  (alone_req_valid),
+    .fetch_req_ready  (alone_req_ready),
+    .fetch_req_handle (alone_req_handle),
+    .fetch_req_offset (alone_req_offset),
+    .fetch_req_warp   (alone_req_warp),
+    .fetch_rsp_valid  (alone_rsp_valid),
+    .fetch_rsp_data   (alone_rsp_data),
+    .fetch_rsp_warp   (alone_rsp_warp),
+    .fetch_rsp_error  (alone_rsp_error),
+    .drain_req_valid  (alone_drain_valid),
+    .drain_req_handle (alone_drain_handle),
+    .drain_ack        (1'b0),
+    .miss_valid       (alone_miss_valid),
+    .miss_ready       (alone_miss_ready),
+    .miss_handle      (alone_miss_handle),
+    .miss_line        (alone_miss_line),
+    .fill_valid       (alone_fill_valid),
+    .fill_handle      (alone_fill_handle),
+    .fill_line        (alone_fill_line),
+    .fill_beat        (alone_fill_beat),
+    .fill_error       (alone_fill_error),
+    .fill_data        (256'b0),
+    .retire_valid     (1'b0),
+    .retire_handle    (10'b0),
+    .retire_free      (1'b0),
+    .retire_drained   (alone_retire_drained),
+    .retire_done      (alone_retire_done),
+    .reg_req_valid    (1'b0),
+    .reg_req_op       (3'b0),
+    .reg_req_field    (2'b0),
+    .reg_req_index    (10'b0),
+    .reg_req_wdata    (32'b0),
+    .reg_rsp_valid    (alone_reg_valid),
+    .reg_rsp_status   (alone_reg_status),
+    .reg_rsp_rdata    (alone_reg_rdata),
+    .init_done        (alone_init_done)
+  );
+
+  typedef struct packed {
+    logic [9:0]  handle;
+    logic [11:0] line;
+    logic        beat;
+    logic        error;
+    logic [63:0] due;
+  } alone_beat_t;
+
+  bit          alone_loading;
+  longint      alone_load_end;
+  int          alone_bound;
+  int          alone_next_line;
+  bit          alone_presenting [4];
+  logic [5:0]  alone_warp [4];
+  bit          alone_open [4][64];
+  longint      alone_open_cycle [4][64];
+  logic [9:0]  alone_open_handle [4][64];
+  logic [11:0] alone_open_line [4][64];
+  bit          alone_reported [4][64];
+  bit          alone_exempt [4][64];
+  int          alone_hold;
+  alone_beat_t alone_held [$];
+  int          alone_outstanding;
+  longint      alone_sent;
+  longint      alone_answered;
+  longint      alone_misses;
+  longint      alone_longest;
+  alone_beat_t alone_beats [$];
+
+  function automatic bit alone_waits_on(logic [9:0] handle, logic [11:0] line, bit exempt);
+    bit found;
+    found = 1'b0;
+    for (int i = 0; i < 4 * 64; i++) begin
+      if (alone_open[i / 64][i % 64] && alone_open_handle[i / 64][i % 64] == handle
+          && alone_open_line[i / 64][i % 64] == line) begin
+        found = 1'b1;
+        if (exempt) alone_exempt[i / 64][i % 64] = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic bit alone_idle();
+    if (alone_outstanding != 0 || alone_beats.size() != 0 || alone_held.size() != 0) return 1'b0;
+    for (int q = 0; q < 4; q++) if (alone_presenting[q]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void alone_respond(int q);
+    int warp;
+    warp = int'(alone_rsp_warp[6*q +: 6]);
+    if (!alone_open[q][warp]) begin
+      fail($sformatf("slice alone port %0d warp %0d responds with no fetch outstanding", q, warp));
+      return;
+    end
+    if (alone_rsp_error[q] !== 1'b1 || alone_rsp_data[128*q +: 128] !== 128'b0) begin
+      fail($sformatf("slice alone port %0d warp %0d handle 0x%03h line 0x%03h: expected an error, got error %b data %h",
+                     q, warp, alone_open_handle[q][warp], alone_open_line[q][warp], alone_rsp_error[q],
+                     alone_rsp_data[128*q +: 128]));
+    end
+    alone_open[q][warp] = 1'b0;
+    alone_outstanding--;
+    alone_answered++;
+  endfunction
+
+  // Both beats of a fill come in consecutive cycles, the first in the cycle
+  // after the miss handshake or one later, in either order, with the error
+  // on beat 0, beat 1 or both.
+  function automatic void alone_send_fill(logic [9:0] handle, logic [11:0] line);
+    alone_beat_t first;
+    alone_beat_t second;
+    int          errors;
+    errors = random_range(1, 3);
+    first.handle = handle;
+    first.line = line;
+    first.beat = random_percent(50);
+    first.error = errors[0];
+    first.due = 64'(cycle + random_range(0, 1));
+    if (alone_beats.size() != 0 && alone_beats[$].due >= first.due) first.due = alone_beats[$].due + 1;
+    second = first;
+    second.beat = !first.beat;
+    second.error = errors[1];
+    second.due = first.due + 1;
+    alone_beats.push_back(first);
+    alone_beats.push_back(second);
+  endfunction
+
+  // The first misses of the load are held like reads that the fabric keeps,
+  // until the load ends. Their fetches wait for the fabric and are not held
+  // to the bound. The load then runs on the fill-buffer lines that are left.
+  function automatic void alone_take_miss();
+    alone_beat_t held;
+    bit          hold;
+    hold = alone_held.size() < alone_hold && alone_loading;
+    if (!alone_waits_on(alone_miss_handle, alone_miss_line, hold)) begin
+      fail($sformatf("slice alone: miss request for handle 0x%03h line 0x%03h, which no open fetch waits on",
+                     alone_miss_handle, alone_miss_line));
+    end
+    alone_misses++;
+    if (hold) begin
+      held = '0;
+      held.handle = alone_miss_handle;
+      held.line = alone_miss_line;
+      alone_held.push_back(held);
+    end else begin
+      alone_send_fill(alone_miss_handle, alone_miss_line);
+    end
+  endfunction
+
+  function automatic void alone_present(int q);
+    int          start;
+    int          warp;
+    logic [9:0]  handle;
+    logic [11:0] line;
+    alone_req_valid[q] <= 1'b0;
+    if (!alone_loading) return;
+    start = random_range(0, 63);
+    warp = -1;
+    for (int i = 0; i < 64; i++) begin
+      if (!alone_open[q][(start + i) % 64]) begin
+        warp = (start + i) % 64;
+        break;
+      end
+    end
+    if (warp < 0) return;
+    // Every fetch names a line that no other fetch of the load names.
+    handle = 10'h2A5 + 10'(alone_next_line >> 12);
+    line = 12'(alone_next_line);
+    alone_next_line++;
+    alone_presenting[q] = 1'b1;
+    alone_warp[q] = 6'(warp);
+    alone_req_valid[q] <= 1'b1;
+    alone_req_handle[10*q +: 10] <= handle;
+    alone_req_offset[14*q +: 14] <= {line, 2'(random_range(0, 3))};
+    alone_req_warp[6*q +: 6] <= 6'(warp);
+    alone_open_handle[q][warp] = handle;
+    alone_open_line[q][warp] = line;
+  endfunction
+
+  function automatic void alone_check_ages();
+    int     q;
+    int     w;
+    longint age;
+    for (int i = 0; i < 4 * 64; i++) begin
+      q = i / 64;
+      w = i % 64;
+      if (!alone_open[q][w] || alone_exempt[q][w]) continue;
+      age = cycle - alone_open_cycle[q][w];
+      if (age > alone_longest) alone_longest = age;
+      if (age > alone_bound && !alone_reported[q][w]) begin
+        alone_reported[q][w] = 1'b1;
+        fail($sformatf("slice alone port %0d warp %0d handle 0x%03h line 0x%03h: open for %0d cycles, bound %0d",
+                       q, w, alone_open_handle[q][w], alone_open_line[q][w], age, alone_bound));
+      end
+    end
+  endfunction
+
+  always @(posedge clk) if (!finished && alone_clock_on && alone_rst_n) begin
+    for (int q = 0; q < 4; q++) begin
+      if (alone_rsp_valid[q] === 1'b1) alone_respond(q);
+    end
+
+    for (int q = 0; q < 4; q++) begin
+      if (alone_presenting[q] && alone_req_ready[q] === 1'b1) begin
+        alone_open[q][alone_warp[q]] = 1'b1;
+        alone_open_cycle[q][alone_warp[q]] = cycle;
+        alone_reported[q][alone_warp[q]] = 1'b0;
+        alone_exempt[q][alone_warp[q]] = 1'b0;
+        alone_outstanding++;
+        alone_sent++;
+        alone_presenting[q] = 1'b0;
+      end
+    end
+
+    if (alone_miss_valid === 1'b1 && alone_miss_ready) alone_take_miss();
+    alone_fill_valid <= 1'b0;
+    if (alone_beats.size() != 0 && alone_beats[0].due <= 64'(cycle)) begin
+      alone_fill_valid <= 1'b1;
+      alone_fill_handle <= alone_beats[0].handle;
+      alone_fill_line <= alone_beats[0].line;
+      alone_fill_beat <= alone_beats[0].beat;
+      alone_fill_error <= alone_beats[0].error;
+      void'(alone_beats.pop_front());
+    end
+
+    if (alone_loading && cycle >= alone_load_end) begin
+      alone_loading = 1'b0;
+      foreach (alone_held[i]) alone_send_fill(alone_held[i].handle, alone_held[i].line);
+      alone_held.delete();
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (!alone_presenting[q]) alone_present(q);
+    end
+    if (alone_loading) alone_check_ages();
+  end
+
+  task automatic alone_start(longint load, int bound, int hold);
+    @(negedge clk);
+    alone_rst_n = 1'b0;
+    alone_clock_on = 1'b1;
+    alone_miss_ready = 1'b1;
+    wait_cycles(4);
+    alone_rst_n = 1'b1;
+    alone_bound = bound;
+    alone_hold = hold;
+    alone_load_end = cycle + load;
+    alone_loading = 1'b1;
+    $display("cycle %0d: slice alone loaded for %0d cycles, bound %0d, %0d fills held", cycle, load, bound, hold);
+  endtask
+
+  task automatic alone_finish(longint limit);
+    while (alone_loading || (!alone_idle() && cycle - alone_load_end < limit)) @(negedge clk);
+    $display("cycle %0d: slice alone %0d fetches, %0d answered, %0d misses, longest open %0d cycles",
+             cycle, alone_sent, alone_answered, alone_misses, alone_longest);
+    if (!alone_idle()) begin
+      fail($sformatf("slice alone: %0d fetches still open %0d cycles after the load", alone_outstanding,
+                     cycle - alone_load_end));
+      for (int i = 0; i < 4 * 64; i++) begin
+        if (alone_open[i / 64][i % 64]) begin
+          $display("  port %0d warp %0d handle 0x%03h line 0x%03h open since cycle %0d", i / 64, i % 64,
+                   alone_open_handle[i / 64][i % 64], alone_open_line[i / 64][i % 64],
+                   alone_open_cycle[i / 64][i % 64]);
+        end
+      end
+    end
+    @(negedge clk);
+    alone_rst_n = 1'b0;
+    alone_clock_on = 1'b0;
+  endtask
 
   // ---------------------------------------------------------------------------
   // Ring host
@@ -1367,6 +1713,26 @@ module whaleback_tb;
           end
         end
 
+        OP_AGE_BOUND: begin
+          if (r[223:192] != 0) begin
+            age_bound = int'(r[223:192]);
+            longest_open = 0;
+            for (int i = 0; i < 16 * 64; i++) age_reported[i / 64][i % 64] = 1'b0;
+          end else begin
+            $display("cycle %0d: longest open fetch %0d cycles, bound %0d", cycle, longest_open, age_bound);
+            age_bound = 0;
+          end
+        end
+
+        OP_STOP: begin
+          for (int p = 0; p < 16; p++) port_queue[p].delete();
+          $display("cycle %0d: new fetches stopped, %0d sent, %0d answered", cycle, fetches_sent, responses_seen);
+        end
+
+        OP_ALONE: alone_start(longint'(r[223:192]), int'(r[191:160]), int'(r[159:128]));
+
+        OP_ALONE_WAIT: alone_finish(longint'(r[191:160]));
+
         default: begin
           fail($sformatf("vector record %0d has op %h", pc, op));
           finish_run();
@@ -1458,6 +1824,43 @@ module whaleback_tb;
     axi_gap = 0;
     ar_total = 0;
     ar_all = 0;
+
+    age_bound = 0;
+    longest_open = 0;
+
+    alone_clock_on = 1'b0;
+    alone_rst_n = 1'b0;
+    alone_req_valid = '0;
+    alone_req_handle = '0;
+    alone_req_offset = '0;
+    alone_req_warp = '0;
+    alone_miss_ready = 1'b0;
+    alone_fill_valid = 1'b0;
+    alone_fill_handle = '0;
+    alone_fill_line = '0;
+    alone_fill_beat = 1'b0;
+    alone_fill_error = 1'b0;
+    alone_loading = 1'b0;
+    alone_load_end = 0;
+    alone_bound = 0;
+    alone_next_line = 0;
+    alone_outstanding = 0;
+    alone_sent = 0;
+    alone_answered = 0;
+    alone_misses = 0;
+    alone_longest = 0;
+    alone_beats.delete();
+    alone_held.delete();
+    alone_hold = 0;
+    for (int q = 0; q < 4; q++) begin
+      alone_presenting[q] = 1'b0;
+      alone_warp[q] = '0;
+    end
+    for (int i = 0; i < 4 * 64; i++) begin
+      alone_open[i / 64][i % 64] = 1'b0;
+      alone_reported[i / 64][i % 64] = 1'b0;
+      alone_exempt[i / 64][i % 64] = 1'b0;
+    end
 
     ring_next_id = 0;
     ring_tag_count = 0;
