@@ -49,6 +49,7 @@ OP_AGE_BOUND = 0x19
 OP_STOP = 0x1A
 OP_ALONE = 0x1B
 OP_ALONE_WAIT = 0x1C
+OP_RESET_AT = 0x1D
 
 # stream flags
 STOP_ON_DRAIN = 1 << 8
@@ -67,6 +68,7 @@ CHECK_IF_OK = 3
 RETRY_BUSY = 1 << 0
 STORE = 1 << 1
 RAW = 1 << 2
+RESET_AT = 1 << 3
 
 # axi modes
 REORDER = 1 << 0
@@ -294,6 +296,16 @@ class Scenario:
         self.ring(node, wb.OP_READ, wb.FIELD_STATUS, index, flags=RETRY_BUSY,
                   mode=CHECK_DELTA, slot=0xFF, expect=low,
                   second=low if high is None else high, statuses=[wb.OK])
+
+    def reset_at(self, commands, offset, low):
+        """Commands with known answers, met by a core reset that falls a number
+        of cycles after the first one's header and lasts low cycles."""
+        for number, (node, op, field, index, wdata) in enumerate(commands):
+            status, data = self.model.ring(node, op, field, index, wdata)
+            self.ring(node, op, field, index, wdata, statuses=[status, wb.IN_RESET], expect=data,
+                      flags=RESET_AT if number == 0 else 0, apply=False)
+        self.emit(OP_RESET_AT, c=offset, d=low)
+        self.model.core_reset()
 
     # AXI slave
     def axi_mode(self, mode=0, arready_stall=0, latency=(2, 2), gap=0):
@@ -1367,8 +1379,7 @@ def run_core_reset():
     s.axi_wait(8, timeout=2000)
     s.wait(60)
     for node in range(6):
-        s.ring(node, wb.OP_READ, wb.FIELD_STATUS, 0, apply=False,
-               statuses=[wb.OK, wb.BUSY, wb.IN_RESET], expect=0, mask=0)
+        s.ring(node, wb.OP_READ, wb.FIELD_STATUS, 0, statuses=[wb.OK, wb.IN_RESET])
 
     s.phase("core reset")
     s.core_reset(True)
@@ -1442,8 +1453,34 @@ def run_core_reset():
     for port in range(wb.PORTS):
         s.stream(port, [(handle_b, (line << 2) | (port & 3)) for line in range(0, 32, 2)])
     s.wait_idle()
+
+    # The bench takes at most twelve runs, so this run carries the sweep.
+    reset_sweep(s)
     s.end()
     return s
+
+
+def reset_sweep(s):
+    """A core reset at each offset from a command's header, with a known answer."""
+    s.phase("reset sweep")
+    # Each trial sends one command to every node, the farthest node first,
+    # so that every node meets the reset at every offset from its own header
+    # until well after its answer. Node 0 reads 0 from its status after a
+    # reset, so it gets writes, which are DENIED.
+    for offset in range(111):
+        commands = []
+        for node in range(5, -1, -1):
+            if node == 0:
+                commands.append((0, wb.OP_WRITE, wb.FIELD_STATUS, 1 + offset % 4, 0x5A00 | offset))
+            elif (offset + node) % 2 == 0:
+                commands.append((node, wb.OP_READ, wb.FIELD_STATUS, 0, 0))
+            else:
+                commands.append((node, wb.OP_WRITE, wb.FIELD_STATUS, 0, 0x5A00 | offset))
+        s.reset_at(commands, offset, 3 + offset % 4)
+        s.ring_wait()
+        s.poll(0, wb.OP_READ, wb.FIELD_STATUS, 0, 0, 0, tries=400, interval=4)
+        s.poll(1, wb.OP_READ, wb.FIELD_STATUS, 0, 1, 1, tries=400, interval=4)
+    s.wait_initialized()
 
 
 # ----------------------------------------------------------------------------

@@ -43,6 +43,7 @@ module whaleback_tb;
   localparam logic [7:0] OP_STOP        = 8'h1A;
   localparam logic [7:0] OP_ALONE       = 8'h1B;
   localparam logic [7:0] OP_ALONE_WAIT  = 8'h1C;
+  localparam logic [7:0] OP_RESET_AT    = 8'h1D;
 
   localparam int KIND_DATA   = 0;
   localparam int KIND_ERROR  = 1;
@@ -63,6 +64,7 @@ module whaleback_tb;
   localparam int RETRY_BUSY = 16'h01;
   localparam int STORE      = 16'h02;
   localparam int RAW        = 16'h04;
+  localparam int RESET_AT   = 16'h08;
   localparam int POLLING    = 16'h100;
 
   localparam int AXI_REORDER    = 1;
@@ -1133,7 +1135,10 @@ module whaleback_tb;
     logic [31:0] expect_b;
     logic [31:0] mask;
     logic        reset_window;
+    logic        reset_timed;
+    logic [15:0] reset_offset;
     logic [63:0] sent;
+    logic [63:0] sent_cycle;
   } ring_command_t;
 
   ring_command_t ring_queue [$];
@@ -1155,6 +1160,8 @@ module whaleback_tb;
   longint        ring_commands_sent;
   longint        ring_responses_seen;
   longint        ring_busy_seen;
+  bit            reset_at_sent;
+  longint        reset_at_cycle;
 
   function automatic int ring_enqueue(logic [255:0] record_word);
     ring_command_t command;
@@ -1201,11 +1208,15 @@ module whaleback_tb;
     endcase
   endfunction
 
+  function automatic string reset_note(ring_command_t command);
+    if (command.reset_timed) return $sformatf(" (rst_n fell %0d cycles after its header)", command.reset_offset);
+    return command.reset_window ? " (met a core reset)" : "";
+  endfunction
+
   function automatic void ring_frame(logic [31:0] head, logic [31:0] word);
     ring_command_t command;
     logic [7:0]    allowed;
     int            status;
-    bit            loose;
 
     if (head[31:30] != 2'b10 || head[29:27] > 3'd5) begin
       if (raw_expected.size() != 0 && raw_expected[0] == {head, word}) begin
@@ -1230,22 +1241,24 @@ module whaleback_tb;
       fail($sformatf("ring response %h does not echo command %h", head, command.header));
     end
 
+    // A command that meets a core reset gets IN_RESET or the unit's own
+    // answer, so only IN_RESET is added to what it may return.
     allowed = command.status_mask;
-    loose = command.reset_window && command.status_mask != 8'(1 << STATUS_IN_RESET);
-    if (loose) allowed |= 8'b111;
+    if (command.reset_window) allowed[STATUS_IN_RESET] = 1'b1;
     if (!allowed[status[2:0]] || status > 7) begin
-      fail($sformatf("ring command %h data %h: status %0d, allowed %b", command.header, command.data,
-                     status, allowed));
+      fail($sformatf("ring command %h data %h: status %0d, allowed %b%s", command.header, command.data,
+                     status, allowed, reset_note(command)));
     end else if (status != STATUS_OK && status != STATUS_ECC && word != 32'd0) begin
-      fail($sformatf("ring command %h: status %0d with data %h", command.header, status, word));
-    end else if (status == STATUS_OK && !loose && (command.flags & POLLING) == 0
-                 && !ring_data_ok(command, word)) begin
-      fail($sformatf("ring command %h data %h: read %h, expected %h/%h mask %h", command.header,
-                     command.data, word, command.expect_a, command.expect_b, command.mask));
+      fail($sformatf("ring command %h: status %0d with data %h%s", command.header, status, word,
+                     reset_note(command)));
+    end else if (status == STATUS_OK && (command.flags & POLLING) == 0 && !ring_data_ok(command, word)) begin
+      fail($sformatf("ring command %h data %h: read %h, expected %h/%h mask %h%s", command.header,
+                     command.data, word, command.expect_a, command.expect_b, command.mask,
+                     reset_note(command)));
     end
 
     if ((command.flags & RETRY_BUSY) != 0
-        && (status == STATUS_BUSY || (loose && status == STATUS_IN_RESET))) begin
+        && (status == STATUS_BUSY || (command.reset_window && status == STATUS_IN_RESET))) begin
       command.reset_window = core_reset_window;
       ring_queue.push_back(command);
       return;
@@ -1311,10 +1324,15 @@ module whaleback_tb;
           tag = ring_free_tag();
           command.header[7:0] = tag;
           command.sent = 64'(ring_cycle);
+          command.sent_cycle = 64'(cycle);
           if (core_reset_window) command.reset_window = 1'b1;
           ring_pending[tag] = command;
           ring_in_data <= command.header;
           ring_commands_sent++;
+          if ((command.flags & RESET_AT) != 0) begin
+            reset_at_sent = 1'b1;
+            reset_at_cycle = cycle;
+          end
           if (ring_edges_after_release == 2) begin
             $display("ring: command %h driven for the third edge after the ring reset", command.header);
           end
@@ -1425,7 +1443,13 @@ module whaleback_tb;
       reset_assert_cycle = cycle;
       reset_flushed = 1'b0;
       core_reset_window = 1'b1;
-      foreach (ring_pending[t]) ring_pending[t].reset_window = 1'b1;
+      foreach (ring_pending[t]) begin
+        ring_pending[t].reset_window = 1'b1;
+        if (!ring_pending[t].reset_timed) begin
+          ring_pending[t].reset_timed = 1'b1;
+          ring_pending[t].reset_offset = 16'(cycle - longint'(ring_pending[t].sent_cycle));
+        end
+      end
       flush_ports();
       for (int c = 0; c < 4; c++) begin
         drain_stop[c] = 1'b0;
@@ -1733,6 +1757,23 @@ module whaleback_tb;
 
         OP_ALONE_WAIT: alone_finish(longint'(r[191:160]));
 
+        // rst_n falls at the first falling edge of clk at least the given
+        // number of cycles after the header of the command marked RESET_AT
+        // entered ring_in.
+        OP_RESET_AT: begin
+          start = cycle;
+          while (!reset_at_sent && cycle - start < RING_TIMEOUT * 8) @(negedge clk);
+          if (!reset_at_sent) begin
+            fail("the command marked for a reset was never sent");
+          end else begin
+            while (cycle < reset_at_cycle + longint'(r[223:192])) @(negedge clk);
+            core_reset(1'b1);
+            wait_cycles(longint'(r[191:160]) - 1);
+            core_reset(1'b0);
+          end
+          reset_at_sent = 1'b0;
+        end
+
         default: begin
           fail($sformatf("vector record %0d has op %h", pc, op));
           finish_run();
@@ -1827,6 +1868,8 @@ module whaleback_tb;
 
     age_bound = 0;
     longest_open = 0;
+    reset_at_sent = 1'b0;
+    reset_at_cycle = 0;
 
     alone_clock_on = 1'b0;
     alone_rst_n = 1'b0;
