@@ -811,9 +811,11 @@ module whaleback_tb;
   // ---------------------------------------------------------------------------
   // A second slice, outside the design, meets misses that all end in error
   // fills. Its clock runs only while its load is on, so it costs the other
-  // runs nothing.
+  // runs nothing. Its reset follows rst_n besides its own, so that it is
+  // seen in reset for as long as the design's slices are.
   logic          alone_clock_on;
   logic          alone_clk;
+  logic          alone_release;
   logic          alone_rst_n;
   logic [1:0]    alone_scan_out;
   logic [3:0]    alone_req_valid;
@@ -844,6 +846,7 @@ module whaleback_tb;
   logic          alone_init_done;
 
   assign alone_clk = clk & alone_clock_on;
+  assign alone_rst_n = rst_n & alone_release;
 
   fetch_slice u_alone (
     .clk              (alone_clk),
@@ -1087,11 +1090,11 @@ module whaleback_tb;
 
   task automatic alone_start(longint load, int bound, int hold);
     @(negedge clk);
-    alone_rst_n = 1'b0;
+    alone_release = 1'b0;
     alone_clock_on = 1'b1;
     alone_miss_ready = 1'b1;
     wait_cycles(4);
-    alone_rst_n = 1'b1;
+    alone_release = 1'b1;
     alone_bound = bound;
     alone_hold = hold;
     alone_load_end = cycle + load;
@@ -1115,7 +1118,6 @@ module whaleback_tb;
       end
     end
     @(negedge clk);
-    alone_rst_n = 1'b0;
     alone_clock_on = 1'b0;
   endtask
 
@@ -1872,7 +1874,7 @@ module whaleback_tb;
     reset_at_cycle = 0;
 
     alone_clock_on = 1'b0;
-    alone_rst_n = 1'b0;
+    alone_release = 1'b1;
     alone_req_valid = '0;
     alone_req_handle = '0;
     alone_req_offset = '0;
