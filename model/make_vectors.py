@@ -45,6 +45,11 @@ OP_WAIT_READY = 0x15
 OP_MARK = 0x16
 OP_RETIRE_ARM = 0x17
 OP_SHARE = 0x18
+OP_AGE_BOUND = 0x19
+OP_STOP = 0x1A
+OP_ALONE = 0x1B
+OP_ALONE_WAIT = 0x1C
+OP_RESET_AT = 0x1D
 
 # stream flags
 STOP_ON_DRAIN = 1 << 8
@@ -63,6 +68,7 @@ CHECK_IF_OK = 3
 RETRY_BUSY = 1 << 0
 STORE = 1 << 1
 RAW = 1 << 2
+RESET_AT = 1 << 3
 
 # axi modes
 REORDER = 1 << 0
@@ -148,6 +154,14 @@ class Scenario:
 
     def mark(self):
         self.emit(OP_MARK)
+
+    def age_bound(self, cycles):
+        """Bound the age of every open fetch; 0 ends the bound."""
+        self.emit(OP_AGE_BOUND, c=cycles)
+
+    def stop(self):
+        """Drop the fetches not yet presented."""
+        self.emit(OP_STOP)
 
     # fetches
     def item(self, handle, offset, outcome=None):
@@ -283,6 +297,16 @@ class Scenario:
                   mode=CHECK_DELTA, slot=0xFF, expect=low,
                   second=low if high is None else high, statuses=[wb.OK])
 
+    def reset_at(self, commands, offset, low):
+        """Commands with known answers, met by a core reset that falls a number
+        of cycles after the first one's header and lasts low cycles."""
+        for number, (node, op, field, index, wdata) in enumerate(commands):
+            status, data = self.model.ring(node, op, field, index, wdata)
+            self.ring(node, op, field, index, wdata, statuses=[status, wb.IN_RESET], expect=data,
+                      flags=RESET_AT if number == 0 else 0, apply=False)
+        self.emit(OP_RESET_AT, c=offset, d=low)
+        self.model.core_reset()
+
     # AXI slave
     def axi_mode(self, mode=0, arready_stall=0, latency=(2, 2), gap=0):
         self.emit(OP_AXI_MODE, a=mode, b=arready_stall, c=latency[0], d=latency[1],
@@ -325,6 +349,14 @@ class Scenario:
 
     def retire_arm(self, handle, armed=True):
         self.emit(OP_RETIRE_ARM, a=1 if armed else 0, b=handle)
+
+    # slice alone
+    def alone(self, load, bound, hold):
+        """A load of failing misses on the slice alone, with some fills held back."""
+        self.emit(OP_ALONE, c=load, d=bound, e=hold)
+
+    def alone_wait(self, limit):
+        self.emit(OP_ALONE_WAIT, d=limit)
 
     # common steps
     def wait_initialized(self):
@@ -925,6 +957,41 @@ def run_install_race():
 
 
 # ----------------------------------------------------------------------------
+# Failing misses without end
+# ----------------------------------------------------------------------------
+STARVE_HANDLES = (0x1CD, 0x0A3, 0x2F6, 0x358)
+STARVE_LOAD = 12000
+STARVE_BOUND = 3000
+ALONE_BOUND = 1500
+
+
+def starve_rounds(s):
+    s.phase("starve")
+    for number, handle in enumerate(STARVE_HANDLES):
+        s.write_entry(handle, 0x06_0000_0000 + 0x1000 * number, 4)
+    s.ring_wait()
+
+    # Every port presents a fetch beyond its program's length whenever its
+    # ready allows, and the slice alone meets the same kind of load with two
+    # of its three fill-buffer lines held. No fetch may wait as long as the
+    # load lasts.
+    rng = random.Random(21)
+    s.axi_mark()
+    s.alone(STARVE_LOAD, ALONE_BOUND, 2)
+    s.age_bound(STARVE_BOUND)
+    for port in range(wb.PORTS):
+        fetches = [(rng.choice(STARVE_HANDLES), (rng.randint(4, 900) << 2) | rng.randint(0, 3))
+                   for _ in range(128)]
+        s.stream(port, fetches, repeat=8)
+    s.wait(STARVE_LOAD)
+    s.stop()
+    s.age_bound(0)
+    s.wait_idle(8000)
+    s.axi_expect_total(0)
+    s.alone_wait(4000)
+
+
+# ----------------------------------------------------------------------------
 # Run: error fills
 # ----------------------------------------------------------------------------
 def run_errors():
@@ -1078,6 +1145,10 @@ def run_errors():
     s.ring_wait()
     s.counter_delta(0, 1, 12, 1)
     s.ring_wait()
+
+    # The bench takes at most twelve runs, so this run carries the load of
+    # failing misses.
+    starve_rounds(s)
     s.end()
     return s
 
@@ -1308,8 +1379,7 @@ def run_core_reset():
     s.axi_wait(8, timeout=2000)
     s.wait(60)
     for node in range(6):
-        s.ring(node, wb.OP_READ, wb.FIELD_STATUS, 0, apply=False,
-               statuses=[wb.OK, wb.BUSY, wb.IN_RESET], expect=0, mask=0)
+        s.ring(node, wb.OP_READ, wb.FIELD_STATUS, 0, statuses=[wb.OK, wb.IN_RESET])
 
     s.phase("core reset")
     s.core_reset(True)
@@ -1383,8 +1453,34 @@ def run_core_reset():
     for port in range(wb.PORTS):
         s.stream(port, [(handle_b, (line << 2) | (port & 3)) for line in range(0, 32, 2)])
     s.wait_idle()
+
+    # The bench takes at most twelve runs, so this run carries the sweep.
+    reset_sweep(s)
     s.end()
     return s
+
+
+def reset_sweep(s):
+    """A core reset at each offset from a command's header, with a known answer."""
+    s.phase("reset sweep")
+    # Each trial sends one command to every node, the farthest node first,
+    # so that every node meets the reset at every offset from its own header
+    # until well after its answer. Node 0 reads 0 from its status after a
+    # reset, so it gets writes, which are DENIED.
+    for offset in range(111):
+        commands = []
+        for node in range(5, -1, -1):
+            if node == 0:
+                commands.append((0, wb.OP_WRITE, wb.FIELD_STATUS, 1 + offset % 4, 0x5A00 | offset))
+            elif (offset + node) % 2 == 0:
+                commands.append((node, wb.OP_READ, wb.FIELD_STATUS, 0, 0))
+            else:
+                commands.append((node, wb.OP_WRITE, wb.FIELD_STATUS, 0, 0x5A00 | offset))
+        s.reset_at(commands, offset, 3 + offset % 4)
+        s.ring_wait()
+        s.poll(0, wb.OP_READ, wb.FIELD_STATUS, 0, 0, 0, tries=400, interval=4)
+        s.poll(1, wb.OP_READ, wb.FIELD_STATUS, 0, 1, 1, tries=400, interval=4)
+    s.wait_initialized()
 
 
 # ----------------------------------------------------------------------------
