@@ -71,7 +71,7 @@
       "tb/vectors"
     ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=miss", "+test=install_race", "+test=errors", "+test=retire", "+test=retire_busy", "+test=core_reset", "+test=ring_reset", "+test=ring", "+test=mixed +seed=1", "+test=mixed +seed=2", "+test=error_retry", "+test=erratum"],
+    "plusargs": ["+test=workload", "+test=miss", "+test=install_race", "+test=errors", "+test=retire", "+test=retire_busy", "+test=core_reset", "+test=ring_reset", "+test=ring", "+test=mixed +seed=1", "+test=mixed +seed=2", "+test=erratum"],
     "instance": "dut.u_slice0"
   },
   "spec": "doc/interface.rst",

@@ -97,11 +97,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
-# With the miss queue granting entry 7 together with a lower entry, the
-# error_retry case must fail.
+# With the miss queue granting entry 7 together with a lower entry, the ring
+# run must fail, on a fetch answered with the error of another entry.
 [[fault]]
 patch = "tests/cases/replay_grant_stuck.patch"
-fails = "bench:run/test=error_retry"
+fails = "bench:run/test=ring"
 
 # Without the stale-fill block, the erratum case must fail.
 [[fault]]
