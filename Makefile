@@ -231,7 +231,7 @@ signoff_threads = $(if $(filter whaleback_l1i%,$(1)),$(SIGNOFF_TOP_THREADS),$(SI
 signoff:
 	$(MAKE) --no-print-directory -k signoff-all
 
-signoff-all: signoff-verdicts flat-timing signoff-metrics scan-shift reset-x l15-bound signoff-faults
+signoff-all: signoff-verdicts flat-timing signoff-metrics scan-shift reset-x l15-bound starve-fill1 signoff-faults
 
 # The metrics read the fetch rate from the top's sign-off bench, so they
 # wait for it. The fault cases that need routed netlists run here rather
@@ -342,7 +342,7 @@ help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL | clock-LEVEL   (LEVEL: $(LEVELS))"
 	@echo "make groute-LEVEL | route-LEVEL | gds-LEVEL | views-PARTITION | pictures-routed"
 	@echo "make bench | early-LEVEL | equiv-fetch_slice | check-floorplan | ci | model"
-	@echo "make signoff | signoff-LEVEL | flat-timing | metrics | scan-shift | reset-x | l15-bound"
+	@echo "make signoff | signoff-LEVEL | flat-timing | metrics | scan-shift | reset-x | l15-bound | starve-fill1"
 	@echo "make handoff | budgets"
 
 clean:
