@@ -291,10 +291,9 @@ every figure that passes a memory macro rests on its typical-only view.
 
 The pin order, the port budgets and the clock arrival of both partitions are
 written from their routed databases by ``make budgets`` into
-``doc/generated``. Each file opens with a line that names the generator, the
-design it was read from and the make target, and is written again rather
-than edited when a partition changes. ``BUDGET_DESIGN=eco`` reads the ECO
-design's databases instead of the frozen ones. The files are listed below.
+``doc/generated``. Each file opens with a line that names the generator,
+the databases it was read from and the make target, and is written again
+rather than edited when a partition changes. The files are listed below.
 
 ==========================  =====================================================
 File                        Contents
@@ -326,13 +325,13 @@ Column         Meaning
 ``y_um``       centre of the pin shape, from the partition's south edge
 =============  ===========================================================
 
-The frozen slice has 684 pins on its north edge and 412 on its south edge,
-all on M5, and the frozen program table 309 on its west edge and 423 on its
-east edge, all on M4, as section 2 plans them. From release 1.1 the tables
-are read from base 1.1's databases (run 77). The pins stand on the same
-edges and layers. The floorplan fixes the order of the slice's north-edge
-pins, but the placer orders its south-edge pins, so their order differs
-from release 1.0's. The program table's pin order is release 1.0's.
+The slice has 684 pins on its north edge and 412 on its south edge, all on
+M5, and the program table 309 on its west edge and 423 on its east edge,
+all on M4, as section 2 plans them. The tables are read from release 1.2's
+databases (run 88). The floorplan fixes the order of the slice's north-edge
+pins, but the placer orders its south-edge pins, so their places differ
+from release 1.1's. 413 of the program table's 732 pins also lie at other
+places on their edges than in release 1.1; why was not analysed.
 
 11.2 Port budgets
 -----------------

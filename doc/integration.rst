@@ -52,31 +52,27 @@ Signal          Requirement
 The insertion delays below are the mean clock arrival at the registers,
 each register's arrival taken midway between early and late, from the edge
 at the block's pin, with the input driving cell of the constraints in front
-of it. They are read by flat timing of base 1.1 in run 85, which release
-1.1 delivers (``make flat-timing``, ``make metrics``), with extracted
-parasitics; in the ECO design of the same run each mean lies within 0.1 ps
-of these. Memories and clock gates are not counted as registers.
+of it. They are read by flat timing of release 1.2 in run 88 (``make
+flat-timing``, ``make metrics``), with extracted parasitics. Memories and
+clock gates are not counted as registers.
 
 =============  ========  =========  =============  ==========  ===========
 Clock          Corner    Registers  Earliest (ps)  Mean (ps)   Latest (ps)
 =============  ========  =========  =============  ==========  ===========
-``clk``        SS        23,335     409.9          422.4       436.7
-``clk``        TT        23,335     321.6          332.2       349.1
-``clk``        FF        23,335     273.4          284.2       302.6
-``ring_clk``   SS        1,206      272.3          278.7       288.8
-``ring_clk``   TT        1,206      216.2          223.5       238.3
-``ring_clk``   FF        1,206      184.6          194.6       212.2
+``clk``        SS        23,445     413.9          426.9       440.0
+``clk``        TT        23,445     329.2          339.1       348.6
+``clk``        FF        23,445     281.5          292.1       302.3
+``ring_clk``   SS        1,206      284.5          290.1       299.8
+``ring_clk``   TT        1,206      218.6          225.7       236.4
+``ring_clk``   FF        1,206      182.9          191.5       203.6
 =============  ========  =========  =============  ==========  ===========
 
-The 23,335 ``clk`` registers are the top's 3,863, the program table's 2,984
-and 4,122 in each slice, spare registers included. At SS the top's own
-registers arrive at 421.8 ps on the mean, the program table's at 422.1 ps
-and each slice's at 421.4 to 423.9 ps; the top's timing ECO chooses each
+The 23,445 ``clk`` registers are the top's 3,890, the program table's 2,999
+and 4,139 in each slice, spare registers included. At SS the top's own
+registers arrive at 426.3 ps on the mean, the program table's at 432.1 ps
+and each slice's at 425.0 to 427.1 ps; the top's timing ECO chooses each
 partition's clock leaf buffer so that they meet the mean of the whole (run
-record 18). Release 1.0's figures (runs 67, 68 and 70) were 23,300
-registers with a mean of 398.8 ps at SS, 312.2 ps at TT and 266.0 ps at FF,
-so release 1.1's clock arrives about 24 ps later at SS; where in the
-re-built clock trees that comes from was not analysed.
+record 18).
 
 Each reset may be used alone, and the outcome of each is given in the interface
 specification, section 9. After ``rst_n`` is released, the block clears its
@@ -190,39 +186,18 @@ Fetches of H that are still in flight after a core's acknowledge are answered
 normally or with an error fill. A core reset ends any retirement, since all
 entries are ``FREE`` after it.
 
-6.3 Erratum and its fix
------------------------
+6.3 Fills after the walk
+------------------------
 
-The frozen design has one known erratum (the interface specification,
-section 8.1). A fetch of H that still waits in a slice after its core has
-acknowledged the drain, such as a fetch of a stopped warp, can have its line
-installed after the slice's walk. Once H holds another program, a fetch can
-hit that stale line and return the old program's instructions.
-
-Release 1.0 delivers the ECO design, in which the fix is laid into the
-routed fetch slice (``eco/``, run record 21). From release 1.1 the same
-fix is laid into base 1.1's slice in metal alone, onto the spare cells that
-the base holds beside the tag write-enable logic (run record 25), so the
-base's masks below the metal stay as they are. Each slice compares a fill's
-handle with the retiring handle ahead of its tag write enables. The compare
-is armed when the slice's tag walk starts, after the core's ``drain_ack``,
-and stays armed until ``retire_free``. A fill of H that arrives while it is
-armed writes its tag row with the way invalid, so the line is not
-installed. The blocked install releases its waiting fetches, which miss
-again and end with an error fill (the interface specification, section
-8.1). Software needs no workaround with
-the ECO design.
-
-With the frozen design, either of the following avoids the erratum.
-
-* Reuse a handle only for the same program image, so that a stale line still
-  holds the right instructions.
-* Let each core acknowledge a drain only after all fetches that it issued with
-  the handle have been answered. No fill of the handle then waits in a slice
-  after the acknowledge. The protocol models check this workaround on the
-  frozen slice (``make model-cases``, cases ``retire_ack_late`` and
-  ``slice_ack_late``, the protocol models document, section 5.1), and no
-  bench run covers it.
+A fetch of H that still waits in a slice after its core has acknowledged the
+drain, such as a fetch of a stopped warp, can have its line arrive after the
+slice's walk. Each slice compares a fill's handle with the retiring handle
+ahead of its tag write enables, from the start of its walk until
+``retire_free``, and a fill of H in that window is not installed (the
+interface specification, section 8.1). The blocked install releases its
+waiting fetches, which miss again and end with an error fill. Software needs
+no workaround, and a core may acknowledge a drain while fetches of the
+handle are still open.
 
 7. Scan
 =======
@@ -237,21 +212,20 @@ modes are timed, so capture runs in the functional mode with ``scan_en`` low.
 Each chain inverts the data at each stage, because the kit's scan flip-flop
 has only an inverted output. The chains are stitched in placement order when
 each level is placed, and the RTL drives ``scan_out`` low. The lengths below
-are counted from the routed netlists of base 1.1 by the scan shift
-simulation (``make scan-shift``, run 77), which shifts a pattern through
-every chain. Each spare register is one stage of a chain, and the ECO
-design's register is one of them, so the ECO design's chains are the
-base's.
+are counted from the routed netlists of release 1.2 by the scan shift
+simulation (``make scan-shift``, run 88), which shifts a pattern through
+every chain. Each spare register is one stage of a chain.
 
 ============  ============  ==============================  ==========
 Chains        Clock         Flip-flops                      Length
 ============  ============  ==============================  ==========
-0, 2, 4, 6    ``clk``       chain 0 of slices 0 to 3        2,062
-1, 3, 5, 7    ``clk``       chain 1 of slices 0 to 3        2,060
-8             ``clk``       chain 0 of the program table    1,492
-9             ``clk``       chain 1 of the program table    1,492
-10, 11        ``clk``       top                             1,284
-12            ``clk``       top                             1,281
+0, 2, 4, 6    ``clk``       chain 0 of slices 0 to 3        2,071
+1, 3, 5, 7    ``clk``       chain 1 of slices 0 to 3        2,068
+8             ``clk``       chain 0 of the program table    1,500
+9             ``clk``       chain 1 of the program table    1,499
+10            ``clk``       top                             1,289
+11            ``clk``       top                             1,296
+12            ``clk``       top                             1,291
 13            ``ring_clk``  top, ring domain                1,168
 ============  ============  ==============================  ==========
 
@@ -265,13 +239,13 @@ The budgets at the block's pins are listed in the plan, section 9, and the
 constraints carry them (``constraints/whaleback_l1i_func.sdc`` and
 ``constraints/whaleback_l1i_shift.sdc``). The budgets count from the ``clk``
 edge as it reaches the block's registers: the mean arrival of every register
-of the clock, the partitions' included, 398.8 ps after the ``clk`` pin at SS
-and 266.0 ps at FF (section 2). Each hand-off SDC names the register nearest
+of the clock, the partitions' included, 426.9 ps after the ``clk`` pin at SS
+and 292.1 ps at FF (section 2). Each hand-off SDC names the register nearest
 that mean as the budgets' reference (section 10). Flat timing takes the
 register nearest that mean at each corner; the top's own sign-off, which
 sees the partitions only through their views, takes the register nearest
-the mean of the top's own registers, 0.4 ps later at SS and 1.0 ps later at
-FF (runs 67 and 68). An input budget is the time
+the mean of the top's own registers, 0.6 ps earlier at SS and 0.8 ps earlier
+at FF (run 88). An input budget is the time
 after that edge at which the chip delivers the signal, and an output budget
 is the time that the chip needs after that edge. The budgets hold at SS
 (0.63 V, 100 C) with OCV, and hold is also met at FF (0.77 V, 0 C).
@@ -299,29 +273,24 @@ The static IR-drop limit is 3% of each rail, 2.5% of it for the top
 current at the centre of each of its supply pin shapes, so the partitions'
 LEF views give their M6 supply straps as abutting pieces of at most 16 um;
 a chip-level analysis that reads these views sees the same spread. With
-that, the frozen top drops 0.69% on VDD and 0.72% on VSS from the bumps
-(runs 64, 65, 68 and 70), and the top of the ECO design drops 0.69% on VDD
-and 0.72% on VSS (runs 69 and 70).
-Each partition adds its own (0.28% in a slice, 0.14% in the program
-table). The workload draws 405 mW at TT in the frozen design and 405 mW
-in the ECO design, 72 mW in each slice and 23 mW in the program table,
-with the macros at the specification's figures.
+that, the top drops 0.69% on VDD and 0.72% on VSS from the bumps (run 88).
+Each partition adds its own (0.32% in a slice, 0.14% in the program
+table). The workload draws 405 mW at TT, 72 mW in each slice and 24 mW in
+the program table, with the macros at the specification's figures.
 
 10. Hand-off views
 ==================
 
 ``make handoff`` builds the views of every level (``whaleback_l1i``,
-``fetch_slice`` and ``program_table``) for the frozen design and for the ECO
-design, into ``build/handoff/DESIGN/LEVEL/``. ``make handoff-frozen`` and
-``make handoff-eco`` build one design each. Every file is named after its
-level, and none of them is committed. The views are listed below.
+``fetch_slice`` and ``program_table``) into ``build/handoff/LEVEL/``. Every
+file is named after its level, and none of them is committed. The views are listed below.
 
 ============  ====================================  ==========================================
 View          Files                                 Source
 ============  ====================================  ==========================================
 GDS           ``LEVEL.gds``                         routed DEF with the kit's cell layouts.
                                                     The top's stream holds both partitions'
-                                                    streams of the same design.
+                                                    streams.
 LEF abstract  ``LEVEL.lef``                         routed database, with every layer in use
                                                     blocked over the die
 Liberty       ``LEVEL_slow.lib``,                   routed database and its extraction, one
@@ -345,9 +314,9 @@ corners. Sign-off times every corner with that one set too.
 The fakeram macros have no layout in the kit, so they are empty cells in
 every GDS and are described by their LEF and Liberty views alone. The
 partitions' LEF and Liberty views are written by the same script as the
-views that the top was placed and routed against. For the frozen design they
-are identical to those views, and each level's GDS is identical to the one
-that the flow writes into its build folder.
+views that the top was placed and routed against, and are identical to
+them. Each level's GDS is identical to the one that the flow writes into
+its build folder.
 
 Each SDC names, for each clock, the register that the port budgets count
 from, chosen as the one nearest the mean clock arrival at SS and FF
@@ -361,24 +330,16 @@ combinational arcs. Their 888 ps bound (section 2) is an exception of the
 block's SDC that the model does not carry, so the chip's own constraints
 must apply it.
 
-The ECO design takes the fetch slice and the top from the ECO's own build
-folder and hands over the base program table. From release 1.1 the ECO
-slice differs from the base slice in its metal alone, and its abstract is
-the base's, so the ECO design's top is base 1.1's routed top unchanged. In
-release 1.0 the ECO top was the frozen top's routed database with its timing
-ECO run again against the ECO slice's views (run record 21). The partitions' pin orders and budgets are generated files, described
-in the port budgets document, section 11.
+The partitions' pin orders and budgets are generated files, described in
+the port budgets document, section 11.
 
-``make handoff`` built both designs' views from the databases of run 85
-(release 1.1), as it had from those of runs 68 and 70 for release 1.0:
-33 views of each design, eleven a level. In run 85 each partition's GDS,
-LEF and three Liberty views equal byte for byte those that the flow wrote
-and that the top was laid out against, and the ECO slice's LEF equals the
-base slice's. The top's GDS equals, byte for
-byte, the one that the flow wrote into the design's build folder. Each
-corner's Liberty view is written in a session with that corner alone, so
-the fast view carries the fast clock-to-output. None of the views has been used in
-a chip-level flow.
+``make handoff`` built the views from the databases of run 88 (release
+1.2): 33 views, eleven a level. Each partition's GDS, LEF and three Liberty
+views equal byte for byte those that the flow wrote and that the top was
+laid out against, and the top's GDS equals the one that the flow wrote into
+the design's build folder. Each corner's Liberty view is written in a
+session with that corner alone, so the fast view carries the fast
+clock-to-output. None of the views has been used in a chip-level flow.
 
 11. What was not checked
 ========================
@@ -389,11 +350,16 @@ The items below were not checked, or were checked only in part.
   the whole layout. The kit has no LVS deck, so sign-off's LVS traces the
   metal to the cells' pins.
 * Sign-off's DRC does not judge 16 rules that, by its own note, stock
-  blocks of the kit break too. In runs 68 and 70 the top's sampled windows hold 445,926
-  markers in them, most in the via-enclosure rules ``V*.AUX.2`` (200,899 in
+  blocks of the kit break too. In run 88 the top's sampled windows hold
+  449,690 markers in them, most in the via-enclosure rules ``V*.AUX.2`` (200,899 in
   ``V7.M8.AUX.2``) and the rest in metal, gate and local-interconnect
   spacing rules (``M1.S.2``, ``LIG.S.4-5``, ``M4.S.5``, ``M5.S.5``,
-  ``GATE.S.1`` and others). They were not reviewed one by one.
+  ``GATE.S.1`` and others, by the rule counts of runs 68 and 70). They were
+  not reviewed one by one.
+* The starvation bounds are the bench's (3,000 cycles at the top), and no
+  bench run makes an L1.5 lookup retry, so the turns among retrying slices
+  at the L1.5's request register are not reached (the verification plan,
+  section 6).
 * Every path through a memory macro rests on the macro's typical-only
   timing view, with twice the cell derate; those figures are estimates.
 * The fakeram macros have no layout, so the GDS holds them as empty cells.
@@ -409,13 +375,11 @@ The items below were not checked, or were checked only in part.
   not measured.
 * Scan capture has no timing mode of its own; it is timed by the functional
   mode, and no ATPG pattern set was generated.
-* The workaround of section 6.3 for the frozen design is checked by the
-  protocol models only.
 
 12. Spare cells
 ===============
 
-From release 1.1 every level holds groups of spare cells for a change in
+Every level holds groups of spare cells for a change in
 metal after tape-out (the plan, section 15): five groups in each slice,
 three in the program table and 16 in the top's own logic, 29 cells each.
 Their names begin with ``spare_`` and name their group. Each group has 27
@@ -424,8 +388,8 @@ register's D are held low by the tie cell. The register is clocked by the
 free-running core clock and is one stage of a scan chain, so the chains of
 section 7 hold it. The spare gates drive nothing.
 
-A chip-level change may use the top's groups in the same way as the
-stale-fill change uses the slice's (run record 25). It lifts the inputs
+A chip-level change may use the top's groups in the same way as release
+1.1's stale-fill change used the slice's (run record 25). It lifts the inputs
 that it needs off the group's tie net and routes the new nets, and a spare
 register keeps its clock and chain. The hand-off netlists carry the spare
 cells, and the equivalence of a netlist that uses a spare register is

@@ -133,7 +133,13 @@ the victim; valid bits play no part in the choice, and after a reset every
 set's tree points at way 0), and the waiting fetches replay and hit. After an error fill, nothing is
 installed and every fetch waiting on that line responds with
 ``fetch_rsp_error`` high. While the fill buffer or the miss queue is full, a
-missing fetch waits in the slice and is retried; it is never dropped.
+missing fetch waits in the slice and is retried, and it is never dropped.
+While a fetch waits for a fill-buffer line, newer misses allocate none, so
+the retrying fetch takes the next free line. Waiting requests are served in
+turn at every shared point of the miss path (fill-buffer lines at the miss
+port, slices at the L1.5's request to the program table, error fills in the
+program table), so the wait of a fetch is bounded by the requests ahead of
+it and not by the length of the load.
 
 A fetch responds with ``fetch_rsp_error`` when its handle is ``FREE``, when
 it misses while its handle is ``RETIRING`` and all four slices have reported
@@ -201,8 +207,7 @@ A core may acknowledge while fetches of the handle are still open, when no
 warp waits on them (a stopped warp, for example). After the acknowledge it
 must present no fetch of the handle until the entry has been written again.
 Every open fetch is still answered, with the old program's chunk or with
-``fetch_rsp_error``. A core that acknowledges only after all its fetches of the
-handle have been answered never meets the erratum of section 8.1.
+``fetch_rsp_error`` (section 8.1).
 
 6. AXI4 read master
 ===================
@@ -303,9 +308,11 @@ returns to its normal delay at the next gap, so no word is lost at full rate.
 A node hands its command to the core domain over a four-phase
 request/acknowledge handshake through two-stage synchronizers. A read, write
 or retire command typically completes about 8 ring cycles after it reaches the
-node. A command handed to the core domain just before ``rst_n`` falls is
-answered IN_RESET after ``rst_n`` is released, so its answer waits for the end
-of the core reset.
+node. A command that meets a core reset is answered IN_RESET or with its
+unit's own answer, whatever the timing of the reset. A command handed to the
+core domain just before ``rst_n`` falls is answered IN_RESET after ``rst_n``
+is released, so its answer waits for the end of the core reset. The core
+side of a node takes no command for 7 core cycles after its reset.
 
 7.3 Program table registers (node 0)
 ------------------------------------
@@ -414,26 +421,21 @@ the slices and the L1.5 have walked their tags and dropped its lines.
 
 A core reset ends any retirement, since every entry is ``FREE`` after it.
 
-8.1 Known erratum: stale fill after the walk
---------------------------------------------
+8.1 Fills after the walk
+------------------------
 
-A fill of the retiring handle that reaches a slice after the slice's walk has
-passed the line's set, and before the retirement ends, is installed. After the
-handle is reused, a fetch can hit that stale line and return the old program's
-instructions. This happens when a fill-buffer line of the handle is still
-waiting after the core's acknowledge (for example a fetch of a warp that was
-stopped) and its data comes from the fabric or an L1.5 hit after the walk. The
-fix compares a fill's handle with the retiring handle ahead of the tag write
-enables, armed from the start of the slice's walk until the end of the
-retirement, and will be delivered as a change to the fetch slice. Arming it
-earlier, at ``retire_valid``, would block the fills that running warps still
-need, and their fetches would replay without end. An install that the
-comparison blocks writes its tag row with the victim way invalid, because the
-way's data rows are written before its tag, and releases its waiting fetches,
-which miss again and end with an error fill. Software can avoid the erratum by
-reusing a handle only for the same program image, or cores can acknowledge a
-drain only after all their fetches of the handle have been answered
-(section 5).
+A fill of the retiring handle can reach a slice after the slice's walk has
+passed the line's set and before the retirement ends, when a fill-buffer
+line of the handle still waits after the core's acknowledge (for example a
+fetch of a warp that was stopped). Installed, it would let a fetch hit the
+old program's instructions after the handle is reused. Each slice therefore
+compares a fill's handle with the retiring handle ahead of its tag write
+enables, from the start of its walk until ``retire_free``. An install that
+the comparison blocks writes its tag row with the victim way invalid,
+because the way's data rows are written before its tag, and releases its
+waiting fetches, which miss again and end with an error fill. Fills of the
+handle before the walk starts are installed, because running warps still
+need them before their core acknowledges the drain.
 
 9. Resets
 =========

@@ -228,22 +228,12 @@ set. The walk takes a bank ahead of fetches, so it costs each bank at least
 its 256 sets in at least 512 cycles (estimate).
 
 A fill of the retiring handle that reaches a slice after its walk has passed
-the line's set, and before the retirement ends, can reinstall a stale line. The
-frozen design lists this as an erratum (the interface specification, section
-8.1). The fix compares the fill's handle with the retiring handle ahead of the
-tag write enables. The comparison is armed from the start of the slice's walk,
-after ``drain_ack``, until ``retire_free``. It is delivered as a functional ECO
-on the frozen slice and keeps the outline, the pins and the macro placement of
-all four instances. The frozen slice already keeps the retiring handle in a
-register beside the tag write-enable logic. In release 1.0 the slice held no
-spare cells, and the ECO placed 76 new cells in the free rows beside that
-logic and removed 67. From release 1.1 the change is laid in metal alone onto
-the spare groups beside the tag write-enable logic, and needs 26 spare cells
-(section 15). The ECO may change at most 2% of the slice's instances, about
-280 at the synthesized count of section 14. The ECO leaves the slice's
-abstract as it was, so the top of the ECO design keeps the frozen top's
-routed database and runs its timing ECO again against the ECO slice's timing
-views (run record 21).
+the line's set, and before the retirement ends, could reinstall a stale line.
+Each slice compares the fill's handle with the retiring handle, which it
+keeps in a register beside the tag write-enable logic, ahead of the tag
+write enables (the interface specification, section 8.1). The comparison is
+armed from the start of the slice's walk, after ``drain_ack``, until
+``retire_free``.
 
 8. Floorplan
 ============
@@ -457,10 +447,11 @@ tracks.
 8.8 Frozen outlines
 -------------------
 
-The outlines below are frozen with the RTL at commit ``bf225a1`` (the RTL
-files have not changed since commit ``6461d9e``). A later
-change, the slice's functional ECO included, keeps them, and the top's die
-area joins the targets of section 14 as a goal. Each core starts 1.08 um
+The outlines below were frozen with the first RTL freeze (commit ``bf225a1``).
+Every later change of the RTL or the layout keeps them, and the top's die
+area joins the targets of section 14 as a goal. The partitions' floorplans
+set their dies to these widths, so a change of the cell count moves the
+utilization. Each core starts 1.08 um
 inside the die, on whole rows of 0.27 um, and the partitions' rows are cut
 away under their macros.
 
@@ -676,14 +667,12 @@ stitched in placement order after the first global placement, in equal
 lengths within each level. The kit's scan flip-flop has only an inverted
 output, so the data inverts at each stage of a chain. No chain ends on the
 first stage of a synchronizer. Shift runs at 100 MHz with the scan port
-budgets of section 9. The chains hold 2,058 and 2,059 flops in each slice,
-1,490 and 1,491 in the program table, and 1,277, 1,278, 1,278 and 1,168 in
-the top's own logic, as counted from the routed netlists by the scan shift
+budgets of section 9. Each spare register is a stage of a chain (section
+15.3). The chains hold 2,071 and 2,068 flops in each slice, 1,500 and 1,499
+in the program table, and 1,289, 1,296, 1,291 and 1,168 in the top's own
+logic, as counted from the routed netlists of run 88 by the scan shift
 simulation (verification plan, section 5.1), which shifts a pattern through
-every chain at every level. From release 1.1 each spare register is a stage
-of a chain (section 15.3), and base 1.1's chains of run 77 hold 2,062 and
-2,060 flops in each slice, 1,492 and 1,492 in the program table, and 1,284,
-1,284, 1,281 and 1,168 in the top's own logic.
+every chain at every level.
 
 13. Utilization and threshold voltages
 ======================================
@@ -702,41 +691,38 @@ partition, and the flow reports the top's.
 =======================
 
 The targets are listed below with the plan's estimate and the latest measured
-figure. A run number is that of the run table. The partitions' figures come
-from the clean rebuild of run 58 (commit ``1440828``), the top's from run 64
-(commit ``8083064``), which rebuilt only the top against run 58's partition
-databases. Timing is sign-off's own unless marked.
+figure. The figures come from run 88, release 1.2's ``make signoff`` from a
+fresh clone of commit ``9c719f2``. Timing is sign-off's own unless marked.
 
-===================================  ====================  =======================  ===================================  =================
-Target                               Limit                 Plan estimate            Measured                             Run
-===================================  ====================  =======================  ===================================  =================
-Setup at SS with OCV, slice          0 ps at 0.888 ns      F2 at about 730 ps       +6.6 ps                              58
-Setup at SS with OCV, program table  0 ps at 0.888 ns                               +30.9 ps                             58
-Setup at SS with OCV, top            0 ps at 0.888 ns                               +3.6 ps                        64
-Hold at FF                           0 ps                                           +10.3 ps slice, +12.1 ps program     58, 64
-                                                                                    table, +7.6 ps top
-Flat timing of the block             0 ps at 0.888 ns                               +1.6 ps setup at SS, +5.6 ps hold    64
+===================================  ====================  =======================  ===================================
+Target                               Limit                 Plan estimate            Measured (run 88)
+===================================  ====================  =======================  ===================================
+Setup at SS with OCV, slice          0 ps at 0.888 ns      F2 at about 730 ps       +13.4 ps
+Setup at SS with OCV, program table  0 ps at 0.888 ns                               +4.8 ps
+Setup at SS with OCV, top            0 ps at 0.888 ns                               +6.1 ps
+Hold at FF                           0 ps                                           +10.7 ps slice, +12.4 ps program
+                                                                                    table, +2.7 ps top
+Flat timing of the block             0 ps at 0.888 ns                               +3.8 ps setup at SS, +2.3 ps hold
                                                                                     at FF, both modes (flat script)
-L1 hit, request pin to response pin  5 cycles              5 cycles                 5 cycles, longest serial hit         ``test=workload``
-L1.5 hit, miss port to first beat    8 cycles at most      7 cycles                 7 cycles (probe at the slice ports)  58
-Fetch rate per slice                 36 GB/s               36 GB/s                  36.04 GB/s                           58
-Utilization after the clock tree     54%, 2 points either  54% in the planned       53.2% slice, 53.4% program table                           58
-                                     side                  outlines                 (56.7% and 55.3% routed)
-SLVT share                           25% at most                                    11.0% slice, 5.1% program table,                           58, 64
-                                                                                    10.5% top, routed
-Static IR drop, each partition       0.5%                  about 0.35%              0.28% slice, 0.14% program table     58
-Static IR drop, top                  2.5%                  2.3 to 4.7% with single  0.69% on VDD and 0.72% on VSS                             64
-                                                           feeds                    (bump feed)
-Power, workload at TT                                      206 mW in the macros     72.3 mW slice, 23.5 mW program       58, 64
+L1 hit, request pin to response pin  5 cycles              5 cycles                 5 cycles, longest serial hit
+                                                                                    (``test=workload``)
+L1.5 hit, miss port to first beat    8 cycles at most      7 cycles                 7 cycles (probe at the slice ports)
+Fetch rate per slice                 36 GB/s               36 GB/s                  36.04 GB/s
+Utilization after the clock tree     54%, 2 points either  54% in the planned       54.0% slice, 54.2% program table
+                                     side                  outlines                 (56.4% and 56.5% routed)
+SLVT share                           25% at most                                    11.5% slice, 2.3% program table,
+                                                                                    15.4% top, routed
+Static IR drop, each partition       0.5%                  about 0.35%              0.32% slice, 0.14% program table
+Static IR drop, top                  2.5%                  2.3 to 4.7% with single  0.72% on the worse rail (bump
+                                                           feeds                    feed)
+Power, workload at TT                                      206 mW in the macros     72.3 mW slice, 23.6 mW program
                                                                                     table, 405 mW in all
-Routing overflow and DRC             none                                           no router marker at any level;       58, 64
+Routing overflow and DRC             none                                           no router marker at any level;
                                                                                     DRC clean on the sampled windows
-LVS                                  clean                                          clean at every level, metal traced                            58, 64
+LVS                                  clean                                          clean at every level, metal traced
                                                                                     to the cells' pins (no LVS deck)
-ECO size                             2% of the slice's     a few tens of cells      143 cells, 0.997% (run 58's slice)   67, 68
-                                     instances
-Scan chain lengths                                                                  section 12, every chain shifts       64
-===================================  ====================  =======================  ===================================  =================
+Scan chain lengths                                                                  section 12, every chain shifts
+===================================  ====================  =======================  ===================================
 
 Every level meets the placed setup target of -44 ps (runs 14, 15 and 20). The
 top's only placed miss lies on the L1.5 pair read path, which its clock stage
@@ -753,25 +739,25 @@ The slice is counted four times in the total.
 =======================  =============  ===============  ==============  ======  ===============
 Level                    Plan estimate  First synthesis  Run, commit     Now     Run, commit
 =======================  =============  ===============  ==============  ======  ===============
-``fetch_slice``          20,000         13,261           2, ``667c54e``  13,869  14, ``b7918a3``
-``program_table``        18,000         9,016            3, ``4ca4f0d``  9,149   15, ``ae7a241``
-``whaleback_l1i`` (own)  14,000         13,516           4, ``a636f55``  16,033  20, ``ae7a241``
-Total, four slices       112,000        75,576                           80,658
+``fetch_slice``          20,000         13,261           2, ``667c54e``  14,734  88, ``9c719f2``
+``program_table``        18,000         9,016            3, ``4ca4f0d``  9,268   88, ``9c719f2``
+``whaleback_l1i`` (own)  14,000         13,516           4, ``a636f55``  16,218  88, ``9c719f2``
+Total, four slices       112,000        75,576                           84,422
 =======================  =============  ===============  ==============  ======  ===============
 
 Every level came out well under its estimate. ``FILL_LINES`` was therefore
 raised from 2 to 3 in run 12, the largest allowed value, which adds 755 cells
-to each slice. The total still reaches only 72% of the planned 112,000 cells,
+to each slice. The total still reaches only 75% of the planned 112,000 cells,
 and no logic was added to close the gap. Each level stays far inside its
 sign-off cell limit.
 
 15. Spare cells
 ===============
 
-From release 1.1 every level holds groups of spare cells in its logic, so
-that a later functional change can be laid in metal alone. The RTL stays
-frozen. The cells are added by a layout stage between placement and the
-clock tree, and the limits of release 1.0 apply unchanged.
+Every level holds groups of spare cells in its logic, so that a later
+functional change can be laid in metal alone. The cells are added by a
+layout stage between placement and the clock tree, and the sign-off limits
+apply to the design with them.
 
 15.1 Mix
 --------
@@ -952,7 +938,7 @@ net to both tag macros) and the arm register's D. That D is the
 register's synchronous reset, ``retire_free``, the start of the walk and
 the register's own output, as the synthesis of the patched RTL builds it
 (an ``OR3x1``, an ``OA21x2``, an ``AND3x1`` and inverters). The change also
-reads ``retire_free``, which the frozen slice leaves unread, so that port
+reads ``retire_free``, which release 1.1's base slice leaves unread, so that port
 takes a spare ``BUFx2`` as its port buffer. Its cells map onto the mix as
 listed below. The OR5 becomes an OR4 and an OR2, and the register takes an
 ``SDFHx1``.

@@ -25,20 +25,22 @@ Retirement          ``model/retire.m``          Program table entries, merge tab
                                                 acknowledge, ring commands
 Slice pipeline      ``model/slice_pipeline.m``  F1 arbitration, F2, F3 miss handling, fill
                                                 buffer, tag read-modify-write with the hold
-                                                rule, tag walk, the late change's comparison
+                                                rule, tag walk and its turn after each
+                                                install, the stale-fill comparison
 ==================  ==========================  ==============================================
 
-``make model`` checks both models with the late change in the slice, and the
-pipeline model of the frozen slice, which must fail with the listed erratum.
+``make model`` checks both models of the design, with the stale-fill
+comparison, and the pipeline model of a slice without it, which must fail
+with the stale fill.
 It ends with ``N passed, M failed`` and fails unless all three runs behave as
 expected. ``make model-cases`` takes each rule of the design out in turn and
 expects the failure that the rule prevents. Both targets run outside CI and
 leave the generated models, verifiers, logs and counterexample traces in
 ``build/model``. ``model/check_model.sh`` builds and judges one run.
 
-Each model has configuration constants at its top. ``ERRATUM_FIX`` is false,
-as in the frozen slice. The other constants name rules of the design and are
-true. A run sets constants by rewriting a copy of the model.
+Each model has configuration constants at its top. ``ERRATUM_FIX`` (the
+stale-fill comparison) is false unless a run sets it. The other constants
+name rules of the design and are true. A run sets constants by rewriting a copy of the model.
 
 1.1 Checks
 ----------
@@ -153,7 +155,7 @@ line of its line (also in the cycle of that line's tag write), allocates a
 free line, or waits for one. A fill-buffer line collects both beats in either
 order, installs, and stays allocated until its tag write. Its waiting fetches
 then replay through F1. After an error fill they replay and leave F3 with the
-error. The late change compares the install's handle with the retiring
+error. The stale-fill comparison compares the install's handle with the retiring
 handle at the tag write and, when armed, writes the row with the victim way
 invalid.
 
@@ -182,42 +184,47 @@ retirement ensures.
 ==========
 
 The runs of ``make model`` and ``make model-cases`` are listed below, with
-their states and times on two threads of the shared machine. A run that fails
-an assertion stops at its first error, and the states it explores before that
-vary with the threads, so those figures are from one run. Runs that pass and
-runs that fail a liveness property explore the whole state space, the same
-every time. ``make model`` took 3 min 17 s and ``make model-cases`` 11 min 37 s.
+their states and times on two threads of the shared machine, from commit
+``9c719f2``, whose slice pipeline model takes the walk's turn after each
+install as the RTL does. A run that fails an assertion stops at its first
+error, and the states it explores before that vary with the threads, so
+those figures are from one run. Runs that pass and runs that fail a
+liveness property explore the whole state space, the same every time.
+``make model`` took about 4 minutes and ``make model-cases`` about 15.
 
 ===================  ==========  ================================  ====================  =========  ========
 Run                  Model       Setting                           Outcome                  States  Time (s)
 ===================  ==========  ================================  ====================  =========  ========
-retire_eco           retirement  late change                       pass                  1,699,826  83
-slice_eco            pipeline    late change                       pass                  1,164,412  92
-slice_frozen         pipeline    frozen slice                      known erratum           314,013  6
-retire_frozen        retirement  frozen slice                      known erratum            70,794  1
-retire_arm_valid     retirement  armed from ``retire_valid``       liveness fails        3,332,101  197
-retire_late_merge    retirement  merge after the first beat        liveness fails        1,339,174  69
-retire_free_early    retirement  end without the beat check        mixed line              339,148  5
-retire_done_early    retirement  done with fetches still open      other program           418,428  5
-retire_l15_twice     retirement  second L1.5 install allowed       two L1.5 ways             6,006  0
-retire_ack_late      retirement  frozen, core waits for answers    pass                    275,151  13
-slice_arm_valid      pipeline    armed from ``retire_valid``       liveness fails        1,204,250  135
-slice_two_per_port   pipeline    two fetches of a port a cycle     two responses             7,293  0
-slice_one_beat       pipeline    install on beat 1 alone           tag and data differ       1,865  0
-slice_no_hold        pipeline    no hold rule                      walk or data            130,745  2
-slice_block_enable   pipeline    tag write enable gated            tag and data differ     575,306  10
-slice_no_compare     pipeline    no F3 comparison                  pass                  1,164,412  93
-slice_ack_late       pipeline    frozen, core waits for answers    pass                    785,816  62
-slice_one_fill_line  pipeline    ``FILL_LINES`` = 1                pass                    434,632  28
+retire               retirement  the design                        pass                  1,699,826  118
+slice                pipeline    the design                        pass                  1,208,028  122
+slice_no_block       pipeline    no stale-fill comparison          stale fill              215,617  4
+retire_no_block      retirement  no stale-fill comparison          stale fill               78,539  1
+retire_arm_valid     retirement  armed from ``retire_valid``       liveness fails        3,332,101  277
+retire_late_merge    retirement  merge after the first beat        liveness fails        1,339,174  97
+retire_free_early    retirement  end without the beat check        mixed line              415,004  9
+retire_done_early    retirement  done with fetches still open      other program            48,085  1
+retire_l15_twice     retirement  second L1.5 install allowed       two L1.5 ways             5,565  0
+retire_ack_late      retirement  no comparison, core waits         pass                    275,151  18
+slice_arm_valid      pipeline    armed from ``retire_valid``       liveness fails        1,249,002  182
+slice_two_per_port   pipeline    two fetches of a port a cycle     two responses            65,843  2
+slice_one_beat       pipeline    install on beat 1 alone           tag and data differ      21,094  0
+slice_no_hold        pipeline    no hold rule                      walk or data            479,908  13
+slice_block_enable   pipeline    tag write enable gated            tag and data differ     667,426  18
+slice_no_compare     pipeline    no F3 comparison                  pass                  1,208,028  144
+slice_ack_late       pipeline    no comparison, core waits         pass                    789,208  86
+slice_one_fill_line  pipeline    ``FILL_LINES`` = 1                pass                    441,768  39
 ===================  ==========  ================================  ====================  =========  ========
+
+The pipeline model does not hold the slice's retry precedence for
+fill-buffer lines, so its retrying fetches still have none.
 
 5. Findings
 ===========
 
-5.1 Frozen slice and the late change
-------------------------------------
+5.1 The slice without the stale-fill comparison
+-----------------------------------------------
 
-The frozen slice shows the listed erratum in both models (the interface
+The slice without the comparison shows the listed erratum in both models (the interface
 specification, section 8.1, and the design review, DR-8). In the shortest
 trace, a core fetches ahead on the retiring handle and misses, the core
 acknowledges the drain, the slice walks its set, and the fill then arrives
@@ -225,11 +232,11 @@ and is installed. The line is still valid when the retirement ends.
 
 The erratum needs a fetch of the handle that is still open at the core's
 acknowledge. When the core holds ``drain_ack`` until every fetch of the
-handle has been answered, both models pass with the frozen slice
-(``retire_ack_late``, ``slice_ack_late``). This is a second workaround for the
-frozen design, beside reusing a handle only for the same program image.
+handle has been answered, both models pass with the slice without the comparison
+(``retire_ack_late``, ``slice_ack_late``). Without the comparison this would
+be a workaround, beside reusing a handle only for the same program image.
 
-With the late change armed from the start of the slice's walk until the end
+With the stale-fill comparison armed from the start of the slice's walk until the end
 of the retirement, both models pass. Two further rules were needed for that,
 5.3 and 5.5 below.
 
@@ -247,8 +254,8 @@ acknowledged.
 5.3 Blocked install and the victim way
 --------------------------------------
 
-An install writes the victim way's data rows before its tag row. If the late
-change only suppresses the tag write enable, the victim way keeps its old,
+An install writes the victim way's data rows before its tag row. If the
+comparison only suppresses the tag write enable, the victim way keeps its old,
 valid tag over the retiring handle's data, and a later hit on the old line
 returns the wrong instructions (``slice_block_enable``). A blocked install
 must write its tag row with the victim way invalid, that is, gate the new
@@ -281,7 +288,7 @@ delivered beats, the model passes.
 
 The end of the retirement must also wait for the slices' own fetches of the
 handle (``retire_done_early``). A fetch fetched ahead is still open after the
-acknowledge. Its fill is blocked by the late change, it replays, and the slice
+acknowledge. Its fill is blocked by the stale-fill comparison, it replays, and the slice
 reports done while the replay waits for F1. The retirement ends, the entry is
 written with a new program, and the replay misses and is answered with the
 new program's line. Waiting for ``retire_path_quiet`` for a fixed number of
@@ -345,10 +352,10 @@ M-1   A core may acknowledge a drain while fetches of the handle are still open,
       acknowledge until the entry has been written again. Each open fetch is
       still answered, with the old program's line or with ``fetch_rsp_error``,
       and never with a later program's line.
-M-2   The late change is armed from the slice's first walk read until              Section 8.1
+M-2   The stale-fill comparison is armed from the slice's first walk read until    Section 8.1
       ``retire_free``.
-M-3   An install blocked by the late change writes its tag row with the victim     Section 8.1
-      way invalid and releases its waiting fetches to replay.
+M-3   An install blocked by the stale-fill comparison writes its tag row with the  Section 8.1
+      victim way invalid and releases its waiting fetches to replay.
 M-4   A slice reports ``retire_done`` only when its walk has written its last      Section 8, step 2
       set and no fetch, fill-buffer line or install of the handle remains in it.
 M-5   The program table merges a miss only until the read's first beat has been    Section 10.2
@@ -404,7 +411,8 @@ DR-22   A fill on its way at the end of the retirement       Shown by the retire
 ==============
 
 Each counterexample becomes a testbench case, listed below. The cases marked
-ECO land with the late change's patch.
+ECO need the stale-fill comparison, which the RTL holds; "Frozen" gives the
+outcome without it.
 
 =====================  =================================================================  ===================================================
 Case                   Stimulus                                                           Expected outcome
@@ -424,8 +432,8 @@ Beat in flight at the  Slices 0 and 1 miss one line of H. Slice 1's line complet
 end of a retirement    slice 0's fill while slice 1's miss waits in the arbiter, then     have passed. The fetch of the new H returns the new
                        hits the L1.5. Retire H with both cores acknowledging at once,     program.
                        write H with a new program, fetch the line from slice 0.
-Open fetch at          Slice 1 holds a fetch fetched ahead on H whose fill the late       ``retire_done`` of slice 1 follows that fetch's
-``retire_done`` (ECO)  change blocks. Keep the fetch's bank busy with other ports'        response. No response after the end of the
+Open fetch at          Slice 1 holds a fetch fetched ahead on H whose fill the            ``retire_done`` of slice 1 follows that fetch's
+``retire_done`` (ECO)  comparison blocks. Keep the fetch's bank busy with other ports'    response. No response after the end of the
                        fetches so that its replay waits. Write H again at once.           retirement carries the new program for an old fetch.
 Second read of one     Slices 0 and 1 miss one line in the same cycles. Stall the         The line occupies one L1.5 way (a monitor on the
 line in the L1.5       program table's request input until the first read's beat 0 has    L1.5 tag writes), and both fetches return it.

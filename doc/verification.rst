@@ -6,7 +6,9 @@ Whaleback-L1I verification plan
 ============
 
 The top-level testbench ``whaleback_tb`` (``tb/whaleback_tb.sv``) holds one
-instance of ``whaleback_l1i``, named ``dut``, with its default parameters. It
+instance of ``whaleback_l1i``, named ``dut``, with its default parameters,
+and a second ``fetch_slice``, named ``u_alone``, that is clocked only in the
+starvation load of section 3.2. It
 drives every port of the block and checks every output against expectations
 that the reference model writes before the run. It is written from the
 interface specification alone. It reaches nothing inside the DUT, uses no DPI
@@ -45,6 +47,8 @@ Ring host                Sends command frames back to back at the full ring rate
                          the vectors ask for it.
 Sequencer                Runs the vector records of the run: streams, timed fetches, ring
                          commands and polls, AXI modes, resets, drain control and counts.
+Slice alone              Drives ``u_alone``'s four fetch ports and its other ports, and answers
+                         every miss with an error fill; checks the age of its open fetches.
 Watchdog                 Ends the run with BENCH FAIL after 80,000 core cycles.
 =======================  ======================================================================
 
@@ -88,6 +92,8 @@ the retiring handle held stable, low in the cycle
 after ``drain_ack`` is seen
 Ring frames are two consecutive words, and every       Interface specification, section 7
 response answers an open command
+A command open when ``rst_n`` falls is answered        Interface specification, sections 7.2 and 9
+IN_RESET or with its unit's own status and data
 =====================================================  ===========================================
 
 2. Reference model and vectors
@@ -212,7 +218,8 @@ Run                             Content                                         
                                 check-bit inversion mask: a single error corrected once
                                 by a ring read and once by a miss, a double error giving
                                 ECC_ERROR and an error fill until the entry is rewritten,
-                                and a single error corrected by the retire command.
+                                and a single error corrected by the retire command. Then
+                                the starvation load of section 3.2.
 ``+test=retire``                Warps of H run and miss beyond the L1.5 during the            DR-4, DR-5,
                                 retirement while fills of K land in H's sets. H then gives    DR-19, DR-22
                                 errors and K still hits. H is reused with a new program.
@@ -224,7 +231,8 @@ Run                             Content                                         
                                 streams and ring traffic. A request held on every port is     DR-16
                                 taken at the first ready edge. Counters, the inversion
                                 mask and the staged low word read 0 after it. A second
-                                reset during a walk, then reuse of the handle.
+                                reset during a walk, then reuse of the handle. Then the
+                                reset sweep of section 3.2.
 ``+test=ring_reset``            ``ring_rst_n`` alone with ring commands and fetches in        DR-14
                                 flight; the first command is driven for the third rising
                                 edge after the release. A reset on an idle ring.
@@ -242,7 +250,13 @@ Run                             Content                                         
                                 frees a line in the cycle in which its waiter is ready,
                                 so both are offered for replay together. The waiter must
                                 get the error and the waiting miss its own chunk. Four
-                                rounds sweep the waiting miss over four cycles.
+                                rounds sweep the waiting miss over four cycles. Carried
+                                at the start of ``erratum``, not a run of its own.
+``+test=erratum``               The ``error_retry`` rounds, warps of a handle missing while   DR-8, DR-13,
+                                it retires, and the stale fill of DR-8: a read of a handle    DR-19
+                                held open while its walk passes the line's set, then reuse
+                                with another program, whose first fetch must return the new
+                                chunk.
 ==============================  ============================================================  ==============
 
 The workload fails when a slice averages fewer than 1.998 responses a cycle
@@ -261,22 +275,19 @@ waiter and the waiting miss both stand above it. Each round also gives
 exactly five fill-buffer allocations and one error response in every slice,
 which the run checks through the slice counters.
 
-The sign-off bench takes at most twelve runs. The frozen slice's
-configuration runs the eleven runs above that all three levels share, and
-``error_retry``. The ECO patch adds the ``erratum`` run to every level and
-drops ``error_retry`` from the slice's list, so each ECO list holds the
-eleven shared runs and ``erratum``. The ``erratum`` run therefore also
-carries the four ``error_retry`` rounds, and has three parts:
+The sign-off bench takes at most twelve runs, and every level runs the same
+twelve: the eleven runs of the table from ``workload`` to ``mixed`` (with
+two seeds) and ``erratum``. The ``erratum`` run has three parts:
 
 * The rounds of ``error_retry``, straight after the opening. The first 301
   records of ``erratum`` are those of ``error_retry`` without its end record,
-  so the slices meet the rounds in the same state as in their own run.
+  so the slices meet the rounds in the same state as in a run of their own.
 * Warps of a handle keep missing while it retires, so fills of the handle
   arrive between ``retire_valid`` and each slice's walk and must install.
-* The stale fill of DR-8 (section 6). Slice 0 holds a read of a handle open
-  while the handle retires and its walk passes the line's set, and the handle
-  is then reused with another program, whose first fetch must miss and
-  return the new program's chunk.
+* The stale fill of DR-8. Slice 0 holds a read of a handle open while the
+  handle retires and its walk passes the line's set, and the handle is then
+  reused with another program, whose first fetch must miss and return the
+  new program's chunk.
 
 The erratum's handles and lines are apart from those of the rounds.
 
@@ -330,7 +341,44 @@ are filled first. The specification fixes no L1.5 victim order, so the L1.5
 phases check only what it states: a reserved way is never chosen, a fill that
 finds a way free is installed, and a fill that finds none is not.
 
-3.2 Decisions taken where the specification is open
+3.2 Starvation and core resets under ring commands
+--------------------------------------------------
+
+Two phases bound how long a request can wait and what a command answers
+when a core reset meets it.
+
+=====================  ========================================================================
+Phase                  Content and checks
+=====================  ========================================================================
+Starvation load        At the end of ``errors``. Four programs of four lines are written, and
+                       for 12,000 cycles all 16 ports fetch whenever ready allows, each a
+                       random line from 4 to 900 of one of the four handles, beyond every
+                       length. No fetch may stay open longer than 3,000 cycles while the
+                       load runs, every fetch must end with ``fetch_rsp_error`` within
+                       8,000 cycles after it, and no AXI read may be issued. At the same
+                       time a second slice of the bench (``u_alone``) takes a new line at
+                       every request on its four ports, with ``miss_ready`` high, and its
+                       responder answers every miss with an error fill (error on beat 0,
+                       beat 1 or both, the beats in consecutive cycles, the first 0 or 1
+                       cycles after the handshake). It holds the fills of its first two
+                       misses until the load ends, so the load runs on one fill-buffer
+                       line. No fetch of ``u_alone`` may stay open longer than 1,500 cycles.
+Reset sweep            At the end of ``core_reset``. In each of 111 trials one command goes
+                       to every node, the farthest first: to node 0 a write of field 2,
+                       index 1 to 4 (DENIED), to nodes 1 to 5 by turns a read of field 2,
+                       index 0 (OK, data 1) or a write of field 2 (DENIED). ``rst_n`` falls
+                       0 to 110 cycles after the first header, stays low for 3 to 6 cycles
+                       and is released. Each answer must be IN_RESET or the unit's own,
+                       so every node meets the reset at every offset from its header to
+                       well past its answer.
+=====================  ========================================================================
+
+The sign-off bench may not set a parameter of the design, so ``u_alone``
+has the slice's three fill-buffer lines. ``make starve-fill1`` runs the
+``errors`` run on a copy of the bench in which ``u_alone`` has one
+fill-buffer line and no fill is held (section 5.4).
+
+3.3 Decisions taken where the specification is open
 ---------------------------------------------------
 
 * The handle bits of the retirement status register are not checked after a
@@ -353,108 +401,85 @@ finds a way free is installed, and a fill that finds none is not.
 4. Results
 ==========
 
-The results below are for the RTL of commit ``6461d9e``, built with Verilator
-5.046 as the sign-off command builds it (``--x-initial unique``), one thread,
-at 0.888 ns. The eleven runs take about 4 s together after a build of about
-3 minutes (the sign-off command measured 3.96 s to 4.57 s at the three
-levels). They pass from all-zero and all-ones register state, from random
-register state (seeds 2 to 5) and in the four-state simulator. The
-``error_retry`` run, added later on the same RTL, passes under the same
-conditions.
+The results below are from the sign-off bench of the top in run 88
+(release 1.2, commit ``9c719f2``), built with Verilator 5.046 as the
+sign-off command builds it (``--x-initial unique``), one thread, at
+0.888 ns. Every run also passes on the synthesized and on the routed
+netlists from three random starts and from all ones (sign-off's gate-level
+check, at every level).
 
 ==========================  ===========  ======  ===============================================
 Run                         Core cycles  Result  Figures
 ==========================  ===========  ======  ===============================================
 ``+test=workload``          3,389        pass    36.04 GB/s per slice, longest hit 5 cycles
-``+test=miss``              36,925       pass    3,087 AXI reads, 64 responses a port in every
-                                                 256-cycle window on one bank
+``+test=miss``              36,891       pass
 ``+test=install_race``      3,912        pass
-``+test=errors``            8,040        pass
-``+test=retire``            5,985        pass    322 fetches stopped at the drain
+``+test=errors``            21,169       pass    starvation load: longest open fetch 1,251
+                                                 cycles at the top, 341 in ``u_alone``
+``+test=retire``            6,089        pass
 ``+test=retire_busy``       5,980        pass
-``+test=core_reset``        6,330        pass    12 reads open at the reset, first requests
-                                                 taken 134 cycles after the release
-``+test=ring_reset``        2,279        pass    3 commands lost at the reset
-``+test=ring``              6,823        pass    174 BUSY answers
-``+test=mixed +seed=1``     4,848        pass
-``+test=mixed +seed=2``     4,890        pass
-``+test=error_retry``       2,482        pass    16 error responses and 80 fill-buffer lines,
-                                                 every waiting miss served with data
+``+test=core_reset``        65,619       pass    12 reads open at the reset, first requests
+                                                 taken 134 cycles after the release, then
+                                                 the reset sweep
+``+test=ring_reset``        2,279        pass
+``+test=ring``              6,825        pass
+``+test=mixed +seed=1``     4,716        pass
+``+test=mixed +seed=2``     4,715        pass
+``+test=erratum``           5,531        pass    ``error_retry`` rounds, then the stale fill
 ==========================  ===========  ======  ===============================================
 
-In the ECO configurations the ``erratum`` run, with the ``error_retry``
-rounds ahead of the erratum's cases, took 5,531 core cycles and passed on the
-patched RTL (the ECO slice's sign-off, run 71).
+The ``core_reset`` run ends 14,381 cycles short of the bench's 80,000-cycle
+watchdog.
 
 4.1 Coverage
 ------------
 
 Sign-off's coverage check runs the same benches with line and branch
 coverage of the RTL. The figures below come from the whole sign-off of each
-level (runs 51 and 53), and CI runs the same check. No place in the RTL
-switches coverage off.
+level in run 88, and CI runs the same check. No place in the RTL switches
+coverage off.
 
 ===================  ===============  ===============  ==========================================
 Level                Lines            Branches         Not covered
 ===================  ===============  ===============  ==========================================
-``fetch_slice``      545 of 547       193 of 194       ``fs_retire.sv`` lines 75 and 76: a fetch
-                     (99.6%)          (99.5%)          of the handle still in the slice during
-                                                       the quiet count of a retirement
-``program_table``    524 of 532       217 of 223       a command before the table's
-                     (98.5%)          (97.3%)          initialization ends (``pt_registers.sv``
+``fetch_slice``      596 of 598       213 of 215       ``fs_retire.sv`` lines 75 and 76: a fetch
+                     (99.7%)          (99.1%)          of the handle still in the slice during
+                                                       the quiet count of a retirement; a second
+                                                       bank that follows a first bank which could
+                                                       not allocate (``fs_miss_resolve.sv`` 157)
+``program_table``    530 of 538       221 of 227       a command before the table's
+                     (98.5%)          (97.4%)          initialization ends (``pt_registers.sv``
                                                        196), the request queue's second entry
                                                        (``pt_request_queue.sv`` 80 to 83), two
                                                        branches of ``pt_retire.sv`` (109, 126)
-``whaleback_l1i``    1,696 of 1,715   685 of 699       the partitions' places above, and in the
-                     (98.9%)          (98.0%)          top the miss arbiter's retry slot
-                                                       (``wb_miss_arbiter.sv`` 156 to 171) and
+``whaleback_l1i``    1,773 of 1,796   719 of 737       the partitions' places above, and in the
+                     (98.7%)          (97.6%)          top every retry at the L1.5's request
+                                                       register: the miss arbiter's retry slot
+                                                       (``wb_miss_arbiter.sv`` 156 to 171) and the
+                                                       turns among retrying slices
+                                                       (``wb_l15_pipeline.sv`` 562, 577, 589), and
                                                        a ring node branch (``wb_ring_node_ring.sv``
-                                                       102), among others
+                                                       102)
 ===================  ===============  ===============  ==========================================
 
 4.2 Mutants
 -----------
 
 The mutant check of the sign-off command gave the counts below with its
-default draw, from ``signoff run signoff/LEVEL.toml --only
-lock,design,bench,mutants -j 4`` on the RTL and bench above. The previous
-check, on the RTL before commit ``6461d9e`` and without the cases of section
-3.1 and the second fetch of the opening, caught 24 of 30 and 17 of 20 at the
-top, 27 of 30 and 15 of 20 in the slice, and 27 of 30 and 16 of 20 in the
-program table.
+default draw, in the whole sign-offs of run 88 (release 1.2). The draw
+comes from each expression's text, so the RTL changes of release 1.2 moved
+some numbers and brought new sites into it.
 
 ===================  ===============  ===============  ====================
 Level                All modules      Control logic    Bars
 ===================  ===============  ===============  ====================
-``whaleback_l1i``    27 of 30         18 of 20         26 of 30, 14 of 20
+``whaleback_l1i``    28 of 30         18 of 20         26 of 30, 14 of 20
 ``fetch_slice``      29 of 30         18 of 20         26 of 30, 14 of 20
 ``program_table``    27 of 30         17 of 20         26 of 30, 14 of 20
 ===================  ===============  ===============  ====================
 
-The slice's row is from its whole sign-off in run 71 (run record 23),
-which includes the ``error_retry`` run; that run catches mutant 17 (bit 7
-of the miss queue's round-robin sum stuck at 1), and the slice's fault case
-``tests/cases/replay_grant_stuck.patch``, which plants the same change,
-makes it fail. Without that run the slice caught 28 of 30 (run 70).
-
-The ECO benches have no room for another run, so their ``erratum`` run
-carries the ``error_retry`` rounds (section 3). With it, the whole
-sign-offs of run 71 caught 29 of 30 and 18 of 20 in the ECO slice and
-27 of 30 and 17 of 20 at the top with the ECO slices. The ECO
-slice's survivors are the frozen slice's 28, C91 and C110 below. With the
-mutation planted in a scratch copy of the patched RTL, a bench-only run of
-the ECO slice's configuration failed as it must, in ``test=erratum`` at
-cycle 1,621, where port 7 gets an error in place of its chunk; that run is
-not a sign-off result.
-
-On the top with the ECO slices (``whaleback_l1i_eco``) the draw caught 27
-of 30 and 17 of 20 in runs 69 and 70. Its survivors are the frozen top's 0,
-13, 21, C100 and C111, and C107, a site that the frozen top's draw did not
-pick. The reason for C107 was found by reading the patched RTL; no run
-was made for it.
-
-The survivors that remain are listed below with the reason why no run at the
-ports catches them. The number is the mutant's number in the check's report,
+The survivors are listed below with the reason why no run at the ports
+catches them. The number is the mutant's number in the check's report,
 and C marks the control draw.
 
 =================  =====  ==============================================  ===========================================
@@ -462,44 +487,32 @@ Level              Num.   Change                                          Reason
 =================  =====  ==============================================  ===========================================
 ``whaleback_l1i``  0      Bit 25 of the L1.5 miss counter stuck at 0      It needs 2^25 misses, and the counters
                                                                           cannot be written.
-\                  13     Bit 3 of the merge table's last-allocation      It changes only a lookup result that
-                          register stuck at 0                             reaches the merge table in the cycle after
-                                                                          entry 3 was allocated. The L1.5 sends at
-                                                                          most one request every two cycles, so two
-                                                                          results meet only if a ring command takes
-                                                                          the table port in exactly the cycle of the
-                                                                          first. A scratch probe of the merge
-                                                                          table's inputs found no results in
-                                                                          consecutive cycles in any run.
-\                  21     Slice 0 reports the end of its walk without     The report is early by three cycles at
+\                  20     Slice 0 reports the end of its walk without     The report is early by three cycles at
                           waiting for four quiet cycles                   most, and it matters only as the last
                                                                           condition of the retirement's end. The
                                                                           L1.5 walk, at least 512 cycles from the
                                                                           time every slice has reported drained,
                                                                           always ends later.
-\                  C100   Wrong free flag of the L1.5 install table       No reason is known. It needs 13 installs
+\                  C99    A lookup that hits the L1.5 also counts as      It acts only on a hit while the request
+                          a retry for the request register toward the     register toward the program table is
+                          program table                                   busy. The table drops its ready only while
+                                                                          it initializes, when the L1.5 is empty,
+                                                                          when its merge table has no credit, which
+                                                                          needs all 16 reads open, or when its port
+                                                                          is blocked for three cycles in a row. A
+                                                                          scratch probe found no cycle with the
+                                                                          register valid and not ready in any run,
+                                                                          at least 4 credits left in every run, and
+                                                                          no lookup that ended in a retry.
+\                  C101   Wrong free flag of the L1.5 install table       No reason is known. It needs 13 installs
                           while its entries 0 to 11 are in use            in flight, which up to 16 open reads allow,
                                                                           and no run was seen to hold them.
-\                  C111   Slice 3's ring node hands commands to its       The core side of the node then answers
-                          unit during initialization                      IN_RESET itself, so only the time of the
-                                                                          answer changes.
-\                  C107   Slice 0's stale-fill block armed by the walk    The walk itself still starts only after
-                          request alone, without waiting for an idle      every pending install, so only the block is
-                          sequencer with no installable line (ECO top     armed early, from the drained report. An
-                          only)                                           install of the handle in those cycles needs
-                                                                          a fetch still open after the core's
-                                                                          acknowledge, which then ends with the old
-                                                                          chunk or an error fill, as sections 5 and
-                                                                          8.1 of the interface specification allow.
-                                                                          In the frozen slice the change is
-                                                                          equivalent, since the block is new.
-``fetch_slice``    28     The miss queue's credit bank held at one        With one credit left, only one bank takes
-                          value                                           new fetches. Only the wait of a fetch
-                                                                          under contention changes. Section 4.2
-                                                                          of the interface specification counts a
-                                                                          nearly full miss queue as contention and
-                                                                          bounds no wait under it.
-\                  C91    The walk's end reported without the quiet       As mutant 21 of the top.
+``fetch_slice``    3      Bit 6 of the retry arbiter's mask stuck at 1    It changes only the order in which waiting
+                          in the miss queue                               retries replay. A retry that is picked
+                                                                          takes the line that was free when it was
+                                                                          picked, so it leaves the retry state and
+                                                                          is not picked again ahead of the others.
+\                  C91    The walk's end reported without the quiet       As mutant 20 of the top.
                           cycles (condition inverted)
 \                  C110   The fill buffer's miss request kept through     Only a miss waiting at the miss port in
                           a core reset                                    the cycle of the reset is sent again. Its
@@ -514,20 +527,20 @@ Level              Num.   Change                                          Reason
                                                                           whose fill-buffer lines hold the read.
 \                  14     A refused retire command writes the corrected   It needs a retire command answered BUSY or
                           entry back with state bit 0 set                 DENIED on an entry with a single-bit
-                                                                          error, the case of section 5.
-\                  27     The registers' read data cleared when a         The read data is written again when the
+                                                                          error, the case of section 6.
+\                  28     The registers' read data cleared when a         The read data is written again when the
                           command arrives                                 answer is made, one cycle or more later.
-\                  C101   The merge table never reports an entry of       The L1.5 walk may then start with a read
+\                  C100   The merge table never reports an entry of       The L1.5 walk may then start with a read
                           the retiring handle                             of the handle open, but the retirement
                                                                           still waits for every slice, which reports
                                                                           done only when none of its fill-buffer
                                                                           lines waits for the handle. Fills of a
                                                                           ``RETIRING`` handle are never installed
                                                                           in the L1.5.
-\                  C104   An entry's correction counted although it       It needs a second read of an entry with a
+\                  C103   An entry's correction counted although it       It needs a second read of an entry with a
                           was forwarded from a write in flight            planted error close enough to the first
                                                                           read's write-back to be forwarded.
-\                  C105   The table macros enabled in every cycle         It adds macro reads that no output uses.
+\                  C104   The table macros enabled in every cycle         It adds macro reads that no output uses.
 =================  =====  ==============================================  ===========================================
 
 The bench was seen to fail as it should on a block whose partitions are empty
@@ -552,25 +565,22 @@ counted from the netlist on every run. The bench holds ``scan_en`` high with
 the resets released, shifts a walking one and then a pseudo-random pattern
 into every chain, and checks that each pattern leaves the chain after exactly
 the counted number of edges, with the counted polarity and no unknown bit.
-The chains found in base 1.1's netlists of run 77 are listed below. Each
-spare register (the plan, section 15) is one stage of a chain, so a slice's
-two chains hold 5 flops more than release 1.0's (2,058 and 2,059), the
-program table's 3 more and the top's own 16 more. A chain inverts where its
-length is odd.
+The chains found in the netlists of run 88 are listed below. Each spare
+register (the plan, section 15) is one stage of a chain. A chain inverts
+where its length is odd.
 
 =====================  ================================  ======================  =============
 Level                  Chains                            Lengths                 Inverting
 =====================  ================================  ======================  =============
-``fetch_slice``        0, 1                              2,062, 2,060            none
-``program_table``      0, 1                              1,492, 1,492            none
-``whaleback_l1i``      0 to 7, two through each slice    as the slice's          none
-``whaleback_l1i``      8, 9, through the program table   as the table's          none
-``whaleback_l1i``      10, 11, 12 on ``clk``             1,284, 1,284, 1,281     12
+``fetch_slice``        0, 1                              2,071, 2,068            0
+``program_table``      0, 1                              1,500, 1,499            1
+``whaleback_l1i``      0 to 7, two through each slice    as the slice's          as the slice's
+``whaleback_l1i``      8, 9, through the program table   as the table's          as the table's
+``whaleback_l1i``      10, 11, 12 on ``clk``             1,289, 1,296, 1,291     10, 12
 ``whaleback_l1i``      13 on ``ring_clk``                1,168                   none
 =====================  ================================  ======================  =============
 
-Every chain passed at every level, in base 1.1 and in its metal-only ECO
-design, whose chains are the base's. The check was seen to fail on three
+Every chain passed at every level. The check was seen to fail on three
 planted faults (``make scan-shift-fault``): a slice flop taken out of chain 1
 (the chain came out one edge short, with the other polarity), a flop of
 chain 0 whose scan enable was tied low, and the same in the top's ring chain.
@@ -614,6 +624,20 @@ timed. Both runs give 7 cycles (13 and 24 misses timed). The check was seen
 to fail with a bound of 3 (``make l15-bound-fault``). The other nine runs
 hold no such uncontended hit.
 
+5.4 Starvation at one fill-buffer line
+--------------------------------------
+
+``make starve-fill1`` runs the ``errors`` run in the simulator on a copy of
+the bench in which the second slice ``u_alone`` has one fill-buffer line
+(``FILL_LINES`` 1, an allowed value) and its responder holds no fill, so
+every miss competes for that line. It passes when the run ends with BENCH
+PASS, which includes the 1,500-cycle bound on ``u_alone``'s oldest open
+fetch, and prints the longest open fetch (350 cycles in run 88). The check was seen
+to fail on a copy of the RTL without the slice's retry precedence
+(``make starve-fill1-fault``, ``tests/cases/retry_without_precedence.patch``),
+with a fetch open for 11,869 of the 12,000 load cycles, as the RTL before
+the precedence also gave.
+
 6. Not covered
 ==============
 
@@ -630,13 +654,6 @@ The cases below are not covered at the top level.
   gets a read of its own. The ``core_reset`` run resets with 12 reads open.
   No run was checked for more than 12 reads open at once, and none resets
   with 16 open.
-* The stale fill after the walk (DR-8), the erratum of section 8.1 of the
-  interface specification, in the frozen design's bench. The acknowledge
-  models wait until the core's fetches of the handle have answered, and the
-  one stopped warp of the ``retire`` run is followed by reuse with the same
-  program image. The ECO's bench case (``test=erratum`` in the ECO patch)
-  reuses the handle with another image; it fails on the frozen RTL with the
-  old program's chunk and passes on the patched RTL.
 * A line installed in two ways. It is seen only through the fill-buffer
   allocation count and later hits.
 * Program table lookup results for one line in consecutive cycles. The L1.5
@@ -648,3 +665,17 @@ The cases below are not covered at the top level.
   single-bit error. A ``FREE`` entry written with the inversion mask and then
   retired would test that the correction write-back keeps its state.
 * Scan shift, which has its own simulation on the routed netlists (section 5).
+* Retries at the L1.5's request register toward the program table. No run
+  makes a lookup end in a retry (a scratch probe found none), so the miss
+  arbiter's retry slots and the turns among retrying slices are not reached,
+  and coverage lists them as missed.
+* A mend that still let a fetch wait up to the bound of the starvation load
+  (3,000 cycles at the top, 1,500 for ``u_alone``) would pass.
+* The age of open fetches after a load ends. Only the 8,000-cycle limit and
+  the bench's 5,000-cycle fetch timeout apply there.
+* Starvation of fetches that read from the fabric or hit among ports that
+  fail, and of fetches of a ``FREE`` handle. The load uses lines beyond the
+  length only.
+* Core resets that meet entry reads, entry writes or retire commands, or a
+  ring reset at the same time. The reset sweep sends field 2 commands only,
+  at one ring-clock phase for each offset.
