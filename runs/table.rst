@@ -137,6 +137,15 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 85   whaleback_l1i  sign-off             +4.5    0        +6.2     53        0    4,954       ``29_release11.rst``
 85   fetch_slice    ECO, release         +7.3    0        +9.5     n/a       0    3,141       ``29_release11.rst``
 85   whaleback_l1i  ECO, release         +4.5    0        +6.2     n/a       0    4,954       ``29_release11.rst``
+86   fetch_slice    final, flow          +7.4    0        +11.6    39        0    3,113       ``30_release12.rst``
+86   program_table  final, flow          +7.5    0        +12.3    1         0    2,071       ``30_release12.rst``
+86   whaleback_l1i  final, flow          +9.4    0        +3.6     14        0    5,198       ``30_release12.rst``
+87   fetch_slice    final, flow          +9.3    0        +9.9     12        0    3,089       ``30_release12.rst``
+87   program_table  final, flow          +5.0    0        +12.4    8         0    2,086       ``30_release12.rst``
+87   whaleback_l1i  final, flow          +7.9    0        +2.8     20        0    5,428       ``30_release12.rst``
+88   fetch_slice    sign-off             +13.4   0        +10.7    12        0    3,062       ``30_release12.rst``
+88   program_table  sign-off             +4.8    0        +12.4    8         0    2,047       ``30_release12.rst``
+88   whaleback_l1i  sign-off             +6.1    0        +2.7     20        0    5,214       ``30_release12.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
@@ -178,7 +187,9 @@ Run 80 times CI and builds no layout. Run 81 is try c of run record 28 on
 run 79's routed top, whose logs were lost with the machine that ran it.
 Runs 82 and 85 are ``make signoff`` from fresh clones; run 83 ran only the
 top's timing ECO again, on run 82's routed top, and run 84 signed off the
-ECO top on run 83's layout.
+ECO top on run 83's layout. Run 86 laid out every level with the stale-fill block in
+the RTL and run 87 with the RTL mends, in scratch build folders; run 88 is
+release 1.2, ``make signoff`` from a fresh clone.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own
 timing of the netlist without wires or repair; placement repairs it.
