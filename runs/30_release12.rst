@@ -144,6 +144,12 @@ record: the partitions' clock arrival moved with the new trees, and 407
 slice and 413 table pins lie at other places on the same edges than in
 release 1.1, which was not analysed further.
 
+CI ran by hand from a fresh clone of commit ``57c1674`` (the release's
+code and the generated tables), with ``CI=true`` and an empty ``HOME``: 20
+steps passed in 13 min 29 s. The top's mutants took 638 s and the three
+benches with coverage, on one thread each, 753 to 803 s; the new
+``starve-fill1`` step and its fault case took 3 s each.
+
 5. What failed or went unchecked
 ================================
 
