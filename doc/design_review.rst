@@ -26,8 +26,8 @@ The findings are listed below with what covers each of them. A ``test=``
 name is a run of the testbench (the verification plan, section 3). A case
 name is a run of the protocol models, ``model/retire.m`` and
 ``model/slice_pipeline.m``, which the protocol models document describes.
-``make model`` checks the design with the late change and the frozen slice
-with its erratum. ``make model-cases`` drops the design's rules one at a
+``make model`` checks the design and a slice without its stale-fill
+comparison. ``make model-cases`` drops the design's rules one at a
 time, and a case that drops a rule must fail with the message named below.
 Planned marks a check that does not exist yet.
 
@@ -66,7 +66,7 @@ DR-4   Serious   The walk of handle H reads a slice set at       A read of a row
 DR-5   Serious   The plan gave an error fill to any handle that  Misses of a ``RETIRING`` handle are served      ``test=retire``: warps of H run and miss beyond
                  was not ``VALID``. A warp of H that misses      normally until all four slices report drained.  the L1.5 during the retirement. ``test=mixed``
                  between the retire command and its core's       The entry becomes ``FREE`` only when no         (seeds 1 and 2) retires a handle under random
-                 acknowledge receives ``fetch_rsp_error`` in     request of the handle remains in the merge      traffic. Slice pipeline model (``slice_eco``),
+                 acknowledge receives ``fetch_rsp_error`` in     request of the handle remains in the merge      traffic. Slice pipeline model (``slice``),
                  the middle of a normal drain.                   table or on the path from the slices.           which checks that no error fill reaches a core
                                                                                                                  that still drains.
 DR-6   Serious   Gate simulation starts from all-ones memories,  After each core reset the slices clear both     Every run writes handle 1023 and fetches it at
@@ -81,20 +81,17 @@ DR-7   Serious   All 16 AXI IDs are outstanding when ``rst_n``   The core reset 
                  is installed as another program's line.         AXI4 requires, and the asynchronous reset       16 can be open, and no run resets with more than
                                                                  forces ``axi_arvalid`` low at the pin.          12 open. Every run checks that ``axi_arvalid`` is
                                                                                                                  low while ``rst_n`` is low.
-DR-8   Serious   Slice 0 sends a miss of H before the            The comparison of the late change covers the    Protocol models: the frozen slice must fail with
-                 retirement starts. The core acknowledges and    whole window in which such a fill can arrive,   the erratum (``slice_frozen``, ``retire_frozen``),
-                 the slice walks, and the line returns from the  from the start of the slice's walk (DR-19) to   and the design must hold with the late change
-                 L2 or an L1.5 hit after the walk but before     ``retire_free``. It is delivered as an ECO on   (``slice_eco``, ``retire_eco``). ``test=retire``
-                 the entry is ``FREE``. The slice installs it,   the frozen slice, and the frozen design lists   reuses H only with the same program image. The
-                 and the reused handle hits the old code.        the case as an erratum.                         ECO's bench case (``test=erratum``, in the ECO
-                                                                                                                 patch) reuses H with another image: it fails on
-                                                                                                                 the frozen RTL with the old program's chunk and
-                                                                                                                 passes on the patched RTL, which is not yet laid
-                                                                                                                 out.
+DR-8   Serious   Slice 0 sends a miss of H before the            The stale-fill comparison covers the whole      Protocol models: a slice without the comparison
+                 retirement starts. The core acknowledges and    window in which such a fill can arrive, from    must fail (``slice_no_block``,
+                 the slice walks, and the line returns from the  the start of the slice's walk (DR-19) to        ``retire_no_block``), and the design must hold
+                 L2 or an L1.5 hit after the walk but before     ``retire_free``. It was an ECO on the frozen    (``slice``, ``retire``). ``test=retire`` reuses H
+                 the entry is ``FREE``. The slice installs it,   slice in releases 1.0 and 1.1, and is part of   only with the same program image. ``test=erratum``
+                 and the reused handle hits the old code.        the RTL from release 1.2.                       reuses H with another image and passes; the
+                                                                                                                 slice's fault case without the block must fail it.
 DR-9   Serious   The ring starts H and then K in consecutive     One retirement runs at a time. A second start   ``test=retire_busy``: two starts back to back (OK,
                  ring cycles. ``drain_req_handle`` carries one   is answered BUSY and leaves its entry           BUSY) and a third during the walk (BUSY), with
                  handle and ``drain_ack`` names none, so K is    unchanged.                                      each handle ending ``FREE``. Retirement model with
-                 dropped and stays ``RETIRING``, or replaces H                                                   two handles (``retire_eco``), which checks that
+                 dropped and stays ``RETIRING``, or replaces H                                                   two handles (``retire``), which checks that
                  and takes acknowledges given for H.                                                             one retirement runs at a time and that every
                                                                                                                  retirement ends.
 DR-10  Serious   A 285 x 92 um slice leaves about 9,200 um2      The slice is sized from its cell area to about  The floorplan check in CI (run 21) judges each
@@ -115,7 +112,7 @@ DR-13  Minor     An error fill went through replay like a        The fill-buffer
                  normal fill, so its waiting fetches missed      its waiting fetches leave F3 with               and both, with merged waiters on both banks. The
                  again and got no response.                      ``fetch_rsp_error``.                            slice pipeline model answers error fills under its
                                                                                                                  check that every fetch is answered
-                                                                                                                 (``slice_eco``).
+                                                                                                                 (``slice``).
 DR-14  Minor     A program table write takes several ring        Each command gets a response frame. A node      ``test=ring``: a BUSY write proven not executed,
                  words, and the next command could reach a node  runs one command at a time, and a command that  and 12 entry writes at the full ring rate with
                  that was still busy with the last one.          reaches a busy node is answered BUSY and not    read-back. ``test=ring_reset``: commands in flight
@@ -199,10 +196,10 @@ The review recomputed the following figures of the plan and found no fault.
 4. Open points
 ==============
 
-DR-8 stays an erratum of the frozen design until the ECO lands (the interface
-specification, section 8.1). The bench avoids the case, and the ECO's bench
-case lands with the ECO patch. Each level's layout flow has an ECO stage,
-which makes no change yet.
+DR-8 was an erratum of the frozen design, fixed by an ECO in releases 1.0
+and 1.1 and part of the RTL from release 1.2 (the interface specification,
+section 8.1). Each level's layout flow has an ECO stage, which makes no
+change.
 
 The ports offer no way to write a program table entry with wrong check bits,
 because an entry write always computes new ones. The check-bit inversion mask
