@@ -15,11 +15,11 @@ The picture is the top's routed database of release 1.2 (run 88, `make
 pictures-routed`).
 
 Release 1.2 is commit `9c719f2` (`doc/release-1.2.rst`,
-`runs/30_release12.rst`). Its RTL mends two faults of release 1.1: fetches
-that waited as long as a stream of failing misses lasted, and ring answers
-that a core reset rewrote into OK with data 0. It also holds the stale-fill
-fix of the interface specification, section 8.1, which release 1.1 laid in
-metal, as part of the RTL. Every level is laid out again in the frozen
+`runs/30_release12.rst`). In its RTL every request that waits on the miss
+path is served in turn, so a fetch waits a bounded time under any load, a
+ring command that meets a core reset is answered IN_RESET or with its
+unit's own answer, and the stale-fill comparison of the interface
+specification, section 8.1, is part of the slice. Every level is laid out again in the frozen
 outlines, with the spare cells of the plan, section 15. It rebuilds by
 `make signoff` in a fresh clone of that commit, which run 88 did in one
 call: SIGNOFF PASS at every level, flat timing, and every project check
