@@ -82,9 +82,11 @@ the run on the same RTL and models.
 * The starvation bounds are the bench's (3,000 cycles at the top and 1,500
   in the bench's second slice). No run makes an L1.5 lookup retry, so the
   new turns at the L1.5's request register are not reached by the bench.
-* DRC runs on sign-off's sampled windows only, and sign-off does not judge
-  rules that stock blocks of the kit break too; those markers were not
-  reviewed one by one. No further draws were run for this release. The kit
+* DRC runs on sampled windows only: sign-off's draw and further draws
+  (``--seed`` 2 and 3 at the partitions, 2 at the top) took together 88 of
+  260 windows in the slice, 56 of 90 in the table and 569 of 1,922 at the
+  top, with no marker. Sign-off does not judge rules that stock blocks of
+  the kit break too; those markers were not reviewed one by one. The kit
   has no LVS deck, so sign-off traces the metal to the cells' pins.
 * Every path through a memory macro rests on its typical-only view, so
   those figures are estimates.

@@ -167,8 +167,12 @@ benches with coverage, on one thread each, 753 to 803 s; the new
 * Top mutant C99 survives. A scratch probe found that no run makes an L1.5
   lookup retry, so the L1.5's new turns are not reached by the bench, and a
   phase that reaches them was not written.
-* DRC ran on sign-off's draw only. Hold margins at the top are small
-  (+2.7 ps, and +2.3 ps flat).
+* DRC ran on sampled windows only. After run 88, ``signoff run --only drc
+  --seed N`` drew further windows in the same clone (seeds 2 and 3 at the
+  partitions, 2 at the top), each with no marker. ``flow/drc_windows.py``
+  read the places that the draws took: 88 of 260 windows in the slice, 56
+  of 90 in the table and 569 of 1,922 at the top together. Hold margins at
+  the top are small (+2.7 ps, and +2.3 ps flat).
 * Variants of the starvation load (fetches of a ``FREE``
   handle, a port reading from the fabric or hitting among failing ports)
   were not added to the bench.

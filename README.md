@@ -60,7 +60,7 @@ view, so those figures are estimates.
 | Static IR drop, top, from the 50 um bump grid | 2.5% | 0.72% on the worse rail | 0.72% on the worse rail |
 | Power, workload at TT, slice / table / whole | | 72.3 / 23.5 / 405 mW | 72.3 / 23.6 / 405 mW |
 | Router markers | 0 | 0 at the ECO slice and the top | 0 at every level |
-| DRC, sampled windows | no marker | no marker on the ECO slice's draws (88 of 260 windows) or at the ECO top's draw (385 of 1,922) | no marker on sign-off's draw at each level (52 of 260, 36 of 90 and 385 of 1,922 windows) |
+| DRC, sampled windows | no marker | no marker on the ECO slice's draws (88 of 260 windows) or at the ECO top's draw (385 of 1,922) | no marker on sign-off's draw at each level and on further draws (`--seed` 2 and 3 at the partitions, 2 at the top), which together took 88 of 260 windows in the slice, 56 of 90 in the table and 569 of 1,922 at the top |
 | LVS | clean | clean; the kit has no LVS deck, so sign-off traces the metal to the cells' pins | clean, the same way |
 | Coverage, lines and branches | 90% | slice 99.6% / 99.5%, top 98.9% / 98.0% | slice 99.7% / 99.1%, table 98.5% / 97.4%, top 98.7% / 97.6% |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | slice 29 / 18, top 27 / 17 | slice 29 / 18, table 27 / 17, top 28 / 18 |
@@ -105,10 +105,11 @@ these widths, so release 1.2's larger cell count raises the utilization.
   No run makes an L1.5 lookup retry, so the L1.5's turns among retrying
   slices and the miss arbiter's retry slots are not reached by the bench
   (the verification plan, section 6).
-- Checked in part only: DRC runs on sign-off's sampled windows (52 of 260,
-  36 of 90 and 385 of 1,922) and does not judge the rules that, by its note,
-  stock blocks break too (449,690 markers at the top, not reviewed one by
-  one); no further draws were run for release 1.2. The kit has no LVS deck;
+- Checked in part only: DRC runs on sampled windows (the draws of each
+  level took 34%, 62% and 30% of the slice's, the table's and the top's
+  windows, `runs/30_release12.rst`) and does not judge the rules that, by
+  its note, stock blocks break too (449,690 markers at the top, not
+  reviewed one by one). The kit has no LVS deck;
   every path through a memory rests on its typical-only view. The
   integration notes, section 11, list what the chip must still check.
 - Mutants survive the benches (run 88: slice 3, C91 and C110; table 5, 14,
