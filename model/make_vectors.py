@@ -181,6 +181,18 @@ class Scenario:
         self.emit(OP_STREAM, a=port, b=len(fetches), c=first, d=repeat,
                   e=(stall & 0xFF) | flags)
 
+    def stream_again(self, port, stream_record):
+        """The items of an earlier stream, on another port or again."""
+        record_value = self.records[stream_record]
+        first = record_value >> 192 & 0xFFFFFFFF
+        count = record_value >> 224 & 0xFFFF
+        for index in range(first, first + count):
+            item = self.records[index]
+            if item >> 240 & 0xFF == wb.DATA:
+                self.model.install(wb.core_of(port), item >> 224 & 0xFFFF, item >> 192 & 0xFFFFFFFF)
+        self.emit(OP_STREAM, a=port, b=count, c=first, d=record_value >> 160 & 0xFFFFFFFF,
+                  e=record_value >> 128 & 0xFFFFFFFF)
+
     def stream_shared(self, ports, fetches, stall=0, flags=0):
         """One list of items streamed on several ports, each of another core."""
         first = len(self.records)
@@ -991,6 +1003,49 @@ def starve_rounds(s):
     s.alone_wait(4000)
 
 
+# One port of a slice reads a long program line after line on one bank while
+# every other port presents failing fetches. Each setting of the fabric takes
+# every read at once and answers in order with both beats back to back, two of
+# them at a fixed latency. No fetch of any port may wait as long as the load.
+BANK_HANDLE = 0x1B2
+BANK_LINES = 512
+BANK_LOAD = 12000
+BANK_READS = 40
+BANK_SETTINGS = ((1, 0, (10, 10)), (6, 1, (17, 17)), (11, 1, (3, 40)))
+
+
+def starve_bank_rounds(s):
+    s.phase("starve bank")
+    s.write_entry(BANK_HANDLE, 0x08_0000_0000, 4096)
+    s.ring_wait()
+    rng = random.Random(25)
+    failing = {}
+    for number, (reader, bank, latency) in enumerate(BANK_SETTINGS):
+        s.axi_mode(0, latency=latency)
+        s.axi_mark()
+        s.age_bound(STARVE_BOUND)
+        for port in range(wb.PORTS):
+            if port == reader:
+                # Lines of the setting's own, so that every read misses in
+                # the slice and the L1.5.
+                s.stream(port, [(BANK_HANDLE, (line << 2) | bank)
+                                for line in range(number * BANK_LINES, (number + 1) * BANK_LINES)])
+            elif port % 8 in failing:
+                # The settings share the failing items, to keep the run short.
+                s.stream_again(port, failing[port % 8])
+            else:
+                fetches = [(rng.choice(STARVE_HANDLES), (rng.randint(4, 900) << 2) | rng.randint(0, 3))
+                           for _ in range(128)]
+                s.stream(port, fetches, repeat=16)
+                failing[port % 8] = len(s.records) - 1
+        s.wait(BANK_LOAD)
+        s.stop()
+        s.age_bound(0)
+        s.wait_idle(8000)
+        # The reading port kept reading from the fabric through the load.
+        s.axi_expect_total(BANK_READS, BANK_LINES)
+
+
 # ----------------------------------------------------------------------------
 # Run: error fills
 # ----------------------------------------------------------------------------
@@ -1149,6 +1204,7 @@ def run_errors():
     # The bench takes at most twelve runs, so this run carries the load of
     # failing misses.
     starve_rounds(s)
+    starve_bank_rounds(s)
     s.end()
     return s
 
