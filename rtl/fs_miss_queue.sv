@@ -303,7 +303,9 @@ module fs_miss_queue
   // Credits
   // --------------------------------------------------------------------------
   // Every new fetch takes a credit at F1, which comes back when it hits or
-  // when its entry is freed. With one credit left the banks take turns.
+  // when its entry is freed. With one credit left it is offered to one bank
+  // a cycle, and each offer passes the turn to the other bank, so a bank
+  // whose fetch waits gets every second offer however the credits come back.
   always_comb begin
     credits_returned = 2'd0;
     for (int b = 0; b < 2; b++) begin
@@ -321,7 +323,7 @@ module fs_miss_queue
       new_allowed <= 2'b00;
     end else begin
       credits        <= credits_next;
-      credit_bank    <= ~credit_bank;
+      credit_bank    <= credit_bank ^ (credits_next == 4'd1);
       new_allowed[0] <= (credits_next >= 4'd2) | ((credits_next == 4'd1) & credit_bank);
       new_allowed[1] <= (credits_next >= 4'd2) | ((credits_next == 4'd1) & ~credit_bank);
     end

@@ -108,6 +108,12 @@ fails = "bench:run/test=ring"
 patch = "tests/cases/stale_fill_without_block.patch"
 fails = "bench:run/test=erratum"
 
+# With the last free miss-queue entry offered by the parity of the cycle, the
+# errors run must fail on a fetch that waits past its bound in the bank load.
+[[fault]]
+patch = "tests/cases/credit_turn_every_cycle.patch"
+fails = "bench:run/test=errors"
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
