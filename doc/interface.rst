@@ -112,10 +112,11 @@ response in cycle ``t + 5``, the bound set by the architecture. Contention is
 another port's fetch to the same bank, a fill install or walk step on the bank,
 a replay of the same port, or a miss queue too full to take the fetch if it
 missed: while fewer than two miss-queue entries are free, new fetches wait in
-their port's request register, hits included. The order in which waiting
-ports get a free entry is free. Each port's request register has two entries, so a port can transfer a request in every
-cycle while its fetches flow. Response order is free between ports and between
-the warps of one port.
+their port's request register, hits included. While one entry is free, it
+is offered to one bank a cycle, the two banks in turn, and the ports of a
+bank take turns round-robin. Each port's request register has two entries,
+so a port can transfer a request in every cycle while its fetches flow.
+Response order is free between ports and between the warps of one port.
 
 Each slice has two banks. In each cycle, each bank starts at most one fetch,
 and each port at most one fetch over both banks, replays included. Fills and
@@ -136,10 +137,11 @@ installed and every fetch waiting on that line responds with
 missing fetch waits in the slice and is retried, and it is never dropped.
 While a fetch waits for a fill-buffer line, newer misses allocate none, so
 the retrying fetch takes the next free line. Waiting requests are served in
-turn at every shared point of the miss path (fill-buffer lines at the miss
-port, slices at the L1.5's request to the program table, error fills in the
-program table), so the wait of a fetch is bounded by the requests ahead of
-it and not by the length of the load.
+turn at every shared point of the miss path (the last free miss-queue
+entry between the banks, fill-buffer lines at the miss port, slices at the
+L1.5's request to the program table, error fills in the program table), so
+the wait of a fetch is bounded by the requests ahead of it and not by the
+length of the load.
 
 A fetch responds with ``fetch_rsp_error`` when its handle is ``FREE``, when
 it misses while its handle is ``RETIRING`` and all four slices have reported

@@ -219,7 +219,7 @@ Run                             Content                                         
                                 by a ring read and once by a miss, a double error giving
                                 ECC_ERROR and an error fill until the entry is rewritten,
                                 and a single error corrected by the retire command. Then
-                                the starvation load of section 3.2.
+                                the starvation load and the bank load of section 3.2.
 ``+test=retire``                Warps of H run and miss beyond the L1.5 during the            DR-4, DR-5,
                                 retirement while fills of K land in H's sets. H then gives    DR-19, DR-22
                                 errors and K still hits. H is reused with a new program.
@@ -344,7 +344,7 @@ finds a way free is installed, and a fill that finds none is not.
 3.2 Starvation and core resets under ring commands
 --------------------------------------------------
 
-Two phases bound how long a request can wait and what a command answers
+Three phases bound how long a request can wait and what a command answers
 when a core reset meets it.
 
 =====================  ========================================================================
@@ -363,6 +363,16 @@ Starvation load        At the end of ``errors``. Four programs of four lines are
                        cycles after the handshake). It holds the fills of its first two
                        misses until the load ends, so the load runs on one fill-buffer
                        line. No fetch of ``u_alone`` may stay open longer than 1,500 cycles.
+Bank load              After the starvation load. A program of 4,096 lines is written, and
+                       three loads of 12,000 cycles follow, one for each fabric setting:
+                       every read taken at once and answered in order with both beats back
+                       to back, after 10 cycles, after 17 cycles, or after a random 3 to 40
+                       cycles. In each load one port (1, 6, then 11) reads 512 lines of
+                       its own of that program in sequence, all on one bank (bank 0, then
+                       bank 1 twice), and the other 15 ports fetch as in the starvation
+                       load. No fetch of any port may stay open longer than 3,000 cycles
+                       while a load runs, every fetch must be answered within 8,000 cycles
+                       after it, and at least 40 reads must reach the fabric in each load.
 Reset sweep            At the end of ``core_reset``. In each of 111 trials one command goes
                        to every node, the farthest first: to node 0 a write of field 2,
                        index 1 to 4 (DENIED), to nodes 1 to 5 by turns a read of field 2,
@@ -669,13 +679,13 @@ The cases below are not covered at the top level.
   makes a lookup end in a retry (a scratch probe found none), so the miss
   arbiter's retry slots and the turns among retrying slices are not reached,
   and coverage lists them as missed.
-* A mend that still let a fetch wait up to the bound of the starvation load
-  (3,000 cycles at the top, 1,500 for ``u_alone``) would pass.
+* A mend that still let a fetch wait up to the bound of the starvation and
+  bank loads (3,000 cycles at the top, 1,500 for ``u_alone``) would pass.
 * The age of open fetches after a load ends. Only the 8,000-cycle limit and
   the bench's 5,000-cycle fetch timeout apply there.
-* Starvation of fetches that read from the fabric or hit among ports that
-  fail, and of fetches of a ``FREE`` handle. The load uses lines beyond the
-  length only.
+* Starvation of fetches that hit among ports that fail, and of fetches of
+  a ``FREE`` handle. The loads use lines beyond the length only, and the
+  bank load adds one port that reads from the fabric on one bank.
 * Core resets that meet entry reads, entry writes or retire commands, or a
   ring reset at the same time. The reset sweep sends field 2 commands only,
   at one ring-clock phase for each offset.
