@@ -327,11 +327,12 @@ Column         Meaning
 
 The slice has 684 pins on its north edge and 412 on its south edge, all on
 M5, and the program table 309 on its west edge and 423 on its east edge,
-all on M4, as section 2 plans them. The tables are read from release 1.2's
-databases (run 88). The floorplan fixes the order of the slice's north-edge
-pins, but the placer orders its south-edge pins, so their places differ
-from release 1.1's. 413 of the program table's 732 pins also lie at other
-places on their edges than in release 1.1; why was not analysed.
+all on M4, as section 2 plans them. The tables are read from release 1.3's
+databases (run 90). The floorplan fixes the order of the slice's north-edge
+pins, but the placer orders its south-edge pins, so 411 of their places
+differ from release 1.2's. The program table's layout is that of release
+1.2, pin for pin; 413 of its 732 pins lie at other places on their edges
+than in release 1.1, which was not analysed.
 
 11.2 Port budgets
 -----------------

@@ -52,25 +52,25 @@ Signal          Requirement
 The insertion delays below are the mean clock arrival at the registers,
 each register's arrival taken midway between early and late, from the edge
 at the block's pin, with the input driving cell of the constraints in front
-of it. They are read by flat timing of release 1.2 in run 88 (``make
+of it. They are read by flat timing of release 1.3 in run 90 (``make
 flat-timing``, ``make metrics``), with extracted parasitics. Memories and
 clock gates are not counted as registers.
 
 =============  ========  =========  =============  ==========  ===========
 Clock          Corner    Registers  Earliest (ps)  Mean (ps)   Latest (ps)
 =============  ========  =========  =============  ==========  ===========
-``clk``        SS        23,445     413.9          426.9       440.0
-``clk``        TT        23,445     329.2          339.1       348.6
-``clk``        FF        23,445     281.5          292.1       302.3
-``ring_clk``   SS        1,206      284.5          290.1       299.8
-``ring_clk``   TT        1,206      218.6          225.7       236.4
-``ring_clk``   FF        1,206      182.9          191.5       203.6
+``clk``        SS        23,443     398.2          413.8       426.3
+``clk``        TT        23,443     309.5          323.1       333.7
+``clk``        FF        23,443     259.7          274.6       287.7
+``ring_clk``   SS        1,206      272.0          279.5       294.4
+``ring_clk``   TT        1,206      205.7          212.8       226.1
+``ring_clk``   FF        1,206      169.4          176.8       194.4
 =============  ========  =========  =============  ==========  ===========
 
-The 23,445 ``clk`` registers are the top's 3,890, the program table's 2,999
+The 23,443 ``clk`` registers are the top's 3,888, the program table's 2,999
 and 4,139 in each slice, spare registers included. At SS the top's own
-registers arrive at 426.3 ps on the mean, the program table's at 432.1 ps
-and each slice's at 425.0 to 427.1 ps; the top's timing ECO chooses each
+registers arrive at 411.8 ps on the mean, the program table's at 419.8 ps
+and each slice's at 409.6 to 417.5 ps; the top's timing ECO chooses each
 partition's clock leaf buffer so that they meet the mean of the whole (run
 record 18).
 
@@ -212,8 +212,8 @@ modes are timed, so capture runs in the functional mode with ``scan_en`` low.
 Each chain inverts the data at each stage, because the kit's scan flip-flop
 has only an inverted output. The chains are stitched in placement order when
 each level is placed, and the RTL drives ``scan_out`` low. The lengths below
-are counted from the routed netlists of release 1.2 by the scan shift
-simulation (``make scan-shift``, run 88), which shifts a pattern through
+are counted from the routed netlists of release 1.3 by the scan shift
+simulation (``make scan-shift``, run 90), which shifts a pattern through
 every chain. Each spare register is one stage of a chain.
 
 ============  ============  ==============================  ==========
@@ -223,9 +223,9 @@ Chains        Clock         Flip-flops                      Length
 1, 3, 5, 7    ``clk``       chain 1 of slices 0 to 3        2,068
 8             ``clk``       chain 0 of the program table    1,500
 9             ``clk``       chain 1 of the program table    1,499
-10            ``clk``       top                             1,289
-11            ``clk``       top                             1,296
-12            ``clk``       top                             1,291
+10            ``clk``       top                             1,291
+11            ``clk``       top                             1,293
+12            ``clk``       top                             1,290
 13            ``ring_clk``  top, ring domain                1,168
 ============  ============  ==============================  ==========
 
@@ -239,13 +239,13 @@ The budgets at the block's pins are listed in the plan, section 9, and the
 constraints carry them (``constraints/whaleback_l1i_func.sdc`` and
 ``constraints/whaleback_l1i_shift.sdc``). The budgets count from the ``clk``
 edge as it reaches the block's registers: the mean arrival of every register
-of the clock, the partitions' included, 426.9 ps after the ``clk`` pin at SS
-and 292.1 ps at FF (section 2). Each hand-off SDC names the register nearest
+of the clock, the partitions' included, 413.8 ps after the ``clk`` pin at SS
+and 274.6 ps at FF (section 2). Each hand-off SDC names the register nearest
 that mean as the budgets' reference (section 10). Flat timing takes the
 register nearest that mean at each corner; the top's own sign-off, which
 sees the partitions only through their views, takes the register nearest
-the mean of the top's own registers, 0.6 ps earlier at SS and 0.8 ps earlier
-at FF (run 88). An input budget is the time
+the mean of the top's own registers, 2.0 ps earlier at SS and 1.3 ps later
+at FF (run 90). An input budget is the time
 after that edge at which the chip delivers the signal, and an output budget
 is the time that the chip needs after that edge. The budgets hold at SS
 (0.63 V, 100 C) with OCV, and hold is also met at FF (0.77 V, 0 C).
@@ -273,8 +273,8 @@ The static IR-drop limit is 3% of each rail, 2.5% of it for the top
 current at the centre of each of its supply pin shapes, so the partitions'
 LEF views give their M6 supply straps as abutting pieces of at most 16 um;
 a chip-level analysis that reads these views sees the same spread. With
-that, the top drops 0.69% on VDD and 0.72% on VSS from the bumps (run 88).
-Each partition adds its own (0.32% in a slice, 0.14% in the program
+that, the top drops 0.69% on VDD and 0.72% on VSS from the bumps (run 90).
+Each partition adds its own (0.27% in a slice, 0.14% in the program
 table). The workload draws 405 mW at TT, 72 mW in each slice and 24 mW in
 the program table, with the macros at the specification's figures.
 
@@ -333,8 +333,8 @@ must apply it.
 The partitions' pin orders and budgets are generated files, described in
 the port budgets document, section 11.
 
-``make handoff`` built the views from the databases of run 88 (release
-1.2): 33 views, eleven a level. Each partition's GDS, LEF and three Liberty
+``make handoff`` built the views from the databases of run 90 (release
+1.3): 33 views, eleven a level. Each partition's GDS, LEF and three Liberty
 views equal byte for byte those that the flow wrote and that the top was
 laid out against, and the top's GDS equals the one that the flow wrote into
 the design's build folder. Each corner's Liberty view is written in a
@@ -346,17 +346,18 @@ clock-to-output. None of the views has been used in a chip-level flow.
 
 The items below were not checked, or were checked only in part.
 
-* DRC runs on sampled windows (569 of 1,922 at the top over two draws of
-  sign-off's deck, run record 30), not on the whole layout. The kit has no LVS deck, so sign-off's LVS traces the
-  metal to the cells' pins.
+* DRC runs on sampled windows (385 of 1,922 at the top in sign-off's draw
+  of run 90, run record 31), not on the whole layout. The kit has no LVS
+  deck, so sign-off's LVS traces the metal to the cells' pins.
 * Sign-off's DRC does not judge 16 rules that, by its own note, stock
-  blocks of the kit break too. In run 88 the top's sampled windows hold
-  449,690 markers in them, most in the via-enclosure rules ``V*.AUX.2`` (200,899 in
+  blocks of the kit break too. In run 90 the top's sampled windows hold
+  451,652 markers in them, most in the via-enclosure rules ``V*.AUX.2`` (201,842 in
   ``V7.M8.AUX.2``) and the rest in metal, gate and local-interconnect
   spacing rules (``M1.S.2``, ``LIG.S.4-5``, ``M4.S.5``, ``M5.S.5``,
   ``GATE.S.1`` and others, by the rule counts of runs 68 and 70). They were
   not reviewed one by one.
-* The starvation bounds are the bench's (3,000 cycles at the top), and no
+* The starvation bounds are the bench's (3,000 cycles at the top, in the
+  starvation and bank loads), and no
   bench run makes an L1.5 lookup retry, so the turns among retrying slices
   at the L1.5's request register are not reached (the verification plan,
   section 6).

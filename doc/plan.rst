@@ -669,8 +669,8 @@ output, so the data inverts at each stage of a chain. No chain ends on the
 first stage of a synchronizer. Shift runs at 100 MHz with the scan port
 budgets of section 9. Each spare register is a stage of a chain (section
 15.3). The chains hold 2,071 and 2,068 flops in each slice, 1,500 and 1,499
-in the program table, and 1,289, 1,296, 1,291 and 1,168 in the top's own
-logic, as counted from the routed netlists of run 88 by the scan shift
+in the program table, and 1,291, 1,293, 1,290 and 1,168 in the top's own
+logic, as counted from the routed netlists of run 90 by the scan shift
 simulation (verification plan, section 5.1), which shifts a pattern through
 every chain at every level.
 
@@ -691,32 +691,32 @@ partition, and the flow reports the top's.
 =======================
 
 The targets are listed below with the plan's estimate and the latest measured
-figure. The figures come from run 88, release 1.2's ``make signoff`` from a
-fresh clone of commit ``9c719f2``. Timing is sign-off's own unless marked.
+figure. The figures come from run 90, release 1.3's ``make signoff`` from a
+fresh clone of commit ``4fd3acd``. Timing is sign-off's own unless marked.
 
 ===================================  ====================  =======================  ===================================
-Target                               Limit                 Plan estimate            Measured (run 88)
+Target                               Limit                 Plan estimate            Measured (run 90)
 ===================================  ====================  =======================  ===================================
-Setup at SS with OCV, slice          0 ps at 0.888 ns      F2 at about 730 ps       +13.4 ps
+Setup at SS with OCV, slice          0 ps at 0.888 ns      F2 at about 730 ps       +1.5 ps
 Setup at SS with OCV, program table  0 ps at 0.888 ns                               +4.8 ps
-Setup at SS with OCV, top            0 ps at 0.888 ns                               +6.1 ps
-Hold at FF                           0 ps                                           +10.7 ps slice, +12.4 ps program
-                                                                                    table, +2.7 ps top
-Flat timing of the block             0 ps at 0.888 ns                               +3.8 ps setup at SS, +2.3 ps hold
+Setup at SS with OCV, top            0 ps at 0.888 ns                               +5.6 ps
+Hold at FF                           0 ps                                           +10.6 ps slice, +12.4 ps program
+                                                                                    table, +6.3 ps top
+Flat timing of the block             0 ps at 0.888 ns                               +4.5 ps setup at SS, +5.1 ps hold
                                                                                     at FF, both modes (flat script)
 L1 hit, request pin to response pin  5 cycles              5 cycles                 5 cycles, longest serial hit
                                                                                     (``test=workload``)
 L1.5 hit, miss port to first beat    8 cycles at most      7 cycles                 7 cycles (probe at the slice ports)
 Fetch rate per slice                 36 GB/s               36 GB/s                  36.04 GB/s
-Utilization after the clock tree     54%, 2 points either  54% in the planned       54.0% slice, 54.2% program table
-                                     side                  outlines                 (56.4% and 56.5% routed)
-SLVT share                           25% at most                                    11.5% slice, 2.3% program table,
-                                                                                    15.4% top, routed
-Static IR drop, each partition       0.5%                  about 0.35%              0.32% slice, 0.14% program table
+Utilization after the clock tree     54%, 2 points either  54% in the planned       54.4% slice, 54.2% program table
+                                     side                  outlines                 (57.7% and 56.5% routed)
+SLVT share                           25% at most                                    12.6% slice, 2.3% program table,
+                                                                                    16.4% top, routed
+Static IR drop, each partition       0.5%                  about 0.35%              0.27% slice, 0.14% program table
 Static IR drop, top                  2.5%                  2.3 to 4.7% with single  0.72% on the worse rail (bump
                                                            feeds                    feed)
-Power, workload at TT                                      206 mW in the macros     72.3 mW slice, 23.6 mW program
-                                                                                    table, 405 mW in all
+Power, workload at TT                                      206 mW in the macros     72.4 mW slice, 23.6 mW program
+                                                                                    table, 405.5 mW in all
 Routing overflow and DRC             none                                           no router marker at any level;
                                                                                     DRC clean on the sampled windows
 LVS                                  clean                                          clean at every level, metal traced
@@ -729,6 +729,9 @@ top's only placed miss lies on the L1.5 pair read path, which its clock stage
 repairs (run 20).
 The slice's worst path after its clock tree is not F2 but the F0 skid path
 from ``fetch_req_valid``, which starts at the 650 ps input budget (run 14).
+In run 90 the slice's worst sign-off path is still one of them, from
+``fetch_req_valid[2]`` to its port's ready register through three hold
+buffers, at +1.5 ps.
 The L1.5 hit is counted between the slices' internal miss and fill ports,
 which the sign-off bench may not see, by a probe of its own
 (``make l15-bound``).
@@ -739,10 +742,10 @@ The slice is counted four times in the total.
 =======================  =============  ===============  ==============  ======  ===============
 Level                    Plan estimate  First synthesis  Run, commit     Now     Run, commit
 =======================  =============  ===============  ==============  ======  ===============
-``fetch_slice``          20,000         13,261           2, ``667c54e``  14,734  88, ``9c719f2``
-``program_table``        18,000         9,016            3, ``4ca4f0d``  9,268   88, ``9c719f2``
-``whaleback_l1i`` (own)  14,000         13,516           4, ``a636f55``  16,218  88, ``9c719f2``
-Total, four slices       112,000        75,576                           84,422
+``fetch_slice``          20,000         13,261           2, ``667c54e``  14,854  90, ``4fd3acd``
+``program_table``        18,000         9,016            3, ``4ca4f0d``  9,268   90, ``4fd3acd``
+``whaleback_l1i`` (own)  14,000         13,516           4, ``a636f55``  16,218  90, ``4fd3acd``
+Total, four slices       112,000        75,576                           84,902
 =======================  =============  ===============  ==============  ======  ===============
 
 Every level came out well under its estimate. ``FILL_LINES`` was therefore

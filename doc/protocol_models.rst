@@ -191,6 +191,10 @@ error, and the states it explores before that vary with the threads, so
 those figures are from one run. Runs that pass and runs that fail a
 liveness property explore the whole state space, the same every time.
 ``make model`` took about 4 minutes and ``make model-cases`` about 15.
+Both were run again on commit ``20462ed``, whose RTL is release 1.3's and
+whose models are unchanged: every run had the same outcome, and every run
+that passes or fails a liveness property the same states. The models do
+not carry the miss queue's credits, so release 1.3's change is not modelled.
 
 ===================  ==========  ================================  ====================  =========  ========
 Run                  Model       Setting                           Outcome                  States  Time (s)

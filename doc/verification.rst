@@ -411,8 +411,8 @@ fill-buffer line and no fill is held (section 5.4).
 4. Results
 ==========
 
-The results below are from the sign-off bench of the top in run 88
-(release 1.2, commit ``9c719f2``), built with Verilator 5.046 as the
+The results below are from the sign-off bench of the top in run 90
+(release 1.3, commit ``4fd3acd``), built with Verilator 5.046 as the
 sign-off command builds it (``--x-initial unique``), one thread, at
 0.888 ns. Every run also passes on the synthesized and on the routed
 netlists from three random starts and from all ones (sign-off's gate-level
@@ -421,32 +421,42 @@ check, at every level).
 ==========================  ===========  ======  ===============================================
 Run                         Core cycles  Result  Figures
 ==========================  ===========  ======  ===============================================
-``+test=workload``          3,389        pass    36.04 GB/s per slice, longest hit 5 cycles
-``+test=miss``              36,891       pass
+``+test=workload``          3,383        pass    36.04 GB/s per slice, longest hit 5 cycles
+``+test=miss``              37,021       pass
 ``+test=install_race``      3,912        pass
-``+test=errors``            21,169       pass    starvation load: longest open fetch 1,251
-                                                 cycles at the top, 341 in ``u_alone``
-``+test=retire``            6,089        pass
+``+test=errors``            58,634       pass    starvation load: longest open fetch 819
+                                                 cycles at the top, 270 in ``u_alone``; bank
+                                                 load: 653, 811 and 867 cycles at the three
+                                                 fabric settings
+``+test=retire``            5,832        pass
 ``+test=retire_busy``       5,980        pass
-``+test=core_reset``        65,619       pass    12 reads open at the reset, first requests
+``+test=core_reset``        65,658       pass    12 reads open at the reset, first requests
                                                  taken 134 cycles after the release, then
                                                  the reset sweep
-``+test=ring_reset``        2,279        pass
+``+test=ring_reset``        2,262        pass
 ``+test=ring``              6,825        pass
-``+test=mixed +seed=1``     4,716        pass
-``+test=mixed +seed=2``     4,715        pass
+``+test=mixed +seed=1``     4,882        pass
+``+test=mixed +seed=2``     4,742        pass
 ``+test=erratum``           5,531        pass    ``error_retry`` rounds, then the stale fill
 ==========================  ===========  ======  ===============================================
 
-The ``core_reset`` run ends 14,381 cycles short of the bench's 80,000-cycle
-watchdog.
+The ``core_reset`` run ends 14,342 cycles short of the bench's 80,000-cycle
+watchdog, and ``errors`` 21,366 short of it. The longest run took 6.7 s.
+
+On the RTL of release 1.2 (commit ``9c719f2``) the ``errors`` run fails in
+the bank load's second setting: fetches of ports 4, 5 and 7, in the reading
+port's slice, stay open past the 3,000-cycle bound, up to 5,130 cycles,
+while the first setting passes at 1,191 cycles (a run of the simulator on a
+copy of that RTL with these vectors). Sign-off's fault case
+``tests/cases/credit_turn_every_cycle.patch`` puts that RTL's credit turn
+back and must fail the ``errors`` run, as it did in run 90.
 
 4.1 Coverage
 ------------
 
 Sign-off's coverage check runs the same benches with line and branch
 coverage of the RTL. The figures below come from the whole sign-off of each
-level in run 88, and CI runs the same check. No place in the RTL switches
+level in run 90, and CI runs the same check. No place in the RTL switches
 coverage off.
 
 ===================  ===============  ===============  ==========================================
@@ -476,9 +486,10 @@ Level                Lines            Branches         Not covered
 -----------
 
 The mutant check of the sign-off command gave the counts below with its
-default draw, in the whole sign-offs of run 88 (release 1.2). The draw
-comes from each expression's text, so the RTL changes of release 1.2 moved
-some numbers and brought new sites into it.
+default draw, in the whole sign-offs of run 90 (release 1.3). The draw
+comes from each expression's text. With release 1.3's change to the miss
+queue's credit turn, every level has the same counts and the same
+survivors, by number and site, as in release 1.2.
 
 ===================  ===============  ===============  ====================
 Level                All modules      Control logic    Bars
@@ -575,7 +586,7 @@ counted from the netlist on every run. The bench holds ``scan_en`` high with
 the resets released, shifts a walking one and then a pseudo-random pattern
 into every chain, and checks that each pattern leaves the chain after exactly
 the counted number of edges, with the counted polarity and no unknown bit.
-The chains found in the netlists of run 88 are listed below. Each spare
+The chains found in the netlists of run 90 are listed below. Each spare
 register (the plan, section 15) is one stage of a chain. A chain inverts
 where its length is odd.
 
@@ -586,7 +597,7 @@ Level                  Chains                            Lengths                
 ``program_table``      0, 1                              1,500, 1,499            1
 ``whaleback_l1i``      0 to 7, two through each slice    as the slice's          as the slice's
 ``whaleback_l1i``      8, 9, through the program table   as the table's          as the table's
-``whaleback_l1i``      10, 11, 12 on ``clk``             1,289, 1,296, 1,291     10, 12
+``whaleback_l1i``      10, 11, 12 on ``clk``             1,291, 1,293, 1,290     10, 11
 ``whaleback_l1i``      13 on ``ring_clk``                1,168                   none
 =====================  ================================  ======================  =============
 
@@ -642,7 +653,7 @@ the bench in which the second slice ``u_alone`` has one fill-buffer line
 (``FILL_LINES`` 1, an allowed value) and its responder holds no fill, so
 every miss competes for that line. It passes when the run ends with BENCH
 PASS, which includes the 1,500-cycle bound on ``u_alone``'s oldest open
-fetch, and prints the longest open fetch (350 cycles in run 88). The check was seen
+fetch, and prints the longest open fetch (317 cycles in run 90). The check was seen
 to fail on a copy of the RTL without the slice's retry precedence
 (``make starve-fill1-fault``, ``tests/cases/retry_without_precedence.patch``),
 with a fetch open for 11,869 of the 12,000 load cycles, as the RTL before
