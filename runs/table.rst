@@ -146,6 +146,12 @@ Run  Level          Stage                WNS ps  TNS ps   Hold ps  Overflow  DRC
 88   fetch_slice    sign-off             +13.4   0        +10.7    12        0    3,062       ``30_release12.rst``
 88   program_table  sign-off             +4.8    0        +12.4    8         0    2,047       ``30_release12.rst``
 88   whaleback_l1i  sign-off             +6.1    0        +2.7     20        0    5,214       ``30_release12.rst``
+89   fetch_slice    final, flow          +1.9    0        +10.5    30        0    3,159       ``31_release13.rst``
+89   program_table  final, flow          +5.0    0        +12.4    8         0    2,086       ``31_release13.rst``
+89   whaleback_l1i  final, flow          +5.4    0        +6.4     10        0    5,258       ``31_release13.rst``
+90   fetch_slice    sign-off             +1.5    0        +10.6    30        0    3,131       ``31_release13.rst``
+90   program_table  sign-off             +4.8    0        +12.4    8         0    2,047       ``31_release13.rst``
+90   whaleback_l1i  sign-off             +5.6    0        +6.3     10        0    5,044       ``31_release13.rst``
 ===  =============  ===================  ======  =======  =======  ========  ===  ==========  ==============================
 
 Hold is the worst hold slack at the fast corner after the clock tree, and
@@ -189,7 +195,10 @@ Runs 82 and 85 are ``make signoff`` from fresh clones; run 83 ran only the
 top's timing ECO again, on run 82's routed top, and run 84 signed off the
 ECO top on run 83's layout. Run 86 laid out every level with the stale-fill block in
 the RTL and run 87 with the RTL mends, in scratch build folders; run 88 is
-release 1.2, ``make signoff`` from a fresh clone.
+release 1.2, ``make signoff`` from a fresh clone. Run 89 laid out every
+level with the bank turn of release 1.3 in this checkout's build folder,
+and run 90 is release 1.3, ``make signoff`` from a fresh clone, whose final
+DEFs equal run 89's at every level, so its overflow is run 89's.
 
 [1] Synthesis area includes the macros. Synthesis slack is synthesis's own
 timing of the netlist without wires or repair; placement repairs it.
