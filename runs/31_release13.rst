@@ -148,4 +148,3 @@ benches with coverage, on one thread each, 575 to 585 s.
   modelled.
 * DRC ran on sign-off's draw only (52 of 260, 36 of 90 and 385 of 1,922
   windows), each with no marker.
-@DRC@
