@@ -17,8 +17,10 @@ pictures-routed`).
 Release 1.3 is commit `4fd3acd` (`doc/release-1.3.rst`,
 `runs/31_release13.rst`). It mends a third cause of fetch starvation that
 release 1.2 left: while one miss-queue entry is free, a slice now offers it
-to its two banks in turn, so a fetch on either bank waits only for the
-requests ahead of it (the interface specification, section 4.2). Every
+to its two banks in turn, where the parity of the cycle gave it to one
+bank for as long as a miss load lasted (the interface specification,
+section 4.2). The bench's new bank load, which release 1.2's RTL fails,
+passes with every fetch answered within 867 cycles. Every
 level is laid out again from the RTL in the frozen outlines, with the spare
 cells of the plan, section 15. It rebuilds by `make signoff` in a fresh
 clone of that commit, which run 90 did in one call: SIGNOFF PASS at every
