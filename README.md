@@ -20,7 +20,7 @@ release 1.2 left: while one miss-queue entry is free, a slice now offers it
 to its two banks in turn, where the parity of the cycle gave it to one
 bank for as long as a miss load lasted (the interface specification,
 section 4.2). The bench's new bank load, which release 1.2's RTL fails,
-passes with every fetch answered within 867 cycles. Every
+passes with no fetch open longer than 867 cycles while it runs. Every
 level is laid out again from the RTL in the frozen outlines, with the spare
 cells of the plan, section 15. It rebuilds by `make signoff` in a fresh
 clone of that commit, which run 90 did in one call: SIGNOFF PASS at every
