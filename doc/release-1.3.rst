@@ -27,7 +27,8 @@ commits ``9c719f2``, ``6037576`` and ``dd85b6a``.
   three fabric settings (every read taken at once and answered in order
   after 10 cycles, after 17 cycles, or after a random 3 to 40), with every
   open fetch held to 3,000 cycles (the verification plan, section 3.2). On
-  release 1.2's RTL it fails, with fetches open up to 5,130 cycles. The
+  release 1.2's RTL it fails: fetches wait up to 11,211 cycles of a
+  12,000-cycle load. The
   slice's sign-off has a fault case that puts the old turn back and must
   fail that run.
 * The interface specification, section 4.2, states how the last free
@@ -70,8 +71,9 @@ cycle 36,782 with a fetch of port 4 open past 3,000 cycles.
 The bank load gave a longest open fetch of 653, 811 and 867 cycles at its
 three settings, and the starvation load 819 cycles at the top and 270 in
 the bench's second slice. On release 1.2's RTL the same bench fails at the
-bank load's second setting, with fetches of three ports open up to 5,130
-cycles (a run of the simulator on a copy of that RTL).
+bank load's second setting: six fetches of three ports are answered only
+11,057 to 11,211 cycles after they were taken, near the end of the
+12,000-cycle load (a run of the simulator on a copy of that RTL).
 
 After run 90, in the same clone, ``make handoff`` built 33 views, whose
 partition GDS, LEF and Liberty files and the top's GDS equal those that the

@@ -445,7 +445,8 @@ watchdog, and ``errors`` 21,366 short of it. The longest run took 6.7 s.
 
 On the RTL of release 1.2 (commit ``9c719f2``) the ``errors`` run fails in
 the bank load's second setting: fetches of ports 4, 5 and 7, in the reading
-port's slice, stay open past the 3,000-cycle bound, up to 5,130 cycles,
+port's slice, stay open past the 3,000-cycle bound and are answered only
+11,057 to 11,211 cycles after they were taken, near the end of the load,
 while the first setting passes at 1,191 cycles (a run of the simulator on a
 copy of that RTL with these vectors). Sign-off's fault case
 ``tests/cases/credit_turn_every_cycle.patch`` puts that RTL's credit turn

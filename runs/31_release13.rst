@@ -50,8 +50,10 @@ held to 3,000 cycles while a load runs.
 Setting                                RTL of release 1.2 (``9c719f2``)  Release 1.3 (run 90)
 =====================================  ================================  ================================
 Port 1 reads on bank 0, fabric at 10   longest open fetch 1,191 cycles   653 cycles
-Port 6 reads on bank 1, fabric at 17   ports 4, 5 and 7 open past the    811 cycles
-                                       bound, up to 5,130 cycles
+Port 6 reads on bank 1, fabric at 17   six fetches of ports 4, 5 and 7   811 cycles
+                                       open past the bound, answered
+                                       11,057 to 11,211 cycles after
+                                       they were taken
 Port 11 reads on bank 1, fabric at     not reached: the run stops after  867 cycles
 3 to 40                                the second setting
 =====================================  ================================  ================================
@@ -59,9 +61,10 @@ Port 11 reads on bank 1, fabric at     not reached: the run stops after  867 cyc
 The figures of release 1.2's RTL come from runs of the simulator on a copy
 of that RTL with release 1.3's vectors. In scratch runs of the same kind,
 with one setting each, a reading port on bank 1 starved the other bank at
-a fabric of 10 cycles and at random latencies of 3 to 40 (up to 5,242 and
-5,239 cycles), and a reading port on bank 0 starved nothing at 15 or 17
-cycles (1,394 and 1,061 cycles) or at random latencies (1,285). The load
+a fabric of 10 cycles and at random latencies of 3 to 40 (fetches past the
+bound and past the bench's 5,000-cycle response timeout), and a reading
+port on bank 0 starved nothing at 15 or 17 cycles (longest open fetch
+1,394 and 1,061 cycles) or at random latencies (1,285). The load
 thus shows the fault where the returning credits meet the parity of the
 waiting bank, which the second and third settings do. The sign-off fault
 case ``tests/cases/credit_turn_every_cycle.patch`` puts the old toggle back

@@ -58,7 +58,7 @@ view, so those figures are estimates.
 | L1 hit, request pin to response pin | 5 cycles | 5 cycles (bench `test=workload`) | 5 cycles |
 | L1.5 hit, slice miss port to first fill beat, no contention | 8 cycles | 7 cycles (`make l15-bound`, 37 hits timed) | 7 cycles (37 hits timed) |
 | Oldest open fetch under a load of failing misses | bounded (interface specification, section 4.2) | 1,251 cycles at the top against the bench's bound of 3,000; 341 and 350 cycles in the bench's second slice with three lines (two held) and one line, against 1,500 | 819 cycles at the top; 270 and 317 cycles in the second slice |
-| Oldest open fetch under the bank load: one port reading on one bank, 15 ports failing, fabric at 10, 17 and 3 to 40 cycles | bounded (interface specification, section 4.2) | unbounded: fetches open up to 5,130 cycles, past the bench's bound of 3,000, at the second setting (a run of the simulator on commit `9c719f2`'s RTL with release 1.3's bench) | 653, 811 and 867 cycles at the three settings, against 3,000 |
+| Oldest open fetch under the bank load: one port reading on one bank, 15 ports failing, fabric at 10, 17 and 3 to 40 cycles | bounded (interface specification, section 4.2) | unbounded: at the second setting six fetches stay open past the bench's bound of 3,000 and are answered 11,057 to 11,211 cycles after they were taken, near the end of the 12,000-cycle load (a run of the simulator on commit `9c719f2`'s RTL with release 1.3's bench) | 653, 811 and 867 cycles at the three settings, against 3,000 |
 | Ring command that meets a core reset | IN_RESET or the unit's answer | IN_RESET or the unit's answer at all 111 offsets of the bench's sweep, at every node | the same |
 | Cells after synthesis, slice / table / top's own | 20,000 / 18,000 / 14,000 (estimates) | 14,734 / 9,268 / 16,218, and 145 / 87 / 464 spare cells | 14,854 / 9,268 / 16,218, and 145 / 87 / 406 spare cells (the top's run placed 6 spread groups, against 8) |
 | Utilization, slice / table | 54% (the plan judges it after the clock tree, 2 points either side) | 54.0% / 54.2% after the clock tree (56.4% / 56.5% routed), spares included | 54.4% / 54.2% after the clock tree (57.7% / 56.5% routed), spares included |
