@@ -346,8 +346,8 @@ clock-to-output. None of the views has been used in a chip-level flow.
 
 The items below were not checked, or were checked only in part.
 
-* DRC runs on sampled windows (385 of 1,922 at the top in sign-off's draw
-  of run 90, run record 31), not on the whole layout. The kit has no LVS
+* DRC runs on sampled windows (575 of 1,922 at the top over two draws of
+  sign-off's deck, run record 31), not on the whole layout. The kit has no LVS
   deck, so sign-off's LVS traces the metal to the cells' pins.
 * Sign-off's DRC does not judge 16 rules that, by its own note, stock
   blocks of the kit break too. In run 90 the top's sampled windows hold

@@ -99,9 +99,10 @@ before the run: 3 of 3 and 15 of 15.
   reads on one port only, and no load has ports that hit among failing
   ports.
 * The protocol models do not carry the miss queue's credits.
-* DRC runs on sampled windows only: sign-off's draw took 52 of 260 windows
-  in the slice, 36 of 90 in the table and 385 of 1,922 at the top, with no
-  marker. Sign-off does not judge rules that stock blocks of the kit break
+* DRC runs on sampled windows only: sign-off's draw and further draws
+  (``--seed`` 2 and 3 at the partitions, 2 at the top) took together 86 of
+  260 windows in the slice, 56 of 90 in the table and 575 of 1,922 at the
+  top, with no marker. Sign-off does not judge rules that stock blocks of the kit break
   too; those markers were not reviewed one by one. The kit has no LVS
   deck, so sign-off traces the metal to the cells' pins.
 * Every path through a memory macro rests on its typical-only view, so

@@ -149,5 +149,9 @@ benches with coverage, on one thread each, 575 to 585 s.
   it.
 * The protocol models do not carry the credits, so the change is not
   modelled.
-* DRC ran on sign-off's draw only (52 of 260, 36 of 90 and 385 of 1,922
-  windows), each with no marker.
+* DRC ran on sampled windows only. Sign-off's draw took 52 of 260, 36 of
+  90 and 385 of 1,922 windows. After run 90, ``signoff run --only drc
+  --seed N`` drew further windows in the same clone (seeds 2 and 3 at the
+  partitions, 2 at the top), each with no marker, and ``flow/drc_windows.py``
+  counted 86 of 260 windows in the slice, 56 of 90 in the table and 575 of
+  1,922 at the top together.

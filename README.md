@@ -67,7 +67,7 @@ view, so those figures are estimates.
 | Static IR drop, top, from the 50 um bump grid | 2.5% | 0.72% on the worse rail | 0.72% on the worse rail |
 | Power, workload at TT, slice / table / whole | | 72.3 / 23.6 / 405 mW | 72.4 / 23.6 / 405.5 mW |
 | Router markers | 0 | 0 at every level | 0 at every level |
-| DRC, sampled windows | no marker | no marker on sign-off's draw at each level and on further draws (`--seed` 2 and 3 at the partitions, 2 at the top), which together took 88 of 260 windows in the slice, 56 of 90 in the table and 569 of 1,922 at the top | no marker on sign-off's draw at each level: 52 of 260 windows in the slice, 36 of 90 in the table, 385 of 1,922 at the top |
+| DRC, sampled windows | no marker | no marker on sign-off's draw at each level and on further draws (`--seed` 2 and 3 at the partitions, 2 at the top), which together took 88 of 260 windows in the slice, 56 of 90 in the table and 569 of 1,922 at the top | no marker on sign-off's draw at each level and on further draws (`--seed` 2 and 3 at the partitions, 2 at the top), which together took 86 of 260 windows in the slice, 56 of 90 in the table and 575 of 1,922 at the top |
 | LVS | clean | clean; the kit has no LVS deck, so sign-off traces the metal to the cells' pins | clean, the same way |
 | Coverage, lines and branches | 90% | slice 99.7% / 99.1%, table 98.5% / 97.4%, top 98.7% / 97.6% | the same figures |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | slice 29 / 18, table 27 / 17, top 28 / 18 | the same counts and survivors |
@@ -117,9 +117,9 @@ utilization.
   slices and the miss arbiter's retry slots are not reached by the bench
   (the verification plan, section 6). The slice's protocol model does not
   carry the miss queue's credits.
-- Checked in part only: DRC runs on sampled windows (sign-off's draw took
-  20%, 40% and 20% of the slice's, the table's and the top's windows in
-  run 90) and does not judge the rules that, by its note, stock blocks
+- Checked in part only: DRC runs on sampled windows (the draws of each
+  level took 33%, 62% and 30% of the slice's, the table's and the top's
+  windows, `runs/31_release13.rst`) and does not judge the rules that, by its note, stock blocks
   break too (451,652 markers at the top, not reviewed one by one). The kit
   has no LVS deck; every path through a memory rests on its typical-only
   view. The integration notes, section 11, list what the chip must still
